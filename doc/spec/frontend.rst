@@ -1,0 +1,404 @@
+Pixel front-end and cluster merge
+=================================
+
+The pixel front-end (``pixel_frontend``) takes two pixels a cycle, subtracts the
+background, thresholds, and cuts every line into runs of lit pixels. For each run it
+delivers the sum of the background-subtracted values and the first moment about the run's
+own start column. The cluster merge (``cluster_merge``) joins the runs of each line to the
+8-connected runs of the line above, keeps one 128-bit record per cluster, and closes a
+cluster as soon as a line no longer continues it. Closed clusters leave as a close stream
+to the centroid unit, which reads each record later through a record port.
+
+The front-end is a fixed pipeline and never stalls. The merge is a state machine that handles
+one run at a time behind a six-entry input queue, so it may fall behind inside a line and
+catch up in the horizontal blanking. Its results do not depend on how far behind it runs:
+the close stream and every record are fixed by the image alone, as long as nothing is
+dropped. Drops, and the labels chosen, depend on timing.
+
+Memories
+--------
+
+The merge owns four SRAMs. The two run lists swap roles at every line end: one holds the
+runs of the previous line and is read, the other receives the runs of the current line.
+The cluster record is split over two memories that are always accessed together at the
+address of the cluster's label.
+
+===========  ===============  =======================================================
+Instance     Wrapper          Contents
+===========  ===============  =======================================================
+``u_rl0``    ``sram_256x32``  run list, previous or current line
+``u_rl1``    ``sram_256x32``  run list, the other line
+``u_cm0``    ``sram_256x64``  cluster record bits 63:0, address = label
+``u_cm1``    ``sram_256x64``  cluster record bits 127:64, address = label
+===========  ===============  =======================================================
+
+A run list entry holds one run in x order of its line. The entry format is given below.
+
+=======  =======  ====================================================
+Bits     Field    Meaning
+=======  =======  ====================================================
+10:0     start    first column of the run
+21:11    end      last column of the run
+29:22    label    label written when the run was merged (may be stale)
+31:30             0
+=======  =======  ====================================================
+
+Pixel stream
+------------
+
+A pair carries the pixel at even column x = 2c in ``pix_data[11:0]`` and the pixel at
+x = 2c + 1 in ``pix_data[23:12]``. The first pair of a frame has ``pix_frame_start`` and
+``pix_line_start`` high, the first pair of every other line has ``pix_line_start`` high,
+and the pairs of a line arrive in column order. A pair with ``pix_frame_start`` starts
+the first line even when ``pix_line_start`` is low. ``pix_valid`` may drop between pairs.
+The configuration (``width``, ``height``, ``threshold``, ``background``) is read with
+every pair and must be stable within a frame. ``width`` is even (bit 0 is ignored) and
+from 2 to 2048, ``height`` is from 1 to 2048, and a line holds ``width`` / 2 pairs.
+
+The last pair of a line must be followed by at least 4 cycles without a pair before the
+next ``pix_line_start``. The front-end uses these cycles to send the tokens that the last
+pair of a line can add (a second run, the line end and the frame end), and the merge needs
+them to keep up (see the density rule below). The following table gives the handling of
+every other case.
+
+==================================================================  ===========================================================
+Input                                                               Handling
+==================================================================  ===========================================================
+pairs before the first ``pix_frame_start`` after reset              ignored
+``pix_frame_start`` before the last pair of the current frame       frame abort token, then the new frame starts with this pair
+``pix_line_start`` while the current line is incomplete             frame abort token, pairs ignored until ``pix_frame_start``
+pairs after the last pair of a line without ``pix_line_start``      ignored
+``pix_line_start`` without a frame in progress                      ignored
+pairs after the last pair of a frame                                ignored until ``pix_frame_start``
+==================================================================  ===========================================================
+
+``frame_begin`` pulses one cycle after the pair with ``pix_frame_start``, and
+``last_pixel`` one cycle after the pair at column ``width`` - 2 of row ``height`` - 1.
+
+Threshold and runs
+------------------
+
+Each pixel p gives the background-subtracted value v = max(p - ``background``, 0), 12 bits.
+A pixel is lit when v > ``threshold`` (strict). A run is a maximal horizontal sequence of
+lit pixels in one line. A run never continues from one line into the next, and a run that
+reaches the last column ends there.
+
+For a run from column s to column e of row y, the front-end delivers the sum S and the
+moment M, both exact:
+
+* S = sum of v over the run, 23 bits (2048 x 4095 fits), carried as 24 bits,
+* M = sum of v * (x - s) over the run, 34 bits unsigned.
+
+Runs are found at two pixels a cycle. A pair can end at most one run, except the last pair
+of a line, which can end one run at its even pixel's left neighbour and a second one at
+its odd pixel. The moment takes one product a cycle, (x0 - s) * (v0 + v1) + v1 for a pair
+whose two pixels both extend the run, so the pipeline has four stages.
+
+Token stream
+------------
+
+The front-end sends tokens to the merge, one a cycle at most and without flow control. A
+run token leaves four cycles after the pair in which the run ends (five for the second run
+of a line's last pair). Every complete line sends its runs in x order followed by a line
+end. After the line end of the last line follows a frame end. A frame abort token replaces
+everything of the aborted frame that has not been sent yet: runs and tokens still in the
+pipeline are discarded.
+
+==================  =====  ==============================================================
+Signal              Width  Meaning
+==================  =====  ==============================================================
+``token_valid``     1      a token this cycle
+``token_kind``      2      0 run, 1 line end, 2 frame end, 3 frame abort
+``run_row``         11     row y of the run (also set with a line end)
+``run_start_x``     11     s
+``run_end_x``       11     e
+``run_sum``         24     S, bit 23 is 0
+``run_moment``      34     M
+==================  =====  ==============================================================
+
+Cluster records
+---------------
+
+A cluster record (``aru_pkg::cluster_record_t``) holds the origin, the sum and the two
+first moments about the origin. The origin is the start of the cluster's first run in
+raster order, that is the lit pixel of the cluster with the lowest row and, within that
+row, the lowest column.
+
+==========  =======  ==========================================================
+Field       Bits     Content
+==========  =======  ==========================================================
+origin_x    10:0     column of the origin
+origin_y    21:11    row of the origin
+sum         45:22    sum of v, saturating at 2^24 - 1
+moment_x    81:46    sum of v * (x - origin_x), signed, saturating to 36 bits
+moment_y    117:82   sum of v * (y - origin_y), signed, saturating to 36 bits
+spare       127:118  0 on the record port
+==========  =======  ==========================================================
+
+A run enters as the record (s, y, S, M, 0). Two records A and B are combined by the rule
+below, which is the only arithmetic of the merge. Let E be the record whose origin comes
+first in raster order and L the other one, with dx = L.origin_x - E.origin_x and
+dy = L.origin_y - E.origin_y. The result has
+
+* origin = E.origin,
+* sum = min(E.sum + L.sum, 2^24 - 1),
+* moment_x = sat(E.moment_x + L.moment_x + L.sum * dx),
+* moment_y = sat(E.moment_y + L.moment_y + L.sum * dy),
+
+where sat clamps to [-2^35, 2^35 - 1] and each sum is formed exactly before it is clamped.
+Because of the saturation, the result depends on the order of the combinations once a
+cluster is very large, so the order is part of the specification (next section). Without
+saturation every record equals the direct sums over the cluster's pixels.
+
+Merge
+-----
+
+A run (s, e) of row y touches a run (s', e') of row y - 1 when e' >= s - 1 and s' <= e + 1
+(8-connectivity). The merge takes the tokens in order and handles a run as follows.
+
+1. The run becomes the accumulator record.
+2. The runs of the previous line are visited in x order. For each run that touches, its
+   label is resolved to the label of the cluster it now belongs to. If that cluster is
+   already part of the accumulator, nothing happens. Otherwise the accumulator and the
+   cluster's record are combined. The first cluster combined gives its label to the
+   accumulator (the survivor). Every later cluster combined is merged away: its label is
+   marked as forwarded to the survivor.
+3. If no run touched, a new label is taken from the pool.
+4. The accumulator is written to CM at the survivor's label, and the run is appended to the
+   current run list with that label.
+
+The accumulator lives in registers for the whole run and is written once, and the next run
+starts only after that write, so consecutive runs of one cluster never read a stale record.
+Only the survivor's record is out of date while a run is handled, and every lookup that
+resolves to the survivor is skipped in step 2, so the stale copy is never used.
+
+A label that is merged away keeps no record. Its CM word holds the forward pointer
+(bits 127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in
+the same line (bits 8:0). Run lists written before the merge still carry the old label, in
+the previous line's list and in the part of the current line's list already written, and
+such a run can be visited again in the next line. Resolution therefore follows forward
+pointers until it reaches a label without the flag. A chain grows only when a survivor is
+itself merged away later in the same or the next line, and every step of a chain costs two
+cycles. A label merged away during line y is still referenced by the run lists of lines
+y - 1 and y, so it returns to the pool at the line end of line y + 1, after the close
+sweep that reads the list of line y. Labels of a chain are therefore never reused while a
+chain can lead through them.
+
+Closing
+-------
+
+Bit 118 of every live record holds the parity of the last row that added a run to the
+cluster. At the line end of row y the merge sweeps the previous line's run list (row
+y - 1) in x order. Each run's label is resolved, and the cluster is closed if its parity
+differs from the parity of y, which means that row y did not continue it. Closing sends a
+close entry and sets the parity to that of y, so later runs of the same cluster in the
+sweep pass over it. The sweep reads the record of the next run while it decides on the
+current one, so that read can return a mark that is about to be written. The state machine
+therefore also compares the resolved label with the label closed last and passes over it
+on a match. The close order is the x order of each closed cluster's leftmost run in row
+y - 1. It depends neither on label numbers nor on the centroid unit's
+timing. After the sweep, the labels merged away during line y - 1 return to the pool and
+the run lists swap.
+
+A frame end is handled as the line end of an empty row ``height``: every cluster still
+open has a run in the last row and is closed, in x order of its leftmost run there. A
+frame-end close entry follows. A frame abort returns every label in either run list and
+in both merged lists to the pool without closing anything and sends a frame-abort close
+entry. Clusters already closed keep their labels until the centroid unit reads or
+releases them. After a frame end or abort the merge starts the next frame at row 0 with
+empty run lists.
+
+The close stream carries the entries below. A transfer takes place when ``close_valid``
+and ``close_ready`` are both high, and the merge waits as long as ``close_ready`` is low.
+
+=================  =====  ==========================================================
+Signal             Width  Meaning
+=================  =====  ==========================================================
+``close_valid``    1      an entry is offered
+``close_ready``    1      the centroid unit takes it
+``close_kind``     2      0 cluster, 1 frame end, 2 frame abort
+``close_label``    8      label of the closed cluster (kind 0)
+``close_sum``      24     sum of the closed cluster (kind 0)
+=================  =====  ==========================================================
+
+Label pool
+----------
+
+The pool holds 256 labels in a free map. A new cluster takes the lowest free label. A
+label is busy from its allocation until its record is read through the record port or
+it is released on ``release_valid``, whichever comes first, or until a frame abort or the
+line end described above frees it. A closed cluster keeps its label, so the labels waiting
+for the divider are not available to the next frame.
+
+When a run that touches no cluster finds no free label, the run is dropped and
+``clusters_dropped`` pulses. The run list does not receive it, so a run of the next line
+that touches only this run starts a new cluster. Which run meets an empty pool depends on
+how fast the centroid unit reads records, so this is timing-dependent. With records read at
+once, the pool is empty only when more than 256 clusters are open or merged in the last
+two lines at the same time, and the reference model counts exactly these drops.
+
+A line holds at most 256 runs. Later runs of the line are dropped before they are
+merged, ``runs_dropped`` pulses for each, and ``line_overrun`` pulses at that line's end.
+This limit does not depend on timing.
+
+Input queue and throughput
+--------------------------
+
+The merge's input queue holds six tokens. A run is queued only while fewer than four tokens
+wait, so the last two entries are kept for line end, frame end and abort tokens. A run that
+finds no room is dropped with a ``runs_dropped`` pulse, and ``line_overrun`` pulses at the
+end of the line that lost it. A line end, frame end or abort is never dropped as long as
+the merge does not fall more than a line behind. The run that is dropped, and everything
+that follows from it, depends on timing. Nothing else does.
+
+The merge spends the cycles below. The costs of runs and line ends add up in the queue,
+and the queue empties while the pixel side is in blanking.
+
+===========================================  ==============================================
+Work                                         Cycles
+===========================================  ==============================================
+run, fixed                                   2
+read of a previous-line run                  3, or 0 when read during a combination
+comparison with a previous-line run          1 (also for reaching the end of the list)
+cluster combined                             8
+touching run of a cluster already combined   3
+forward step in a resolution                 2
+line end, fixed                              4, plus 2 when the previous line has runs
+line end, per previous-line run              2
+line end, close of the list's last cluster   1
+line end, per label merged away              3
+wait on ``close_ready``                      as long as it lasts
+frame end                                    line end plus 1
+frame abort                                  6, plus 3 per run in either list and per label
+                                             merged away, plus the wait for ready
+===========================================  ==============================================
+
+While a cluster is combined, the next previous-line run is read if the list will advance
+past the current one, and the sweep reads the record of the next run while it decides on
+the current one, so a close costs no extra cycle when ``close_ready`` is high. A run that
+joins one cluster below a single run of the previous line costs 11 to 15 cycles, and a
+line end without merges costs at most 7 + 2P cycles for P runs in the previous line.
+Nothing is dropped when both of these hold for every line:
+
+* the work of the line, its runs plus the line end of the line before, fits in the
+  line period of ``width`` / 2 + B cycles, where B is the horizontal blanking, and
+* in any t cycles of the line at most 4 + t / 15 runs arrive.
+
+For a 2048-pixel line with 64 cycles of blanking, star images with at most 40 runs in a
+line and at most four runs within any 120 pixels of a line meet both conditions.
+Merges and long forward chains cost more and need correspondingly sparser lines.
+
+After a frame's last pixel the merge still has the queued runs of the last line, the
+last line's line end and the frame end to do. With the density rule met, at most five runs
+are left, so the frame-end close entry follows the last pixel by at most
+5 x 15 + (7 + 2P') + (8 + 2P) cycles plus three per merged label, for P' runs in the
+last-but-one line and P in the last. That is 1,114 cycles when both lines hold 256 runs,
+and 250 cycles for 40 runs a line. ``cycles`` in the reference model gives this work for
+a given frame, counting every run of the last line as still queued.
+
+Record port
+-----------
+
+The centroid unit reads a record by holding ``record_request`` with ``record_label``.
+``record_grant`` is combinational and high in the cycle in which the read is taken. It
+is a decode of the merge state: the read is refused in the eight states that can
+access CM (checking a previous-line run, resolving, the last combine step, writing a run,
+the three sweep states that read or mark CM, and walking a merged list), and in the cycle
+after a release that met a grant, because the release waits one cycle in a holding
+register.
+``record_valid`` is a one-cycle pulse exactly two cycles after the grant, with the record
+on ``record_data`` and the spare bits 0. The label returns to the pool with the grant. The
+record of a cluster is final when its close entry is transferred.
+
+Ports
+-----
+
+The ports of ``pixel_frontend`` are listed below. All run on the unit's gated core clock.
+
+========================  =====  ==========  ================================================
+Port                      Dir    Width       Description
+========================  =====  ==========  ================================================
+``pix_valid``             in     1           pair valid, from the top's input flops
+``pix_line_start``        in     1           first pair of a line
+``pix_frame_start``       in     1           first pair of a frame
+``pix_data``              in     24          pixel pair
+``pixel_config``          in     48          ``aru_pkg::pixel_config_t``
+``token_*``, ``run_*``    out    see above   token stream to the merge
+``frame_begin``           out    1           pulse, one cycle after the frame start pair
+``last_pixel``            out    1           pulse, one cycle after the frame's last pair
+``busy``                  out    1           pipeline or pending tokens hold data
+========================  =====  ==========  ================================================
+
+The ports of ``cluster_merge`` are listed below.
+
+=======================  =====  =====  ================================================
+Port                     Dir    Width  Description
+=======================  =====  =====  ================================================
+``token_*``, ``run_*``   in            token stream (``run_row`` is not used)
+``close_*``              out           close stream, ``close_ready`` in
+``record_request``       in     1      record read, held until granted
+``record_label``         in     8      label to read
+``record_grant``         out    1      read taken in this cycle
+``record_valid``         out    1      pulse, two cycles after the grant
+``record_data``          out    128    ``aru_pkg::cluster_record_t``
+``release_valid``        in     1      pulse, label returns to the pool
+``release_label``        in     8      label released
+``runs_dropped``         out    1      pulse per dropped run
+``clusters_dropped``     out    1      pulse per run dropped for want of a label
+``line_overrun``         out    1      pulse at the end of a line that lost a run
+``busy``                 out    1      state can change without an input strobe
+=======================  =====  =====  ================================================
+
+With ``busy`` low and no token, record request or release, the registers of either unit
+hold. ``busy`` covers the pipeline, the queue, the state machine, the record read in flight,
+the free map's encoder and the status pulses.
+
+Timing structure
+----------------
+
+Every SRAM read is captured in its wrapper's register. The state machine takes the run-list
+word and the forward pointer from there directly, and adds a record's moments to the
+accumulator in the cycle in which the record arrives (two 38-bit adds, nothing else in
+series). The translation multiplies the 24-bit sum by the 12-bit origin offset six bits at
+a time (25 by 7 bits signed, from a registered digit), so each combination spends four
+multiply cycles, and each saturation has a cycle of its own. The record grant is a decode
+of the merge state. The front-end's largest stage is the 11 by 13 bit moment product.
+
+Verification
+------------
+
+The reference model is ``model/frontend.py``. ``frontend_tokens`` gives the token stream
+of a complete frame, ``merge_tokens`` feeds tokens to a ``ClusterMerge`` object that
+mirrors the merge in token order, and ``close_stream`` gives the close entries (kind and
+record fields) and the drop counts of one frame. The object also counts the merge
+cycles of the table above, and ``cycles`` gives the bound on the merge's work after a
+frame's last pixel (the last line's runs, its line end and the frame end). The model
+assumes that every record is read at once, so it predicts label drops exactly only under
+that assumption. Its self-test (``python3 -m model.frontend``) checks a U shape, a W shape,
+a comb that builds a forward chain over several lines, two clusters closing on one line,
+clusters at the frame edges, label reuse within a frame and a frame abort, each against a
+direct 8-connected labelling.
+
+The unit testbench ``tb/unit/cluster_tb.sv``, with the driver ``tb/unit/cluster_tb.py``
+that writes its stimulus and expected results, runs both units behind clock gates. The
+frames are random star fields of 64 x 64 to 256 x 256 pixels with added U, W, comb and
+cross shapes, frames with a large blob whose sum saturates, frames with gaps in
+``pix_valid``, a 576-pixel checkerboard that forms one cluster with 288 runs a line, and
+frame aborts at random rows and columns, by ``pix_frame_start`` and by
+``pix_line_start``. The bench holds the pixel stream back with gaps in ``pix_valid``
+whenever the merge queue fills, so that no run is lost to the queue. It takes every close
+entry with a random ``close_ready`` and reads each closed label's record 3 to 60 cycles
+later, or releases it. It compares the close stream, every record read, the run-list drops
+and the line overruns with the model and checks at the end that all 256 labels are back in
+the pool. Without aborts it also compares the merge's cycle count with the model's
+cycle table.
+
+A full-rate run drives 2048 x 24 frames of star grids, with up to 40 runs a line
+51 pixels apart, at one pair a cycle with 64 blanking cycles and no throttling, and
+compares as above: no run may be dropped.
+
+A stress run leaves out the pixel throttling and reads records 20,000 to 60,000 cycles
+after their close, so that runs are dropped at the queue and for want of a label. It
+checks that the frame entries come in order, that every record read matches the sum of
+its close entry, that nothing hangs and that all labels return. Which runs are dropped
+then depends on timing, so that run does not compare the close stream.

@@ -1,0 +1,435 @@
+# ============================================================================
+# frontend.py : pixel front-end and cluster merge reference model
+# ============================================================================
+"""Bit-exact model of pixel_frontend and cluster_merge.
+
+frontend_tokens(frame, config)  token stream of pixel_frontend for one frame
+merge_tokens(tokens)            close stream and drop counts of cluster_merge
+close_stream(frame, config)     both of the above in one call
+combine(a, b)                   record merge with origin translation and saturation
+cycles(frame, config)           worst-case merge cycles from the last pixel to the
+                                frame-end close entry, with close_ready always high
+
+Every value is a Python integer. Labels are internal and never part of a
+result: each close entry carries the record fields instead.
+"""
+
+SUM_MAX = (1 << 24) - 1
+MOMENT_MAX = (1 << 35) - 1
+MOMENT_MIN = -(1 << 35)
+LABELS = 256
+RUN_LIST_DEPTH = 256
+
+RUN, LINE_END, FRAME_END, FRAME_ABORT = 0, 1, 2, 3
+CLOSE_CLUSTER, CLOSE_FRAME_END, CLOSE_FRAME_ABORT = 0, 1, 2
+
+
+# ----------------------------------------------------------------------------
+# Pixel front-end
+# ----------------------------------------------------------------------------
+
+def subtract(pixel, background):
+    return max(pixel - background, 0)
+
+
+def line_runs(row_pixels, row, config):
+    """Runs of one line as (row, start_x, end_x, sum, moment), in x order."""
+    width = config["width"] & 0xFFE
+    runs = []
+    start = None
+    total = 0
+    moment = 0
+    for x in range(width):
+        value = subtract(row_pixels[x], config["background"])
+        if value > config["threshold"]:
+            if start is None:
+                start = x
+                total = 0
+                moment = 0
+            total += value
+            moment += value * (x - start)
+        elif start is not None:
+            runs.append((row, start, x - 1, total, moment))
+            start = None
+    if start is not None:
+        runs.append((row, start, width - 1, total, moment))
+    return runs
+
+
+def frontend_tokens(frame, config):
+    """Tokens of one complete frame: runs and a line end per line, then frame end."""
+    tokens = []
+    for row in range(config["height"]):
+        for run in line_runs(frame[row], row, config):
+            tokens.append((RUN,) + run)
+        tokens.append((LINE_END,))
+    tokens.append((FRAME_END,))
+    return tokens
+
+
+# ----------------------------------------------------------------------------
+# Cluster records
+# ----------------------------------------------------------------------------
+
+def saturate_moment(value):
+    return min(max(value, MOMENT_MIN), MOMENT_MAX)
+
+
+def run_record(row, start_x, total, moment):
+    return {"origin_x": start_x, "origin_y": row, "sum": total,
+            "moment_x": moment, "moment_y": 0}
+
+
+def combine(a, b):
+    """Merge two records: the origin earlier in raster order is kept."""
+    if (a["origin_y"], a["origin_x"]) < (b["origin_y"], b["origin_x"]):
+        early, late = a, b
+    else:
+        early, late = b, a
+    dx = late["origin_x"] - early["origin_x"]
+    dy = late["origin_y"] - early["origin_y"]
+    return {
+        "origin_x": early["origin_x"],
+        "origin_y": early["origin_y"],
+        "sum": min(early["sum"] + late["sum"], SUM_MAX),
+        "moment_x": saturate_moment(early["moment_x"] + late["moment_x"] + late["sum"] * dx),
+        "moment_y": saturate_moment(early["moment_y"] + late["moment_y"] + late["sum"] * dy),
+    }
+
+
+def record_word(record):
+    """128-bit cluster_record_t as read through the record port."""
+    word = record["origin_x"] & 0x7FF
+    word |= (record["origin_y"] & 0x7FF) << 11
+    word |= (record["sum"] & 0xFFFFFF) << 22
+    word |= (record["moment_x"] & ((1 << 36) - 1)) << 46
+    word |= (record["moment_y"] & ((1 << 36) - 1)) << 82
+    return word
+
+
+# ----------------------------------------------------------------------------
+# Cluster merge
+# ----------------------------------------------------------------------------
+
+class ClusterMerge:
+    """Token-order model of cluster_merge.
+
+    Closed labels are assumed to return to the pool at once (a centroid unit
+    that reads every record before the next run needs a label). Merged labels
+    return after the following line end, as in the RTL.
+    """
+
+    def __init__(self):
+        self.free = list(range(LABELS))
+        self.records = {}
+        self.forward = {}
+        self.parity = {}
+        self.closes = []
+        self.runs_dropped = 0
+        self.clusters_dropped = 0
+        self.line_overruns = 0
+        self.cost = 0
+        self.reset_frame()
+
+    def reset_frame(self):
+        self.row = 0
+        self.prev_index = 0
+        self.prev_loaded = False
+        self.previous = []
+        self.current = []
+        self.merged_now = []
+        self.merged_previous = []
+        self.line_dropped = False
+
+    def allocate(self):
+        if not self.free:
+            return None
+        label = min(self.free)
+        self.free.remove(label)
+        return label
+
+    def release(self, label):
+        if label not in self.free:
+            self.free.append(label)
+
+    def resolve(self, label, count=True):
+        while label in self.forward:
+            label = self.forward[label]
+            self.cost += 2 if count else 0
+        return label
+
+    def run_cost(self, start_x, end_x):
+        """Cycles of the merge state machine for one run, from its previous-line pointer."""
+        self.cost += 2
+        survivor = None
+        merged_here = set()
+        while True:
+            if not self.prev_loaded:
+                if self.prev_index == len(self.previous):
+                    self.cost += 1
+                    return
+                self.cost += 3
+                self.prev_loaded = True
+            prev_start, prev_end, prev_label = self.previous[self.prev_index]
+            self.cost += 1
+            if prev_end + 1 < start_x:
+                self.prev_loaded = False
+                self.prev_index += 1
+                continue
+            if prev_start > end_x + 1:
+                return
+            label = self.resolve(prev_label)
+            if label in merged_here:
+                self.cost += 2
+                label = survivor
+            if label == survivor:
+                self.cost += 3
+            else:
+                self.cost += 8
+                if survivor is None:
+                    survivor = label
+                else:
+                    merged_here.add(label)
+            if prev_end > end_x:
+                return
+            # the next entry was read while this one was combined
+            self.prev_index += 1
+            self.prev_loaded = self.prev_index < len(self.previous)
+
+    def run(self, start_x, end_x, total, moment):
+        if len(self.current) == RUN_LIST_DEPTH:
+            self.cost += 1
+            self.runs_dropped += 1
+            self.line_dropped = True
+            return
+        self.run_cost(start_x, end_x)
+        accumulator = run_record(self.row, start_x, total, moment)
+        survivor = None
+        for prev_start, prev_end, prev_label in self.previous:
+            if prev_end + 1 < start_x or prev_start > end_x + 1:
+                continue
+            label = self.resolve(prev_label, count=False)
+            if label == survivor:
+                continue
+            accumulator = combine(accumulator, self.records[label])
+            if survivor is None:
+                survivor = label
+            else:
+                del self.records[label]
+                self.forward[label] = survivor
+                self.merged_now.append(label)
+        if survivor is None:
+            survivor = self.allocate()
+            if survivor is None:
+                self.clusters_dropped += 1
+                return
+        self.records[survivor] = accumulator
+        self.parity[survivor] = self.row & 1
+        self.current.append((start_x, end_x, survivor))
+
+    def sweep(self, kind_after=None):
+        """Close the clusters of the previous line that did not continue."""
+        parity = self.row & 1
+        self.cost += 4 + 3 * len(self.merged_previous)
+        if self.previous:
+            self.cost += 2 + 2 * len(self.previous)
+        last_closes = False
+        for _, _, raw in self.previous:
+            label = self.resolve(raw)
+            last_closes = self.parity[label] != parity
+            if last_closes:
+                self.closes.append((CLOSE_CLUSTER, dict(self.records[label])))
+                self.parity[label] = parity
+                del self.records[label]
+                self.release(label)
+        self.cost += int(last_closes)
+        for label in self.merged_previous:
+            del self.forward[label]
+            self.release(label)
+        if self.line_dropped:
+            self.line_overruns += 1
+        self.previous = self.current
+        self.current = []
+        self.merged_previous = self.merged_now
+        self.merged_now = []
+        self.line_dropped = False
+        self.row += 1
+        self.prev_index = 0
+        self.prev_loaded = False
+
+    def frame_end(self):
+        self.line_dropped = False
+        self.cost += 1
+        self.sweep()
+        self.closes.append((CLOSE_FRAME_END, None))
+        self.reset_frame()
+
+    def frame_abort(self):
+        for _, _, raw in self.previous + self.current:
+            if raw in self.records:
+                del self.records[raw]
+            self.release(raw)
+        for label in self.merged_previous + self.merged_now:
+            del self.forward[label]
+            self.release(label)
+        self.closes.append((CLOSE_FRAME_ABORT, None))
+        self.reset_frame()
+
+    def token(self, token):
+        kind = token[0]
+        if kind == RUN:
+            _, _, start_x, end_x, total, moment = token
+            self.run(start_x, end_x, total, moment)
+        elif kind == LINE_END:
+            self.sweep()
+        elif kind == FRAME_END:
+            self.frame_end()
+        else:
+            self.frame_abort()
+
+
+def merge_tokens(tokens, merge=None):
+    merge = merge or ClusterMerge()
+    for token in tokens:
+        merge.token(token)
+    return merge
+
+
+def cycles(frame, config):
+    """Upper bound of the merge's cycles after the last pixel of a frame.
+
+    The runs of the last line may all arrive at its end, so the bound is the
+    work of the last line's runs, its line end and the frame end, counted by the
+    cycle costs of the specification. The merge is assumed to have finished
+    every earlier line.
+    """
+    tokens = frontend_tokens(frame, config)
+    line_ends = [i for i, token in enumerate(tokens) if token[0] == LINE_END]
+    last_line = line_ends[-2] + 1 if len(line_ends) > 1 else 0
+    merge = merge_tokens(tokens[:last_line])
+    merge.cost = 0
+    merge_tokens(tokens[last_line:], merge)
+    return merge.cost
+
+
+def close_stream(frame, config):
+    """Close entries (kind, record or None) and drop counts for one frame."""
+    merge = merge_tokens(frontend_tokens(frame, config))
+    drops = {"runs_dropped": merge.runs_dropped,
+             "clusters_dropped": merge.clusters_dropped,
+             "line_overruns": merge.line_overruns}
+    return merge.closes, drops
+
+
+# ----------------------------------------------------------------------------
+# Self-test on hand-made images
+# ----------------------------------------------------------------------------
+
+def image(text, lit=1000, dark=10):
+    rows = [line.strip() for line in text.strip().splitlines()]
+    return [[lit if c == "#" else dark for c in row] for row in rows]
+
+
+def brute_force(frame, config):
+    """Independent 8-connected labelling used only to check the self-test."""
+    height, width = config["height"], config["width"]
+    value = [[subtract(frame[y][x], config["background"]) for x in range(width)] for y in range(height)]
+    lit = [[value[y][x] > config["threshold"] for x in range(width)] for y in range(height)]
+    seen = [[False] * width for _ in range(height)]
+    clusters = []
+    for y in range(height):
+        for x in range(width):
+            if lit[y][x] and not seen[y][x]:
+                stack = [(y, x)]
+                seen[y][x] = True
+                pixels = []
+                while stack:
+                    cy, cx = stack.pop()
+                    pixels.append((cy, cx))
+                    for ny in (cy - 1, cy, cy + 1):
+                        for nx in (cx - 1, cx, cx + 1):
+                            if 0 <= ny < height and 0 <= nx < width and lit[ny][nx] and not seen[ny][nx]:
+                                seen[ny][nx] = True
+                                stack.append((ny, nx))
+                oy, ox = min(pixels)
+                clusters.append({
+                    "origin_x": ox, "origin_y": oy,
+                    "sum": sum(value[py][px] for py, px in pixels),
+                    "moment_x": sum(value[py][px] * (px - ox) for py, px in pixels),
+                    "moment_y": sum(value[py][px] * (py - oy) for py, px in pixels),
+                })
+    return clusters
+
+
+def _check(name, text, expected_order=None):
+    frame = image(text)
+    config = {"width": len(frame[0]), "height": len(frame), "threshold": 100, "background": 20}
+    closes, drops = close_stream(frame, config)
+    records = [record for kind, record in closes if kind == CLOSE_CLUSTER]
+    assert closes[-1][0] == CLOSE_FRAME_END, name
+    key = lambda r: (r["origin_y"], r["origin_x"])
+    assert sorted(records, key=key) == sorted(brute_force(frame, config), key=key), name
+    if expected_order is not None:
+        assert [(r["origin_x"], r["origin_y"]) for r in records] == expected_order, name
+    assert drops == {"runs_dropped": 0, "clusters_dropped": 0, "line_overruns": 0}, name
+    print(f"{name:28s} {len(records)} clusters, close order {[(r['origin_x'], r['origin_y']) for r in records]}")
+
+
+def self_test():
+    _check("U shape", """
+        #...#...
+        #...#...
+        #####...
+        ........
+    """, [(0, 0)])
+    _check("W shape", """
+        #.#.#.#.
+        #.#.#.#.
+        .#.#.#..
+        ........
+    """, [(0, 0)])
+    _check("two close on one line", """
+        ##....##
+        ##....##
+        ........
+        ...##...
+    """, [(0, 0), (6, 0), (3, 3)])
+    _check("frame edge", """
+        ......##
+        .......#
+        #.......
+        ##......
+    """, [(6, 0), (0, 2)])
+    _check("chain across lines", """
+        #.#.#.#...
+        #.#.#.#...
+        #.#.#.##..
+        #.#.###...
+        #.###.....
+        ###.......
+    """, [(0, 0)])
+
+    # label reuse: a pool of 256 labels, three frames of 200 separate spots each
+    frame = [[0] * 64 for _ in range(64)]
+    for y in range(0, 64, 3):
+        for x in range(0, 64, 2):
+            frame[y][x] = 1000
+    config = {"width": 64, "height": 64, "threshold": 100, "background": 20}
+    merge = ClusterMerge()
+    for _ in range(3):
+        merge_tokens(frontend_tokens(frame, config), merge)
+    spots = sum(1 for kind, _ in merge.closes if kind == CLOSE_CLUSTER)
+    assert spots == 3 * 22 * 32 and merge.clusters_dropped == 0
+    print(f"{'label reuse':28s} {spots} clusters over three frames, none dropped")
+
+    # abort: a half frame, then a full frame
+    merge = ClusterMerge()
+    tokens = frontend_tokens(frame, config)
+    merge_tokens(tokens[: len(tokens) // 2] + [(FRAME_ABORT,)], merge)
+    assert len(merge.free) == LABELS and merge.closes[-1][0] == CLOSE_FRAME_ABORT
+    print(f"{'frame abort':28s} all labels back in the pool")
+    print("model.frontend self-test passed")
+
+
+if __name__ == "__main__":
+    self_test()

@@ -1,0 +1,98 @@
+// ============================================================================
+// merge_label_pool.sv : free map of the 256 cluster labels
+// ============================================================================
+
+module merge_label_pool (
+    input  logic       clk,
+    input  logic       rst_n,
+
+    // Merge sequencer: allocate or free, never both in one cycle
+    input  logic       allocate,
+    input  logic       free,
+    input  logic [7:0] free_label,
+
+    // Centroid side: record read and release
+    input  logic       read_free,
+    input  logic [7:0] read_label,
+    input  logic       release_free,
+    input  logic [7:0] release_label,
+    output logic       read_hold,
+
+    output logic       available,
+    output logic [7:0] next_label,
+    output logic       settling
+);
+
+    logic [255:0] free_map;
+
+    // A release that meets a record read waits one cycle in a holding
+    // register, and record reads are refused while it is full.
+    logic       held;
+    logic [7:0] held_label;
+    logic       outer_free;
+    logic [7:0] outer_label;
+
+    assign read_hold   = held;
+    assign outer_free  = held | read_free | release_free;
+    assign outer_label = held ? held_label : (read_free ? read_label : release_label);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            held <= 1'b0;
+        else
+            held <= release_free & (held | read_free);
+
+    always_ff @(posedge clk)
+        if (release_free)
+            held_label <= release_label;
+
+    // Map update, one inner and one outer port
+    logic [7:0] inner_label;
+
+    assign inner_label = allocate ? next_label : free_label;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            free_map <= '1;
+        else
+            for (int i = 0; i < 256; i++)
+                if ((outer_free && outer_label == 8'(i)) || (free && inner_label == 8'(i)))
+                    free_map[i] <= 1'b1;
+                else if (allocate && inner_label == 8'(i))
+                    free_map[i] <= 1'b0;
+
+    // Lowest free label, two levels of sixteen
+    logic [15:0] group_free;
+    logic [3:0]  group_index [16];
+    logic [3:0]  first_group;
+    logic        any_free;
+
+    always_comb begin
+        for (int g = 0; g < 16; g++) begin
+            group_free[g]  = |free_map[16*g +: 16];
+            group_index[g] = 4'd0;
+            for (int i = 15; i >= 0; i--)
+                if (free_map[16*g + i])
+                    group_index[g] = 4'(i);
+        end
+        first_group = 4'd0;
+        for (int g = 15; g >= 0; g--)
+            if (group_free[g])
+                first_group = 4'(g);
+        any_free = |group_free;
+    end
+
+    // The encoder output is registered, so a label allocated in one cycle is
+    // not offered again before the second cycle after it.
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            available  <= 1'b0;
+            next_label <= '0;
+            settling   <= 1'b1;
+        end else begin
+            available  <= any_free & ~allocate;
+            next_label <= {first_group, group_index[first_group]};
+            settling   <= allocate | free | outer_free;
+        end
+
+endmodule

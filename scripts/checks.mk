@@ -1,0 +1,92 @@
+# ============================================================================
+# checks.mk : four-state, scan, clock-tree and current-density checks
+# ============================================================================
+
+# Included by the top-level Makefile, which sets BUILD and RESULTS
+
+CHECKS_WORK ?= $(BUILD)/checks
+SIGNOFF_RUN ?= $(BUILD)/signoff/aru
+
+# The final netlist, because scan_out is driven by the chains only after stitching
+XPROP_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_DB       ?= $(RESULTS)/3_place.odb
+CLOCK_DB      ?= $(RESULTS)/4_cts.odb
+CLOCK_SDC     ?= constraints/aru_func.sdc
+CLOCK_SPEF    ?=
+CLOCK_CORNERS ?= slow typ fast
+CLOCK_NAMES   ?= core_clk fabric_clk
+EM_DB         ?= $(SIGNOFF_RUN)/layout/final.odb
+EM_IR         ?= $(SIGNOFF_RUN)/ir
+TECH_LEF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# The specification's clock-tree limits, at every corner
+CLOCK_MAX_INSERTION_NS := 2.7
+CLOCK_MAX_SKEW_NS      := 0.6
+
+.PHONY: check-xprop check-scan check-clock check-em check-own-bad
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+check-xprop:
+	python3 scripts/xcheck/xcheck.py $(XPROP_NETLIST) --work $(CHECKS_WORK)/xprop
+
+check-scan:
+	python3 scripts/scan_flush/scan_flush.py $(SCAN_DB) --work $(CHECKS_WORK)/scan
+
+# One session a corner; every corner is reported before the target fails
+check-clock:
+	@mkdir -p $(CHECKS_WORK)/clock
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    log=$(CHECKS_WORK)/clock/$$corner.log; \
+	    env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+	        CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	        CLOCK_CORNER=$$corner CLOCK_NAMES="$(CLOCK_NAMES)" \
+	        CLOCK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
+	        openroad -exit -no_init -threads 2 scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(check-clock|    )' $$log || echo "check-clock FAIL: no result at the $$corner corner, see $$log"; \
+	    grep -q '^check-clock PASS' $$log || status=1; \
+	done; \
+	exit $$status
+
+check-em:
+	openroad -exit -no_init -python scripts/current_density.py $(EM_DB) $(TECH_LEF) $(EM_IR)
+
+# ----------------------------------------------------------------------------
+# Each check fails once on a bad input
+# ----------------------------------------------------------------------------
+
+BAD_WORK = $(CHECKS_WORK)/bad
+
+check-own-bad:
+	@mkdir -p $(BAD_WORK)
+
+	# hresp from a flop that never resets
+	! python3 scripts/xcheck/xcheck.py tests/cases/xcheck_unreset_hresp.v --work $(BAD_WORK)/xprop \
+	    > $(BAD_WORK)/xprop.log 2>&1
+	grep -q 'hresp .* unknown in' $(BAD_WORK)/xprop.log
+
+	# one scan flop with its scan enable tied low
+	env SCAN_DB=$(SCAN_DB) SCAN_BAD_DB=$(BAD_WORK)/scan.odb \
+	    openroad -exit -no_init tests/cases/scan_enable_cut.tcl > $(BAD_WORK)/scan_cut.log 2>&1
+	! python3 scripts/scan_flush/scan_flush.py $(BAD_WORK)/scan.odb --work $(BAD_WORK)/scan \
+	    > $(BAD_WORK)/scan.log 2>&1
+	grep -q 'check-scan FAIL: chain [0-9]* gave' $(BAD_WORK)/scan.log
+
+	# the placed database, which has no clock tree yet
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock CLOCK_DB=$(SCAN_DB) CLOCK_CORNERS=slow \
+	    CHECKS_WORK=$(BAD_WORK) > $(BAD_WORK)/clock.log 2>&1
+	grep -q 'check-clock FAIL: core_clk' $(BAD_WORK)/clock.log
+
+	# the solver's currents scaled by a thousand
+	mkdir -p $(BAD_WORK)/ir
+	for file in $(EM_IR)/*.current.csv; do \
+	    awk -F, -v OFS=, 'NR > 1 { $$7 = $$7 * 1000 } { print }' $$file > $(BAD_WORK)/ir/$$(basename $$file) || exit 1; \
+	done
+	! openroad -exit -no_init -python scripts/current_density.py $(EM_DB) $(TECH_LEF) $(BAD_WORK)/ir \
+	    > $(BAD_WORK)/em.log 2>&1
+	grep -q 'check-em FAIL: worst' $(BAD_WORK)/em.log
+
+	@echo "check-own-bad PASS: each own check failed on its bad input"

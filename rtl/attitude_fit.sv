@@ -1,0 +1,844 @@
+// ============================================================================
+// attitude_fit.sv : correspondences, triangle check and quaternion solver
+// ============================================================================
+
+module attitude_fit
+    import aru_pkg::*;
+(
+    input  logic                 clk,
+    input  logic                 rst_n,
+
+    input  logic                 vote_done,
+    input  logic [5:0]           star_count,
+    input  logic                 frame_parity,
+    input  logic                 previous_valid,
+    input  registration_config_t registration_config,
+
+    output logic                 cc_read_request,
+    output logic [8:0]           cc_read_address,
+    input  logic [31:0]          cc_read_data,
+
+    output logic                 uv_read_request,
+    output logic [7:0]           uv_read_address,
+    input  logic                 uv_read_grant,
+    input  logic [63:0]          uv_read_data,
+
+    output logic                 scan_done,
+    output logic                 fit_done,
+    output logic [95:0]          quaternion,
+    output logic [7:0]           match_count,
+    output logic [3:0]           result_code,
+    output logic                 busy
+);
+
+    localparam int ITERATIONS  = 24;
+    localparam int MATRIX_BITS = 29;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        SCAN,
+        TRIANGLE,
+        ACCUMULATE,
+        FORM,
+        ITERATE,
+        SOLVE,
+        FINISH
+    } state_t;
+
+    typedef enum logic [2:0] {
+        KIND_COSINE_CURRENT,
+        KIND_COSINE_PREVIOUS,
+        KIND_PROFILE,
+        KIND_MAGNITUDE,
+        KIND_NORMALIZE,
+        KIND_SQUARE,
+        KIND_SUM
+    } kind_t;
+
+    typedef enum logic [1:0] {
+        OPERAND_FULL,
+        OPERAND_LOW,
+        OPERAND_HIGH
+    } operand_t;
+
+    typedef struct packed {
+        logic       valid;
+        logic       high;
+        logic       first;
+        logic       last;
+        logic       preload;
+        logic       term;
+        logic [3:0] term_select;
+        logic       term_negate;
+        logic [3:0] destination;
+        kind_t      kind;
+    } tag_t;
+
+    // ------------------------------------------------------------------------
+    // Entry tables of the symmetric 4 x 4 matrices
+    // ------------------------------------------------------------------------
+
+    function automatic logic [3:0] entry_of(input logic [1:0] i, input logic [1:0] j);
+        logic [1:0] low;
+        logic [1:0] high;
+        low  = (i < j) ? i : j;
+        high = (i < j) ? j : i;
+        case ({low, high})
+            4'b00_00: return 4'd0;
+            4'b00_01: return 4'd1;
+            4'b00_10: return 4'd2;
+            4'b00_11: return 4'd3;
+            4'b01_01: return 4'd4;
+            4'b01_10: return 4'd5;
+            4'b01_11: return 4'd6;
+            4'b10_10: return 4'd7;
+            4'b10_11: return 4'd8;
+            default:  return 4'd9;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] row_of(input logic [3:0] e);
+        case (e)
+            4'd0, 4'd1, 4'd2, 4'd3: return 4'd0;
+            4'd4, 4'd5, 4'd6:       return 4'd1;
+            4'd7, 4'd8:             return 4'd2;
+            default:                return 4'd3;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] column_of(input logic [3:0] e);
+        case (e)
+            4'd0:             return 4'd0;
+            4'd1, 4'd4:       return 4'd1;
+            4'd2, 4'd5, 4'd7: return 4'd2;
+            default:          return 4'd3;
+        endcase
+    endfunction
+
+    // Terms of K + W I from the profile matrix, {destination, select, negate,
+    // first, last}. Select 9 is the weight sum, select 3x+y is B(x, y).
+    function automatic logic [10:0] form_term(input logic [4:0] p);
+        case (p)
+            5'd0:    return {4'd0, 4'd0, 1'b0, 1'b1, 1'b0};
+            5'd1:    return {4'd0, 4'd4, 1'b0, 1'b0, 1'b0};
+            5'd2:    return {4'd0, 4'd8, 1'b0, 1'b0, 1'b0};
+            5'd3:    return {4'd0, 4'd9, 1'b0, 1'b0, 1'b1};
+            5'd4:    return {4'd1, 4'd5, 1'b0, 1'b1, 1'b0};
+            5'd5:    return {4'd1, 4'd7, 1'b1, 1'b0, 1'b1};
+            5'd6:    return {4'd2, 4'd6, 1'b0, 1'b1, 1'b0};
+            5'd7:    return {4'd2, 4'd2, 1'b1, 1'b0, 1'b1};
+            5'd8:    return {4'd3, 4'd1, 1'b0, 1'b1, 1'b0};
+            5'd9:    return {4'd3, 4'd3, 1'b1, 1'b0, 1'b1};
+            5'd10:   return {4'd4, 4'd0, 1'b0, 1'b1, 1'b0};
+            5'd11:   return {4'd4, 4'd4, 1'b1, 1'b0, 1'b0};
+            5'd12:   return {4'd4, 4'd8, 1'b1, 1'b0, 1'b0};
+            5'd13:   return {4'd4, 4'd9, 1'b0, 1'b0, 1'b1};
+            5'd14:   return {4'd5, 4'd1, 1'b0, 1'b1, 1'b0};
+            5'd15:   return {4'd5, 4'd3, 1'b0, 1'b0, 1'b1};
+            5'd16:   return {4'd6, 4'd2, 1'b0, 1'b1, 1'b0};
+            5'd17:   return {4'd6, 4'd6, 1'b0, 1'b0, 1'b1};
+            5'd18:   return {4'd7, 4'd0, 1'b1, 1'b1, 1'b0};
+            5'd19:   return {4'd7, 4'd4, 1'b0, 1'b0, 1'b0};
+            5'd20:   return {4'd7, 4'd8, 1'b1, 1'b0, 1'b0};
+            5'd21:   return {4'd7, 4'd9, 1'b0, 1'b0, 1'b1};
+            5'd22:   return {4'd8, 4'd5, 1'b0, 1'b1, 1'b0};
+            5'd23:   return {4'd8, 4'd7, 1'b0, 1'b0, 1'b1};
+            5'd24:   return {4'd9, 4'd0, 1'b1, 1'b1, 1'b0};
+            5'd25:   return {4'd9, 4'd4, 1'b1, 1'b0, 1'b0};
+            5'd26:   return {4'd9, 4'd8, 1'b0, 1'b0, 1'b0};
+            default: return {4'd9, 4'd9, 1'b0, 1'b0, 1'b1};
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Registration inputs and state
+    // ------------------------------------------------------------------------
+
+    state_t      state;
+    logic [6:0]  step;
+    logic [4:0]  iteration;
+    logic [5:0]  stars;
+    logic [5:0]  count;
+    logic        parity;
+    logic [16:0] tolerance;
+    logic        failed;
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE && vote_done) begin
+            stars     <= registration_config.stars;
+            count     <= star_count;
+            parity    <= frame_parity;
+            tolerance <= {registration_config.angle_step, 1'b0};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Counter scan and correspondence list
+    // ------------------------------------------------------------------------
+
+    logic            scan_start;
+    logic            reads_done;
+    logic            collect_done;
+    logic [5:0]      accepted;
+    logic [2:0][5:0] top_current;
+    logic [2:0][5:0] top_previous;
+    logic            list_valid;
+    logic [5:0]      list_current;
+    logic [5:0]      list_previous;
+    logic            list_next;
+
+    fit_scan u_scan (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .start           (scan_start),
+        .star_count      (count),
+        .stars           (stars),
+        .cc_read_request (cc_read_request),
+        .cc_read_address (cc_read_address),
+        .cc_read_data    (cc_read_data),
+        .reads_done      (reads_done),
+        .collect_done    (collect_done),
+        .match_count     (accepted),
+        .top_current     (top_current),
+        .top_previous    (top_previous),
+        .list_valid      (list_valid),
+        .list_current    (list_current),
+        .list_previous   (list_previous),
+        .list_next       (list_next)
+    );
+
+    // ------------------------------------------------------------------------
+    // Vector reads
+    // ------------------------------------------------------------------------
+
+    logic       read_request;
+    logic       read_previous;
+    logic [5:0] read_star;
+    logic [3:0] read_destination;
+    logic       stall;
+
+    logic       return_valid [2];
+    logic [3:0] return_destination [2];
+
+    assign uv_read_request = read_request;
+    assign uv_read_address = {read_previous ? ~parity : parity, 1'b0, read_star};
+    assign stall           = read_request && !uv_read_grant;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            return_valid[0] <= 1'b0;
+            return_valid[1] <= 1'b0;
+        end else begin
+            return_valid[0] <= read_request && uv_read_grant;
+            return_valid[1] <= return_valid[0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        return_destination[0] <= read_destination;
+        return_destination[1] <= return_destination[0];
+    end
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+
+    tag_t       issue;
+    operand_t   operand_mode;
+    logic [3:0] operand_a;
+    logic [3:0] operand_b;
+    logic [1:0] column;
+    logic [1:0] solve_index;
+    logic [1:0] next_index;
+    logic       root_start;
+    logic       root_done;
+    logic       divide_start;
+    logic       divide_done;
+    logic       clear_wide;
+    logic       latch_shift;
+    logic       normalize_wide;
+    logic [3:0] normalize_index;
+
+    logic [3:0] iterate_entry;
+    logic [1:0] iterate_inner;
+    logic [4:0] form_index;
+    logic [10:0] form_entry;
+    logic [4:0] triangle_index;
+    logic [1:0] triangle_pair;
+    logic [1:0] triangle_axis;
+    logic [3:0] accumulate_index;
+    logic [1:0] accumulate_row;
+    logic [1:0] accumulate_column;
+    logic [2:0] solve_issue;
+
+    assign iterate_entry  = step[6:3];
+    assign iterate_inner  = step[2:1];
+    assign form_index     = (step < 7'd34) ? step[4:0] : 5'(step - 7'd34);
+    assign form_entry     = form_term(form_index);
+    assign triangle_index = (step < 7'd19) ? 5'(step - 7'd5) : 5'(step - 7'd19);
+    assign triangle_pair  = 2'(triangle_index / 5'd3);
+    assign triangle_axis  = 2'(triangle_index % 5'd3);
+    assign accumulate_index  = 4'(step - 7'd4);
+    assign accumulate_row    = 2'(accumulate_index / 4'd3);
+    assign accumulate_column = 2'(accumulate_index % 4'd3);
+    assign solve_issue       = 3'(step - 7'd1);
+
+    always_comb begin
+        issue            = '0;
+        operand_mode     = OPERAND_FULL;
+        operand_a        = '0;
+        operand_b        = '0;
+        read_request     = 1'b0;
+        read_previous    = 1'b0;
+        read_star        = '0;
+        read_destination = '0;
+        list_next        = 1'b0;
+        clear_wide       = 1'b0;
+        latch_shift      = 1'b0;
+        normalize_wide   = 1'b0;
+        normalize_index  = 4'(step - 7'd86);
+
+        case (state)
+            TRIANGLE: begin
+                if (step < 7'd3 || (step >= 7'd14 && step < 7'd17)) begin
+                    read_request     = 1'b1;
+                    read_previous    = step >= 7'd14;
+                    read_star        = (step >= 7'd14) ? top_previous[2'(step - 7'd14)]
+                                                       : top_current[2'(step)];
+                    read_destination = (step >= 7'd14) ? 4'(7'd3 * (step - 7'd14))
+                                                       : 4'(7'd3 * step);
+                end
+                if ((step >= 7'd5 && step < 7'd14) || (step >= 7'd19 && step < 7'd28)) begin
+                    issue.valid       = 1'b1;
+                    issue.first       = triangle_axis == 2'd0;
+                    issue.last        = triangle_axis == 2'd2;
+                    issue.destination = {2'b00, triangle_pair};
+                    issue.kind        = (step < 7'd14) ? KIND_COSINE_CURRENT : KIND_COSINE_PREVIOUS;
+                    operand_a         = (triangle_pair == 2'd2) ? 4'(3 + triangle_axis)
+                                                                : 4'(triangle_axis);
+                    operand_b         = (triangle_pair == 2'd0) ? 4'(3 + triangle_axis)
+                                                                : 4'(6 + triangle_axis);
+                end
+                clear_wide = step == 7'd34 && !failed;
+            end
+
+            ACCUMULATE: begin
+                if (step < 7'd2) begin
+                    read_request     = 1'b1;
+                    read_previous    = step == 7'd1;
+                    read_star        = (step == 7'd1) ? list_previous : list_current;
+                    read_destination = (step == 7'd1) ? 4'd3 : 4'd0;
+                    list_next        = step == 7'd1 && uv_read_grant;
+                end
+                if (step >= 7'd4 && step < 7'd13) begin
+                    issue.valid       = 1'b1;
+                    issue.first       = 1'b1;
+                    issue.last        = 1'b1;
+                    issue.preload     = 1'b1;
+                    issue.destination = accumulate_index;
+                    issue.kind        = KIND_PROFILE;
+                    operand_a         = 4'(accumulate_row);
+                    operand_b         = 4'(3 + accumulate_column);
+                end
+            end
+
+            FORM: begin
+                if (step < 7'd28 || (step >= 7'd34 && step < 7'd62)) begin
+                    issue.valid       = 1'b1;
+                    issue.term        = 1'b1;
+                    issue.destination = form_entry[10:7];
+                    issue.term_select = form_entry[6:3];
+                    issue.term_negate = form_entry[2];
+                    issue.first       = form_entry[1];
+                    issue.last        = form_entry[0];
+                    issue.kind        = (step < 7'd28) ? KIND_MAGNITUDE : KIND_NORMALIZE;
+                end
+                latch_shift = step == 7'd33;
+            end
+
+            ITERATE: begin
+                if (step < 7'd80) begin
+                    issue.valid       = 1'b1;
+                    issue.high        = step[0];
+                    issue.first       = iterate_inner == 2'd0 && !step[0];
+                    issue.last        = iterate_inner == 2'd3 && step[0];
+                    issue.destination = iterate_entry;
+                    issue.kind        = KIND_SQUARE;
+                    operand_mode      = step[0] ? OPERAND_HIGH : OPERAND_LOW;
+                    operand_a         = entry_of(2'(row_of(iterate_entry)), iterate_inner);
+                    operand_b         = entry_of(iterate_inner, 2'(column_of(iterate_entry)));
+                end
+                latch_shift    = step == 7'd85;
+                normalize_wide = step >= 7'd86 && step < 7'd96;
+            end
+
+            SOLVE: begin
+                operand_a = entry_of(next_index, column);
+                if (step >= 7'd1 && step < 7'd9) begin
+                    issue.valid       = 1'b1;
+                    issue.high        = solve_issue[0];
+                    issue.first       = solve_issue == 3'd0;
+                    issue.last        = solve_issue == 3'd7;
+                    issue.kind        = KIND_SUM;
+                    operand_mode      = solve_issue[0] ? OPERAND_HIGH : OPERAND_LOW;
+                    operand_a         = entry_of(solve_issue[2:1], column);
+                    operand_b         = entry_of(solve_issue[2:1], column);
+                end
+            end
+
+            default: begin
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Registers of the 4 x 4 matrix (31 bits) and wide accumulators (41 bits).
+    // During the triangle check and the accumulation the matrix entries hold
+    // vector components, and the wide entries the cosines and then B.
+    // ------------------------------------------------------------------------
+
+    logic signed [30:0] matrix [10];
+    logic signed [40:0] wide   [10];
+
+    // ------------------------------------------------------------------------
+    // Multiply and accumulate pipeline
+    // ------------------------------------------------------------------------
+
+    logic signed [30:0] multiplier_a;
+    logic signed [18:0] multiplier_b;
+    logic signed [30:0] selected_a;
+    logic signed [30:0] selected_b;
+    logic signed [49:0] product;
+    logic signed [40:0] wide_read;
+    logic signed [63:0] addend;
+    logic signed [40:0] preset;
+    logic signed [63:0] accumulator;
+    logic signed [63:0] base;
+    logic signed [63:0] addend_signed;
+    tag_t               tag_issue;
+    tag_t               tag_partial;
+    tag_t               tag_product;
+    tag_t               tag_addend;
+    tag_t               tag_sum;
+
+    assign selected_a = matrix[operand_a];
+    assign selected_b = matrix[operand_b];
+
+    always_ff @(posedge clk) begin
+        multiplier_a <= selected_a;
+        case (operand_mode)
+            OPERAND_LOW:  multiplier_b <= {1'b0, selected_b[17:0]};
+            OPERAND_HIGH: multiplier_b <= 19'(signed'(selected_b[30:18]));
+            default:      multiplier_b <= selected_b[18:0];
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_issue   <= '0;
+            tag_partial <= '0;
+            tag_product <= '0;
+            tag_addend  <= '0;
+            tag_sum     <= '0;
+        end else begin
+            tag_issue   <= issue;
+            tag_partial <= tag_issue;
+            tag_product <= tag_partial;
+            tag_addend  <= tag_product;
+            tag_sum     <= tag_addend;
+        end
+    end
+
+    fit_multiplier u_multiplier (
+        .clk     (clk),
+        .a       (multiplier_a),
+        .b       (multiplier_b),
+        .product (product)
+    );
+
+    // Rounding after a squaring takes the wide entry registered in the cycle
+    // before, so the read mux and the rounding adder are in separate cycles
+    logic       normalize_write;
+    logic [3:0] write_index;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            normalize_write <= 1'b0;
+        end else begin
+            normalize_write <= normalize_wide;
+        end
+    end
+
+    always_ff @(posedge clk)
+        write_index <= normalize_index;
+
+    // One wide read a cycle: the term of K + W I, the B entry that a product
+    // adds to, or the entry being rounded after a squaring
+    assign wide_read = wide[normalize_wide ? normalize_index :
+                           (tag_product.term ? tag_product.term_select : tag_product.destination)];
+
+    always_ff @(posedge clk) begin
+        preset <= wide_read;
+        if (tag_product.term && tag_product.term_select == 4'd9) begin
+            addend <= 64'(accepted) <<< 34;
+        end else if (tag_product.term) begin
+            addend <= 64'(wide_read);
+        end else if (tag_product.high) begin
+            addend <= 64'(product) <<< 18;
+        end else begin
+            addend <= 64'(product);
+        end
+    end
+
+    // A negative term is added as its complement with a carry in
+    always_comb begin
+        if (!tag_addend.first) begin
+            base = accumulator;
+        end else if (tag_addend.preload) begin
+            base = 64'(preset);
+        end else begin
+            base = '0;
+        end
+        addend_signed = tag_addend.term_negate ? ~addend : addend;
+    end
+
+    always_ff @(posedge clk) begin
+        if (tag_addend.valid) begin
+            accumulator <= base + addend_signed + 64'(tag_addend.term_negate);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Write-back
+    // ------------------------------------------------------------------------
+
+    logic signed [63:0] stored;
+    logic signed [44:0] cosine_sum;
+    logic signed [19:0] cosine;
+    logic               compare_valid;
+    logic signed [19:0] previous_cosine;
+    logic [1:0]         compare_side;
+    logic signed [20:0] cosine_change;
+    logic [20:0]        cosine_distance;
+    logic signed [44:0] magnitude_in;
+    logic [43:0]        magnitude_abs;
+    logic [43:0]        magnitude;
+    logic [4:0]         shift;
+    logic [5:0]         length;
+    logic signed [44:0] round_in;
+    logic signed [44:0] round_shifted;
+    logic signed [30:0] rounded;
+    logic               writeback;
+
+    assign writeback  = tag_sum.valid && tag_sum.last;
+    assign stored     = accumulator >>> 27;
+    assign cosine_sum = 45'(accumulator) + 45'sd65536;
+
+    always_comb begin
+        cosine = 20'(cosine_sum >>> 17);
+        if (cosine > 20'sd131072) begin
+            cosine = 20'sd131072;
+        end else if (cosine < -20'sd131072) begin
+            cosine = -20'sd131072;
+        end
+    end
+
+    // The previous-frame cosine is registered before the compare to keep the
+    // rounding and the difference in separate cycles
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            compare_valid <= 1'b0;
+        end else begin
+            compare_valid <= writeback && tag_sum.kind == KIND_COSINE_PREVIOUS;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        previous_cosine <= cosine;
+        compare_side    <= tag_sum.destination[1:0];
+    end
+
+    assign cosine_change   = 21'(previous_cosine) - 21'(wide[compare_side]);
+    assign cosine_distance = cosine_change[20] ? 21'(-cosine_change) : 21'(cosine_change);
+
+    assign magnitude_in  = (tag_sum.kind == KIND_SQUARE) ? 45'(stored) : 45'(accumulator);
+    assign magnitude_abs = magnitude_in[44] ? 44'(-magnitude_in) : 44'(magnitude_in);
+
+    always_comb begin
+        length = '0;
+        for (int b = 0; b < 44; b++) begin
+            if (magnitude[b]) begin
+                length = 6'(b + 1);
+            end
+        end
+    end
+
+    // Rounding to 29 magnitude bits, from the accumulator while the shifted
+    // matrix is formed and from the wide entries after every squaring
+    assign round_in      = normalize_write ? 45'(preset) : 45'(accumulator);
+    assign round_shifted = (shift == 5'd0) ? round_in : (round_in >>> (shift - 5'd1)) + 45'sd1;
+    assign rounded       = (shift == 5'd0) ? 31'(round_in) : 31'(round_shifted >>> 1);
+
+    always_ff @(posedge clk) begin
+        if (clear_wide) begin
+            for (int e = 0; e < 10; e++) begin
+                wide[e] <= '0;
+            end
+        end else if (writeback) begin
+            case (tag_sum.kind)
+                KIND_COSINE_CURRENT: wide[tag_sum.destination] <= 41'(cosine);
+                KIND_PROFILE:        wide[tag_sum.destination] <= accumulator[40:0];
+                KIND_SQUARE:         wide[tag_sum.destination] <= stored[40:0];
+                default: begin
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (latch_shift) begin
+            magnitude <= '0;
+            shift     <= (length > 6'(MATRIX_BITS)) ? 5'(length - 6'(MATRIX_BITS)) : 5'd0;
+        end else if (state == IDLE) begin
+            magnitude <= '0;
+        end else if (writeback && (tag_sum.kind == KIND_MAGNITUDE || tag_sum.kind == KIND_SQUARE)) begin
+            magnitude <= magnitude | magnitude_abs;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (return_valid[1]) begin
+            matrix[return_destination[1]]        <= 31'(signed'(uv_read_data[18:0]));
+            matrix[return_destination[1] + 4'd1] <= 31'(signed'(uv_read_data[37:19]));
+            matrix[return_destination[1] + 4'd2] <= 31'(signed'(uv_read_data[56:38]));
+        end else if (normalize_write) begin
+            matrix[write_index] <= rounded;
+        end else if (writeback && tag_sum.kind == KIND_NORMALIZE) begin
+            matrix[tag_sum.destination] <= rounded;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (state == TRIANGLE && step == 7'd0) begin
+            failed <= 1'b0;
+        end else if (compare_valid && cosine_distance > 21'(tolerance)) begin
+            failed <= 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Square root, division and sign
+    // ------------------------------------------------------------------------
+
+    logic [30:0]        root;
+    logic [22:0]        quotient;
+    logic [30:0]        next_abs;
+    logic               divide_negative;
+    logic signed [23:0] result [4];
+    logic               sign_known;
+    logic               column_negative;
+
+    assign root_start   = writeback && tag_sum.kind == KIND_SUM;
+    assign next_index   = root_done ? 2'd0 : solve_index + 2'd1;
+    assign next_abs     = selected_a[30] ? 31'(-selected_a) : 31'(selected_a);
+    assign divide_start = root_done || divide_done && solve_index != 2'd3;
+
+    // The column is negated when its first nonzero entry is negative, found
+    // while the squares are issued in the order q0 to q3
+    always_ff @(posedge clk) begin
+        if (state == SOLVE && step == 7'd0) begin
+            sign_known      <= 1'b0;
+            column_negative <= 1'b0;
+        end else if (issue.valid && issue.kind == KIND_SUM && !issue.high &&
+                     !sign_known && selected_a != 31'sd0) begin
+            sign_known      <= 1'b1;
+            column_negative <= selected_a[30];
+        end
+        if (divide_start) begin
+            divide_negative <= selected_a[30] ^ column_negative;
+        end
+    end
+
+    fit_root u_root (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .start (root_start),
+        .value (accumulator[61:0]),
+        .root  (root),
+        .done  (root_done)
+    );
+
+    fit_divider u_divider (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .start     (divide_start),
+        .numerator (next_abs),
+        .divisor   (root),
+        .quotient  (quotient),
+        .done      (divide_done)
+    );
+
+    always_ff @(posedge clk) begin
+        if (state == IDLE && vote_done) begin
+            for (int q = 0; q < 4; q++) begin
+                result[q] <= '0;
+            end
+        end else if (divide_done) begin
+            result[solve_index] <= divide_negative ? -24'(quotient) : 24'(quotient);
+        end
+    end
+
+    // Column of the largest diagonal entry, ties to the lower index
+    logic [1:0] best_column;
+
+    logic signed [30:0] best_low;
+    logic signed [30:0] best_middle;
+    logic               pick_one;
+    logic               pick_two;
+    logic               pick_three;
+
+    assign pick_one    = matrix[4] > matrix[0];
+    assign best_low    = pick_one ? matrix[4] : matrix[0];
+    assign pick_two    = matrix[7] > best_low;
+    assign best_middle = pick_two ? matrix[7] : best_low;
+    assign pick_three  = matrix[9] > best_middle;
+    assign best_column = pick_three ? 2'd3 : (pick_two ? 2'd2 : (pick_one ? 2'd1 : 2'd0));
+
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+
+    logic [3:0] code;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_start <= 1'b0;
+        end else begin
+            scan_start <= state == IDLE && vote_done && previous_valid;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state       <= IDLE;
+            step        <= '0;
+            iteration   <= '0;
+            code        <= '0;
+            column      <= '0;
+            solve_index <= '0;
+        end else begin
+            case (state)
+                IDLE: begin
+                    step <= '0;
+                    if (vote_done) begin
+                        state <= previous_valid ? SCAN : FINISH;
+                        code  <= 4'd3;
+                    end
+                end
+
+                SCAN: begin
+                    if (collect_done) begin
+                        if (accepted < 6'd3) begin
+                            state <= FINISH;
+                            code  <= 4'd1;
+                        end else begin
+                            state <= TRIANGLE;
+                        end
+                    end
+                end
+
+                TRIANGLE: begin
+                    if (!stall) begin
+                        step <= step + 7'd1;
+                    end
+                    if (step == 7'd34) begin
+                        step <= '0;
+                        if (failed) begin
+                            state <= FINISH;
+                            code  <= 4'd2;
+                        end else begin
+                            state <= ACCUMULATE;
+                        end
+                    end
+                end
+
+                ACCUMULATE: begin
+                    if (!stall) begin
+                        step <= step + 7'd1;
+                    end
+                    if (step == 7'd12 && list_valid) begin
+                        step <= '0;
+                    end else if (step == 7'd17) begin
+                        step  <= '0;
+                        state <= FORM;
+                    end
+                end
+
+                FORM: begin
+                    step <= step + 7'd1;
+                    if (step == 7'd66) begin
+                        step      <= '0;
+                        iteration <= '0;
+                        state     <= ITERATE;
+                    end
+                end
+
+                ITERATE: begin
+                    step <= step + 7'd1;
+                    if (step == 7'd96) begin
+                        step      <= '0;
+                        iteration <= iteration + 5'd1;
+                        if (iteration == 5'(ITERATIONS - 1)) begin
+                            state <= SOLVE;
+                        end
+                    end
+                end
+
+                SOLVE: begin
+                    if (step == 7'd0) begin
+                        column      <= best_column;
+                        solve_index <= '0;
+                        step        <= 7'd1;
+                    end else if (step < 7'd9) begin
+                        step <= step + 7'd1;
+                    end else if (divide_done) begin
+                        solve_index <= solve_index + 2'd1;
+                        if (solve_index == 2'd3) begin
+                            state <= FINISH;
+                            code  <= 4'd0;
+                        end
+                    end
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_done   <= 1'b0;
+            fit_done    <= 1'b0;
+            quaternion  <= '0;
+            match_count <= '0;
+            result_code <= '0;
+        end else begin
+            scan_done <= reads_done || state == IDLE && vote_done && !previous_valid;
+            fit_done  <= state == FINISH;
+            if (state == FINISH) begin
+                quaternion  <= {result[3], result[2], result[1], result[0]};
+                match_count <= (code == 4'd3) ? 8'd0 : 8'(accepted);
+                result_code <= code;
+            end
+        end
+    end
+
+    assign busy = state != IDLE || scan_done || fit_done;
+
+endmodule

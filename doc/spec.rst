@@ -1,0 +1,159 @@
+==========================================
+ARU attitude registration unit, macro spec
+==========================================
+
+.. sectnum::
+
+Design
+======
+
+The attitude registration unit (ARU) takes the pixel stream of one optical head, finds the
+stars in every frame, and measures the rotation between consecutive frames as a unit
+quaternion. It is hardened once as an IHP SG13G2 macro, level and top module ``aru``, and
+the star-tracker chip places three instances side by side, one per head. Results leave on
+a record chain that runs from the west edge to the east edge through every instance.
+Software configures the unit and reads its results over an AHB-Lite slave.
+
+The pixel side runs in step with the sensor and is never stalled. Everything after the
+cluster merge works from queues and SRAM, so registration of a frame can use the time
+that its budget allows and overlaps the pixels of the next frame.
+
+The macro contains five processing units, the result chain, the host interface and a
+sequencer. The units are listed below in data-flow order.
+
+============================  =========================  ==========================================================
+Unit                          Module                     Work
+============================  =========================  ==========================================================
+Pixel front-end               ``pixel_frontend``         background subtraction, threshold, runs, run moments
+Cluster merge                 ``cluster_merge``          8-connected merge of runs into clusters, labels, closing
+Centroid and vectors          ``centroid_vectors``       spot table, N brightest, centroids, unit vectors
+Pair voting                   ``pair_vote``              pair cosines, angle bins, correspondence counters
+Fit                           ``attitude_fit``           correspondences, triangle check, quaternion
+Result chain                  ``result_chain``           record pass-through and insertion of own packets
+Host interface                ``ahb_slave``,             AHB-Lite slave, registers, crossings
+                              ``register_file``
+Sequencer                     ``frame_sequencer``        frame phases, configuration, status, clock-gate enables
+============================  =========================  ==========================================================
+
+What is seen at the ports and registers is specified in the interface description
+(doc/interface.rst). This document specifies the processing, the memories, the clocks and
+the physical plan.
+
+Main figures
+------------
+
+The main figures of the macro are given below. The reference model (``model/aru.py``)
+computes every result bit for bit from the rules of this document.
+
+==================================  ===========================================================
+Figure                              Value
+==================================  ===========================================================
+Core clock ``core_clk``             120 MHz (8.333 ns), the sensor's pixel-pair clock
+Fabric clock ``fabric_clk``         50 MHz (20 ns), asynchronous to the core clock
+Scan shift                          25 MHz (40 ns) on both clocks
+Pixel rate                          two 12-bit pixels a cycle, never back-pressured
+Frame size                          up to 2048 x 2048 at up to 50 Hz
+Stars used for registration (N)     ``MAX_STARS`` = 32 in hardware, 3 to ``MAX_STARS`` by register
+Registration time                   within 40,000 cycles at N = 32, scaled by N squared
+Memories                            eight IHP SRAM macros
+Standard cells                      about 33,000 (estimate of the specification)
+==================================  ===========================================================
+
+Clocks and resets
+=================
+
+Every core unit runs on ``core_clk`` through its own clock gate (``clock_gate``, on
+sg13g2_slgcp_1), whose enable the unit raises while it has work and whose test enable is
+``scan_en``. The result chain is clocked by ``core_clk`` too, and the chip gives every
+instance the same clock, so the hop between abutted instances is synchronous.
+``fabric_clk`` clocks only the AHB slave and the register file.
+
+``core_rst_n`` is asserted asynchronously and released through a ``reset_sync`` wrapper.
+``test_mode`` bypasses the synchronizer, so scan controls the reset from the pin.
+``fabric_rst_n`` follows the AHB convention: the chip asserts it asynchronously and releases
+it synchronously to ``fabric_clk``, so the slave uses it directly and it is timed by
+recovery and removal checks. A reset of one domain alone is defined in the interface
+description.
+
+The crossings between the two clocks are listed below. Every synchronizer is a
+``sync_2ff`` wrapper.
+
+==========================  ==============  ====================================================
+Crossing                    Direction       Scheme
+==========================  ==============  ====================================================
+Configuration snapshot      fabric to core  four-phase request and acknowledge, held data
+Status snapshot             core to fabric  four-phase request and acknowledge, held data
+Spot-list read              fabric to core  four-phase request and acknowledge, held data
+Core reset state            core to fabric  two-flop synchronizer
+==========================  ==============  ====================================================
+
+.. include:: spec/frontend.rst
+
+.. include:: spec/centroid.rst
+
+.. include:: spec/vote.rst
+
+.. include:: spec/fit.rst
+
+Memories
+========
+
+The eight memories are IHP SRAM macros, each behind a wrapper (``sram_256x32``,
+``sram_256x64``, ``sram_512x64``, ``sram_dp_512x32``). The wrappers tie the BIST inputs
+inactive and the delay inputs ``A_DLY`` and ``B_DLY`` to 1. Every read is registered
+directly at the macro output with no logic in between, because the read sets the clock.
+A read requested in cycle t is therefore available in cycle t+2.
+
+The instances, their macros and their contents are listed below.
+
+==========  ===================================  ==================  ==========================================
+Instance    Macro                                Size (um)           Contents
+==========  ===================================  ==================  ==========================================
+RL0, RL1    RM_IHPSG13_1P_256x32_c2_bm_bist      416.64 x 118.78     run lists of the previous and current line
+CM0, CM1    RM_IHPSG13_1P_256x64_c2_bm_bist      784.48 x 118.78     low and high halves of the cluster record
+SP          RM_IHPSG13_1P_256x64_c2_bm_bist      784.48 x 118.78     spot table, one half for each frame parity
+UV          RM_IHPSG13_1P_256x64_c2_bm_bist      784.48 x 118.78     unit vectors of two frames
+HT          RM_IHPSG13_1P_512x64_c2_bm_bist      784.48 x 191.34     angle bins of two frames
+CC          RM_IHPSG13_2P_512x32_c2_bm_bist      685.49 x 219.77     correspondence counters, four a word
+==========  ===================================  ==================  ==========================================
+
+The macros cover 0.7725 mm2 together. Every macro has its signal pins on Metal2 along its
+south edge and its supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) on Metal4, and blocks
+Metal1 to Metal4 over its whole area.
+
+At the slow corner the macros give read data 5.2 ns (256 words) and 6.6 ns (512 words)
+after the clock. With 5% OCV, 250 ps of uncertainty and the setup time of the capture
+flop, a 512-word read leaves about 0.8 ns of the 8.333 ns period, so the capture flops are
+placed beside the data pins.
+
+Registration schedule
+=====================
+
+Registration of a frame starts at its last pixel. The cluster merge first closes the
+clusters that remain open, and the centroid unit then divides the N brightest spots in
+rank order and computes their unit vectors. Voting for pair (i, j) starts as soon as both
+vectors exist, and the fit starts when voting ends. The other spots are divided in the
+divider's idle cycles during voting. Registration ends when the fit delivers its result,
+which the sequencer publishes as status and as an own packet on the chain.
+
+The worst case at each N is given below. Each line is the worst case of its unit from the
+unit's section and the reference model, with every angle bin full, 256 runs in each of the
+last two lines and every star's division still pending. The lines add up because each phase
+starts when the one before it delivers (voting at the second vector). The bound is 40,000
+cycles at N = 32, scaled by N squared.
+
+==============================================  ===========  ===========  ===========
+Phase (cycles)                                  N = 24       N = 32       N = 40
+==============================================  ===========  ===========  ===========
+Last pixel to the frame-end close entry         1,114        1,114        1,114
+Registration start to the second vector         1,107        1,371        1,635
+Voting, 63 cycles a pair with full bins         17,421       31,281       49,173
+Fit: scan, triangle, matrix, 24 squarings       3,069        3,293        3,549
+Total                                           22,711       37,059       55,471
+Bound                                           22,500       40,000       62,500
+==============================================  ===========  ===========  ===========
+
+At N = 32 (``MAX_STARS``) the worst case is 7% inside its bound. At N = 24, which the
+``STARS`` register allows, the worst case exceeds its bound by 211 cycles (0.9%), and this
+is listed as an open item. It needs both last lines at the run-list limit, and with 40 runs a
+line the close sweep takes 250 cycles and the total is 21,847.

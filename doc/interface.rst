@@ -67,11 +67,9 @@ pairs, and the frame's last pixel is the pair at x = W - 2 on line H - 1. Pairs 
 line are ignored. A ``pix_line_start`` before the last pair of the current line discards the
 frame. A ``pix_frame_start`` before the last pixel of the current frame discards that frame
 and starts a new one. Pixels are ignored from a core reset until the next
-``pix_frame_start``. The sensor must leave at least HBLANK_MIN cycles without ``pix_valid``
-between the last pair of a line and the first pair of the next line.
-
-.. note:: HBLANK_MIN is a marked value, fixed with the front-end's pending-token drain in the
-   Pixel front-end section.
+``pix_frame_start``. The sensor must leave at least 4 cycles without ``pix_valid`` between
+the last pair of a line and the first pair of the next line, because the front-end sends the
+last tokens of a line in these cycles.
 
 Every ``pix_frame_start`` counts as a frame. The frame number is 0 for the first frame after a
 core reset and counts up by one, modulo 2\ :sup:`16`, with every further frame start,
@@ -250,8 +248,10 @@ ended, so the core always receives either the complete old set or the complete n
 Registration copies the centre, focal length, angle step, N and head ID that were active for
 the frame at its last pixel. A frame is registered only when, at its last pixel, no other
 registration is pending or running, the previous result has been published to the fabric
-side and sent on the chain, and no earlier skipped frame end is still queued, and when the
-centroid unit has written the last vector of the previous registration by the frame's end. Otherwise the
+side and sent on the chain, and no earlier skipped frame end is still queued. A registration
+runs until its result is available, the last unit vector of its stars is written and the
+correspondence counters have been cleared after its counter scan. The clear takes 512 cycles
+from the end of the scan, so it can outlast the result when the fit ends early. Otherwise the
 frame is skipped: it produces no status snapshot and no own packet. A registration measures
 the rotation from the last registered frame when that frame's number is one less than its
 own. Otherwise, and for the first registration after a core reset, there is no previous
@@ -289,9 +289,9 @@ half, and swaps halves when the next registration starts. Spots outside the regi
 can get their centroids after the registration has ended. The list is therefore valid from
 the status snapshot, once every spot of the half has its centroid, until the next
 registration starts, and STATUS bit 17 shows it. A spot read is answered with ERROR when the
-core is in reset, when the list is not valid in the cycle in which the core takes the word,
-or when the fabric's status snapshot still names the previous half because the new one is on
-its way.
+core is in reset, when no status snapshot has arrived since ``fabric_rst_n``, when the list is
+not valid in the cycle in which the core takes the word, or when the fabric's status snapshot
+still names the previous half because the new one is on its way.
 
 Concurrent requests
 -------------------
@@ -344,7 +344,8 @@ Fabric reset alone
 While ``fabric_rst_n`` is low the slave accepts nothing and holds ``hreadyout`` at 1. The
 configuration registers return to their reset values and the snapshot is marked not valid,
 so the core keeps its active and staged configuration until the next COMMIT. A fetch that
-meets the reset returns no valid snapshot. Status registers read 0 until the next snapshot.
+meets the reset returns no valid snapshot. Status registers read 0 until the next status
+snapshot, STATUS bit 17 included, and spot reads are answered with ERROR until then.
 The core holds a status snapshot until it has seen the acknowledge, so a snapshot whose
 acknowledge the reset cleared first is copied again after the reset. An address phase in
 the first cycle after ``fabric_rst_n`` rises is served normally.

@@ -207,12 +207,15 @@ module aru
     logic vote_enable;
     logic fit_enable;
 
-    assign frontend_enable = frontend_busy | pixel_valid;
-    assign merge_enable    = merge_busy | token_valid | record_request | release_valid;
+    // Every gate is open during the core reset, so the reset also takes effect
+    // at clock edges when a two-state simulation starts with the reset low
+    assign frontend_enable = frontend_busy | pixel_valid | ~core_reset_n;
+    assign merge_enable    = merge_busy | token_valid | record_request | release_valid | ~core_reset_n;
     assign centroid_enable = centroid_busy | close_valid | record_grant | record_valid | uv_read_request |
-                             spot_read_request;
-    assign vote_enable     = vote_busy | registration_start | scan_done | cc_read_request | uv_read_grant;
-    assign fit_enable      = fit_busy | vote_done | uv_read_grant;
+                             spot_read_request | ~core_reset_n;
+    assign vote_enable     = vote_busy | registration_start | scan_done | cc_read_request | uv_read_grant |
+                             ~core_reset_n;
+    assign fit_enable      = fit_busy | vote_done | uv_read_grant | ~core_reset_n;
 
     clock_gate u_frontend_gate (
         .clk         (core_clk),
@@ -411,6 +414,8 @@ module aru
         .spot_count           (spot_count),
         .frame_parity         (frame_parity),
         .spots_complete       (spots_complete),
+        .vectors_ready        (vectors_ready),
+        .vote_busy            (vote_busy),
         .registration_stars   (registration_stars),
         .registration_parity  (registration_parity),
         .fit_done             (fit_done),

@@ -743,7 +743,7 @@ module centroid_vectors
     // Every spot of the last registered frame has its centroid
     assign spots_complete = frame_parity ? ~|pending[255:128] : ~|pending[127:0];
 
-    assign busy = head_valid | (close_state != CLOSE_RUN) | (engine_state != E_IDLE) |
+    assign busy = ~out_of_reset | head_valid | (close_state != CLOSE_RUN) | (engine_state != E_IDLE) |
                   (phase != PHASE_NONE) | any_pending | read_in_flight | release_valid |
                   spot_dropped | registration_start | registration_skipped;
 

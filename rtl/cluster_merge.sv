@@ -559,6 +559,11 @@ module cluster_merge
             prefetched        <= 1'b0;
             close_valid       <= 1'b0;
             close_kind        <= '0;
+            close_label       <= '0;
+            close_sum         <= '0;
+            last_closed       <= '0;
+            lookup_label      <= '0;
+            survivor          <= '0;
             runs_dropped      <= 1'b0;
             clusters_dropped  <= 1'b0;
             line_overrun      <= 1'b0;

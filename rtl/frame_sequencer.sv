@@ -27,6 +27,8 @@ module frame_sequencer
     input  logic [7:0]           spot_count,
     input  logic                 frame_parity,
     input  logic                 spots_complete,
+    input  logic [5:0]           vectors_ready,
+    input  logic                 vote_busy,
     output logic [5:0]           registration_stars,
     output logic                 registration_parity,
     input  logic                 fit_done,
@@ -193,7 +195,8 @@ module frame_sequencer
     typedef enum logic [1:0] {
         IDLE,
         PENDING,
-        ACTIVE
+        ACTIVE,
+        FINISHING
     } phase_t;
 
     phase_t      phase;
@@ -206,8 +209,9 @@ module frame_sequencer
 
     assign status_busy = status_request || status_acknowledge_sync;
 
-    // A frame end is registered only when nothing of the previous result is
-    // still in flight; otherwise the centroid unit will skip it.
+    // A frame end is registered only when nothing of the previous registration
+    // is still in flight: its vectors, its counter clears after the scan, its
+    // status and its packet. Otherwise the centroid unit will skip it.
     assign eligible = (phase == IDLE) && (skips_expected == 3'd0) && !status_busy && !packet_request;
 
     assign registration_idle = (phase == PENDING);
@@ -226,6 +230,8 @@ module frame_sequencer
             else if (registration_skipped && skips_expected == 3'd0 && phase == PENDING)
                 phase <= IDLE;
             else if (fit_done && phase == ACTIVE)
+                phase <= FINISHING;
+            else if (phase == FINISHING && !vote_busy && vectors_ready == star_count)
                 phase <= IDLE;
 
             if (last_pixel && !eligible && !(registration_skipped && skips_expected != 3'd0)) begin

@@ -103,7 +103,7 @@ module register_file
     assign commit_start = request && request_write && commit_word && write_data[0];
     assign shadow_load  = request && !request_write && (word == 10'd20);
     assign spot_start   = request && !request_write && spot_window && (request_address[3:2] != 2'd3) &&
-                          !core_in_reset;
+                          !core_in_reset && result_valid;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -183,8 +183,8 @@ module register_file
             10'd7:   register_value = {16'd0, registration_registers.angle_step};
             10'd8:   register_value = {26'd0, registration_registers.stars};
             10'd9:   register_value = {29'd0, registration_registers.head_id};
-            10'd16:  register_value = {8'd0, status[131:128], snapshot_pending, core_in_reset, list_valid_sync,
-                                       result_valid, status[111:96]};
+            10'd16:  register_value = {8'd0, status[131:128], snapshot_pending, core_in_reset,
+                                       list_valid_sync && result_valid, result_valid, status[111:96]};
             10'd17:  register_value = {16'd0, counts_shadow};
             10'd18:  register_value = status[179:148];
             10'd19:  register_value = {16'd0, status[147:132]};
@@ -212,7 +212,7 @@ module register_file
             response = 1'b1;
             if (!mapped || (request_write && (readonly_word || spot_window)))
                 response_error = 1'b1;
-            else if (spot_window && core_in_reset && request_address[3:2] != 2'd3)
+            else if (spot_window && (core_in_reset || !result_valid) && request_address[3:2] != 2'd3)
                 response_error = 1'b1;
             else if (!request_write && !spot_window)
                 read_data = register_value;

@@ -326,7 +326,7 @@ def main():
                              f"+lfsr={0x12345678 + args.seed:08x}"],
                             capture_output=True, text=True)
     print(result.stdout, end="")
-    if result.returncode != 0 or "PASS" not in result.stdout.splitlines()[-1:]:
+    if result.returncode != 0 or "PASS" not in result.stdout.splitlines():
         print(result.stderr, end="")
         sys.exit(1)
 

@@ -58,6 +58,8 @@ module host_tb
     logic                 runs_dropped;
     logic                 clusters_dropped;
     logic                 spot_dropped;
+    logic [5:0]           vectors_ready;
+    logic                 vote_busy;
 
     logic [31:0]          west_time;
     logic                 packet_request;
@@ -133,6 +135,8 @@ module host_tb
         .spot_count           (spot_count),
         .frame_parity         (frame_parity),
         .spots_complete       (spots_complete),
+        .vectors_ready        (vectors_ready),
+        .vote_busy            (vote_busy),
         .registration_stars   (registration_stars),
         .registration_parity  (registration_parity),
         .fit_done             (fit_done),
@@ -352,6 +356,15 @@ module host_tb
         {last_pixel, registration_start, fit_done} = '0;
     endtask
 
+    task automatic skip_pulse();
+        @(posedge core_clk);
+        #1;
+        registration_skipped = 1'b1;
+        @(posedge core_clk);
+        #1;
+        registration_skipped = 1'b0;
+    endtask
+
     task automatic core_cycles(input int count);
         repeat (count) @(posedge core_clk);
         #1;
@@ -404,6 +417,8 @@ module host_tb
         spot_count     = 8'd45;
         frame_parity   = 1'b1;
         spots_complete = 1'b1;
+        vectors_ready  = 6'd20;
+        vote_busy      = 1'b0;
         quaternion     = QUATERNION;
         match_count    = 8'd17;
         result_code    = 4'd0;
@@ -511,9 +526,28 @@ module host_tb
         core_cycles(4);
         read_register(12'h800, 32'd0, 1'b1);
         read_register(12'h040, 32'h0001_0001);
+        vote_busy     = 1'b1;
+        vectors_ready = 6'd19;
         core_pulse(FIT_DONE);
         core_cycles(200);
         expect_value("own packet count", 96'(seen.size()), 96'd14);
+
+        // Frames that end while the counters are cleared or a vector is missing are skipped
+        core_pulse(LAST_PIXEL);
+        expect_value("not idle during the clear", 96'(registration_idle), 96'd0);
+        skip_pulse();
+        vote_busy = 1'b0;
+        core_cycles(2);
+        core_pulse(LAST_PIXEL);
+        expect_value("not idle without every vector", 96'(registration_idle), 96'd0);
+        skip_pulse();
+        vectors_ready = 6'd20;
+        core_cycles(2);
+        core_pulse(LAST_PIXEL);
+        expect_value("idle once the clear has ended", 96'(registration_idle), 96'd1);
+        skip_pulse();
+        core_cycles(2);
+        expect_value("skipped frame ends idle", 96'(registration_idle), 96'd0);
 
         // Core reset during a spot read
         fork

@@ -84,7 +84,12 @@ module vote_counters (
 
     always_comb begin
         merged = source;
-        merged[8 * byte_update +: 8] = count_next;
+        case (byte_update)
+            2'd0:    merged[7:0]   = count_next;
+            2'd1:    merged[15:8]  = count_next;
+            2'd2:    merged[23:16] = count_next;
+            default: merged[31:24] = count_next;
+        endcase
     end
 
     always_ff @(posedge clk) begin

@@ -166,10 +166,14 @@ Access                                 Wait states
 =====================================  ===================================================
 register read or write                 2
 COMMIT with bit 0 set                  3, plus the rest of an open configuration fetch
-spot-list read                         9 or more, until the core returns the word
+spot-list read                         until the core returns the word (note 1)
 size or alignment error                1, then the two-cycle ERROR
 other errors                           2, then the two-cycle ERROR
 =====================================  ===================================================
+
+Note 1: a spot-list read crosses to the core and back through two-flop synchronizers, so its
+wait states depend on the ratio of the two clocks. At 120 MHz and 50 MHz it takes 9 or more.
+At any ratio it takes at least 3.
 
 An ERROR response is two cycles long: ``hresp`` = 1 with ``hreadyout`` = 0, then ``hresp`` = 1
 with ``hreadyout`` = 1. ``hrdata`` is 0 in an ERROR response. The slave answers ERROR to
@@ -233,7 +237,10 @@ copy clamps N to the range 3 to MAX_STARS and clears bit 0 of the width. The cor
 snapshot with a four-phase request and acknowledge in these cases: once after its reset ends,
 at every ``pix_frame_start`` and at every last pixel of a frame. A fetched valid snapshot is
 staged and becomes active in the cycle of the next ``pix_frame_start``, so a frame always uses
-one complete set from its first pair. A snapshot that is not valid leaves the core's
+one complete set from its first pair. The fetch after a core reset takes up to 32 ``core_clk``
+cycles, so the first frame after a core reset must start at least 32 cycles after the core
+leaves reset to use the committed set. A frame that starts earlier runs with the previous
+active set (the reset values after power-up). A snapshot that is not valid leaves the core's
 configuration as it is.
 
 The fetch at the frame start matters when the active frame size is wrong: the last pixel then

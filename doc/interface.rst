@@ -239,8 +239,8 @@ at every ``pix_frame_start`` and at every last pixel of a frame. A fetched valid
 staged and becomes active in the cycle of the next ``pix_frame_start``, so a frame always uses
 one complete set from its first pair. The fetch after a core reset takes up to 32 ``core_clk``
 cycles, so the first frame after a core reset must start at least 32 cycles after the core
-leaves reset to use the committed set. A frame that starts earlier runs with the previous
-active set (the reset values after power-up). A snapshot that is not valid leaves the core's
+leaves reset to use the committed set. A frame that starts earlier runs with the reset
+values of the configuration registers. A snapshot that is not valid leaves the core's
 configuration as it is.
 
 The fetch at the frame start matters when the active frame size is wrong: the last pixel then

@@ -31,7 +31,7 @@ specification, and the test or run that covers it. Bench runs are named by their
      - high
      - The divider serves the N brightest first, in sorted-list order, and the other spots
        in its idle cycles during voting.
-     - Worst-case cycle table of the specification (model), bench run ``worst``
+     - Worst-case cycle table of the specification (model), bench run ``bound``
    * - R2
      - At 2048 x 2048 and 50 Hz the vertical blank is shorter than registration. The next
        frame cleared counters and bins still in use, overwrote the spot table and the
@@ -47,7 +47,7 @@ specification, and the test or run that covers it. Bench runs are named by their
      - high
      - The snapshot is requested at the last pixel, at every frame start and once after
        reset, held in staging, and made active at the next frame start.
-     - Bench run ``config``
+     - Bench run ``host``
    * - R4
      - An instance reset in mid-packet cut an upstream packet, and the next packet was
        appended to the fragment.
@@ -87,7 +87,7 @@ specification, and the test or run that covers it. Bench runs are named by their
      - medium
      - Every vote compares its word with the three votes ahead and takes the newest count,
        also in the cycle where one port writes the word the other reads.
-     - Unit testbench ``tb/unit/vote_tb.sv``, bench run ``worst``
+     - Unit testbench ``tb/unit/vote_tb.sv``, bench run ``counters``
    * - R10
      - The outline sized from the cell area before scan replacement started at about 56%.
      - medium
@@ -120,13 +120,13 @@ specification, and the test or run that covers it. Bench runs are named by their
      - high
      - The snapshot is also requested at every frame start, and an unfinished frame is
        discarded when a new one starts.
-     - Bench run ``config``
+     - Bench run ``host``
    * - S4
      - After a core reset the first registration used stale votes and angle bins.
      - high
      - After each core reset both angle-bin halves and all counters are cleared before the
        first registration, and the first frame has no previous frame.
-     - Bench run ``resets``, unit testbench ``tb/unit/vote_tb.sv``
+     - Bench runs ``counters`` and ``resets``, unit testbench ``tb/unit/vote_tb.sv``
    * - S5
      - Inserting an own packet into the idle cycle that ended a truncated upstream packet
        joined the fragment and the own packet into one packet.
@@ -139,7 +139,7 @@ specification, and the test or run that covers it. Bench runs are named by their
      - medium
      - A commit copies all configuration registers into a separate snapshot, and the copy
        waits while a core request is open.
-     - Bench run ``config``
+     - Bench run ``host``
    * - A1
      - With a 20 degree field the two largest eigenvalues of the shifted matrix differ by a
        factor of about 0.98, so 24 matrix-vector power steps shrink the error only to

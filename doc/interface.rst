@@ -178,7 +178,10 @@ At any ratio it takes at least 3.
 An ERROR response is two cycles long: ``hresp`` = 1 with ``hreadyout`` = 0, then ``hresp`` = 1
 with ``hreadyout`` = 1. ``hrdata`` is 0 in an ERROR response. The slave answers ERROR to
 transfers that are not 32-bit or not aligned, to unmapped addresses, to writes of read-only
-registers and of the spot window, and to spot-list reads that cannot be served.
+registers and of the spot window, and to spot-list reads that cannot be served. A transfer
+answered with ERROR has no effect, so a QUAT0 read answered with ERROR does not load the read
+shadow. ``hrdata`` is 0 from the assertion of ``fabric_rst_n`` until the first address phase
+after its release is taken.
 
 Register map
 ~~~~~~~~~~~~

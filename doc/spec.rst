@@ -157,3 +157,47 @@ At N = 32 (``MAX_STARS``) the worst case is 7% inside its bound. At N = 24, whic
 ``STARS`` register allows, the worst case exceeds its bound by 211 cycles (0.9%), and this
 is listed as an open item. It needs both last lines at the run-list limit, and with 40 runs a
 line the close sweep takes 250 cycles and the total is 21,847.
+
+Verification
+============
+
+The self-checking testbench ``tb/aru_tb.sv`` drives the macro through its ports only. Every
+run reads a script from ``tests/cases/``, which ``model/cases.py`` writes from the reference
+model, and compares the spot list, the counts, the quaternion, the registration cycles and
+every chain record with the model's results. The runs are listed below by their plusargs.
+
+================  ==========================================================================
+Run               Contents
+================  ==========================================================================
+``workload``      two frames at N = 32 at two pixels a cycle with minimum blanking and a
+                  known rotation, which prints the registration cycles, N and the pixel rate
+``resets``        core reset and fabric reset alone in mid-traffic, an access in the first
+                  cycle after each reset, and no status published by a core reset
+``chain``         back-to-back upstream packets during insertion, packets that end without
+                  last, a core reset in mid-packet, and the three-cycle latency
+``limits``        run-list and label overflow, more than 128 clusters, too few matches, a
+                  failed triangle, saturated sums and moments
+``host``          size, alignment, unmapped and read-only errors, wait states, levels changed
+                  in mid-frame with stars on row 0, N clamped, a wrong frame size corrected by
+                  a later commit, and a second commit that races the fetch
+``overlap``       every frame starting one line after the last pixel, with spot-list and
+                  quaternion reads during registration, and a skipped frame
+``bound``         256 clusters open at the last pixel and full angle bins, against the
+                  registration bound
+``shapes``        U, W and comb clusters, labels reused within a frame, a star at the
+                  optical centre, and identical frames that give q0 = +1.0 exactly
+``counters``      counters driven to 255, votes to one word at distances 1, 2 and 3, a core
+                  reset during registration, and the quaternion sign rule
+================  ==========================================================================
+
+Each unit also has a testbench of its own under ``tb/unit/``, which compares the unit cycle
+by cycle or result by result with its part of the model. The unit testbenches are run by
+``make unit`` and are not part of sign-off.
+
+Short scripts of the project check what the sign-off command does not measure: a four-state
+simulation in Icarus in which no control output is unknown after reset
+(``scripts/xcheck``), a shift through every scan chain on the stitched netlist
+(``scripts/scan_flush``), clock insertion delay and skew over all sinks at every corner
+(``scripts/clock_tree.tcl``), DC current density on the supply nets
+(``scripts/current_density.py``), and the outline, utilization, pins and chains of the placed
+design (``scripts/check_floorplan.py``).

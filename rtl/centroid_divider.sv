@@ -23,8 +23,14 @@ module centroid_divider (
 
     logic [1:0]  negative;
     logic [1:0]  overflow;
+    logic [1:0]  carry;
+    logic [1:0]  partial_sign;
     logic [24:0] remainder [2];
     logic [20:0] bits      [2];
+    logic [21:0] final_quotient [2];
+    logic        last_step;
+
+    assign last_step = running & (step == 5'd20);
 
     // Step counter
     always_ff @(posedge clk or negedge rst_n) begin
@@ -61,49 +67,65 @@ module centroid_divider (
     // Lanes
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         logic signed [46:0] dividend;
-        logic [46:0]        rounded;
-        logic [25:0]        trial;
-        logic [25:0]        difference;
+        logic [24:0]        low_sum;
+        logic [21:0]        high_sum;
+        logic [26:0]        trial;
+        logic [26:0]        addend;
+        logic [27:0]        partial;
         logic               fits;
 
         assign dividend   = (lane == 0) ? dividend_x : dividend_y;
-        assign rounded    = {negative[lane], remainder[lane], bits[lane]} + {23'd0, shared_divisor[24:1]};
-        assign trial      = {remainder[lane], bits[lane][20]};
-        assign difference = trial - {1'b0, shared_divisor};
-        assign fits       = ~difference[25];
+        assign low_sum    = {1'b0, remainder[lane][2:0], bits[lane]} + {1'b0, shared_divisor[24:1]};
+        assign high_sum   = remainder[lane][24:3] + 22'(carry[lane]);
+
+        // Non-restoring steps: a negative partial remainder adds the
+        // divisor back in the next step instead of being restored, so no
+        // select follows the adder. The signs give the restoring quotient bits.
+        // A subtraction adds the complement, and its carry-in enters through
+        // an extra low bit that is 1 on both operands.
+        assign trial   = {partial_sign[lane], remainder[lane], bits[lane][20]};
+        assign addend  = partial_sign[lane] ? {2'b0, shared_divisor} : ~{2'b0, shared_divisor};
+        assign partial = {trial, 1'b1} + {addend, ~partial_sign[lane]};
+        assign fits    = ~partial[26];
+
+        assign final_quotient[lane] = {1'b0, overflow[lane] ? 21'h1FFFFF : {bits[lane][19:0], fits}} ^
+                                      {22{negative[lane]}};
 
         // Half the divisor is added for rounding, then a negative dividend is
         // divided as its complement, so the quotient complement is the floor
-        // quotient. Each takes a cycle of its own to keep the adder short.
+        // quotient. The rounding carry crosses into the upper 22 bits in the
+        // second cycle, together with the complement, to keep each adder short.
+        // The sign of the sum is settled in the first cycle already, because
+        // the carry reaches it only through upper bits that are all ones.
         always_ff @(posedge clk) begin
             if (start) begin
                 negative[lane]  <= dividend[46];
                 remainder[lane] <= dividend[45:21];
                 bits[lane]      <= dividend[20:0];
             end else if (rounding) begin
-                {negative[lane], remainder[lane], bits[lane]} <= rounded;
+                {carry[lane], remainder[lane][2:0], bits[lane]} <= low_sum;
+                negative[lane] <= negative[lane] ^ (low_sum[24] & (&remainder[lane][24:3]));
             end else if (preparing) begin
-                if (negative[lane]) begin
-                    remainder[lane] <= ~remainder[lane];
-                    bits[lane]      <= ~bits[lane];
-                end
+                partial_sign[lane] <= 1'b0;
+                remainder[lane]    <= {high_sum, remainder[lane][2:0]} ^ {25{negative[lane]}};
+                bits[lane]         <= bits[lane] ^ {21{negative[lane]}};
             end else if (running) begin
                 if (first)
                     overflow[lane] <= remainder[lane] >= shared_divisor;
-                remainder[lane] <= fits ? difference[24:0] : trial[24:0];
-                bits[lane]      <= {bits[lane][19:0], fits};
+                partial_sign[lane] <= partial[26];
+                remainder[lane]    <= partial[25:1];
+                bits[lane]         <= {bits[lane][19:0], fits};
             end
         end
     end
 
-    // Saturated floor quotients
-    always_comb begin
-        logic [20:0] magnitude_x;
-        logic [20:0] magnitude_y;
-        magnitude_x = overflow[0] ? '1 : bits[0];
-        magnitude_y = overflow[1] ? '1 : bits[1];
-        quotient_x  = negative[0] ? ~{1'b0, magnitude_x} : {1'b0, magnitude_x};
-        quotient_y  = negative[1] ? ~{1'b0, magnitude_y} : {1'b0, magnitude_y};
+    // Saturated floor quotients, registered with the last quotient bit so
+    // that the centroid clamp starts from a register
+    always_ff @(posedge clk) begin
+        if (last_step) begin
+            quotient_x <= final_quotient[0];
+            quotient_y <= final_quotient[1];
+        end
     end
 
 endmodule

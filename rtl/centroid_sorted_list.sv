@@ -8,26 +8,43 @@ module centroid_sorted_list #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        clear,
+    input  logic        evaluate,
     input  logic        insert,
+    input  logic [23:0] key_brightness,
     input  logic [23:0] insert_brightness,
+    input  logic [6:0]  key_spot,
     input  logic [6:0]  insert_spot,
     output logic        accepts,
     output logic [6:0]  last_spot,
+    output logic [6:0]  next_last_spot,
     output logic [6:0]  spots [DEPTH]
 );
 
     logic             valid      [DEPTH];
     logic [23:0]      brightness [DEPTH];
+    logic [DEPTH-1:0] ranks_below;
     logic [DEPTH-1:0] below;
 
     // An entry ranks below a key with higher brightness, or with equal
     // brightness and a lower spot number. Empty entries rank below every key.
     for (genvar i = 0; i < DEPTH; i++) begin : g_compare
-        assign below[i] = ~valid[i] | ({insert_brightness, ~insert_spot} > {brightness[i], ~spots[i]});
+        assign ranks_below[i] = ~valid[i] | ({key_brightness, ~key_spot} > {brightness[i], ~spots[i]});
     end
 
-    assign accepts   = below[DEPTH-1];
-    assign last_spot = spots[DEPTH-1];
+    // The comparison is registered, so an insert uses the flags of the
+    // evaluation just before it. Nothing else changes the list in between.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            below <= '0;
+        else if (evaluate)
+            below <= ranks_below;
+    end
+
+    // An insert always reaches the last entry, which then takes the entry
+    // above it or the new spot
+    assign accepts        = below[DEPTH-1];
+    assign last_spot      = spots[DEPTH-1];
+    assign next_last_spot = below[DEPTH-2] ? spots[DEPTH-2] : insert_spot;
 
     // Entries from the insertion point on move down by one, the last drops out
     for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -53,7 +53,8 @@ module centroid_vectors
     localparam logic [1:0] KIND_FRAME_END = 2'd1;
 
     typedef enum logic [1:0] {
-        CLOSE_RUN,
+        CLOSE_IDLE,
+        CLOSE_DECIDE,
         CLOSE_WAIT,
         CLOSE_COMMIT
     } close_state_t;
@@ -97,14 +98,14 @@ module centroid_vectors
     // Close queue
     // ------------------------------------------------------------------------
 
-    logic [33:0] queue [2];
-    logic [1:0]  queue_count;
-    logic        queue_write_pointer;
-    logic        queue_read_pointer;
+    logic        head_valid;
+    logic        second_valid;
+    logic [33:0] head_entry;
+    logic [33:0] second_entry;
+    logic [33:0] close_entry;
     logic        queue_push;
     logic        queue_pop;
 
-    logic        head_valid;
     logic [1:0]  head_kind;
     logic [7:0]  head_label;
     logic [23:0] head_sum;
@@ -119,29 +120,36 @@ module centroid_vectors
             out_of_reset <= 1'b1;
     end
 
-    assign close_ready = out_of_reset & (queue_count != 2'd2);
+    assign close_ready = out_of_reset & ~second_valid;
     assign queue_push  = close_valid & close_ready;
+    assign close_entry = {close_kind, close_label, close_sum};
 
+    // The head sits in a fixed register, so no read pointer steers the list
+    // comparison. A push and a pop never meet a second entry, because the
+    // queue is not ready while it holds one.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_count         <= '0;
-            queue_write_pointer <= 1'b0;
-            queue_read_pointer  <= 1'b0;
-        end else begin
-            if (queue_push)
-                queue_write_pointer <= ~queue_write_pointer;
-            if (queue_pop)
-                queue_read_pointer <= ~queue_read_pointer;
-            queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+            head_valid   <= 1'b0;
+            second_valid <= 1'b0;
+        end else if (queue_pop) begin
+            head_valid   <= second_valid | queue_push;
+            second_valid <= 1'b0;
+        end else if (queue_push) begin
+            head_valid   <= 1'b1;
+            second_valid <= head_valid;
         end
     end
 
-    always_ff @(posedge clk)
-        if (queue_push)
-            queue[queue_write_pointer] <= {close_kind, close_label, close_sum};
+    always_ff @(posedge clk) begin
+        if (queue_pop)
+            head_entry <= second_valid ? second_entry : close_entry;
+        else if (queue_push && !head_valid)
+            head_entry <= close_entry;
+        if (queue_push && head_valid && !queue_pop)
+            second_entry <= close_entry;
+    end
 
-    assign head_valid = (queue_count != 2'd0);
-    assign {head_kind, head_label, head_sum} = queue[queue_read_pointer];
+    assign {head_kind, head_label, head_sum} = head_entry;
 
     // ------------------------------------------------------------------------
     // Live frame: spot numbering and sorted list
@@ -149,24 +157,38 @@ module centroid_vectors
 
     logic        live_parity;
     logic [7:0]  live_count;
+    logic [7:0]  next_count;
+    logic        count_up;
     logic        table_full;
     logic [6:0]  target_spot;
+    logic [6:0]  next_last;
     logic [7:0]  target;
+    logic [7:0]  close_target;
+    logic [7:0]  entry_label;
+    logic [23:0] entry_sum;
     logic        list_accepts;
     logic [6:0]  list_last_spot;
+    logic [6:0]  list_next_last_spot;
     logic [6:0]  list_spots [DEPTH];
     logic        list_clear;
     logic        list_insert;
     logic        spot_enters;
 
     logic [255:0] pending;
+    logic         pending_set;
+    logic [7:0]   pending_set_address;
     logic         target_pending;
+    logic         target_cleared;
+    logic         close_target_cleared;
 
     close_state_t close_state;
-    logic         head_cluster;
+    logic         evaluate;
+    logic         decide;
+    logic         entry_cluster;
+    logic         entry_end;
+    logic         entry_abort;
     logic         close_claim;
     logic         slow_read;
-    logic         commit;
     logic         store;
     logic         drop;
     logic         frame_end;
@@ -179,13 +201,13 @@ module centroid_vectors
     logic         job_committed;
     logic         job_abort;
     logic         job_cancel_now;
+    logic [7:0]   job_spot;
+    logic         pending_clear;
 
     // A full half hands the last list entry's address to a brighter spot
-    assign table_full     = live_count[7];
-    assign target_spot    = table_full ? list_last_spot : live_count[6:0];
-    assign target         = {live_parity, target_spot};
-    assign spot_enters    = ~table_full | list_accepts;
-    assign target_pending = pending[target];
+    assign table_full  = live_count[7];
+    assign target      = {live_parity, target_spot};
+    assign spot_enters = ~table_full | list_accepts;
 
     centroid_sorted_list #(
         .DEPTH (DEPTH)
@@ -193,45 +215,98 @@ module centroid_vectors
         .clk               (clk),
         .rst_n             (rst_n),
         .clear             (list_clear),
+        .evaluate          (evaluate),
         .insert            (list_insert),
-        .insert_brightness (head_sum),
-        .insert_spot       (target_spot),
+        .key_brightness    (head_sum),
+        .insert_brightness (entry_sum),
+        .key_spot          (target_spot),
+        .insert_spot       (close_target[6:0]),
         .accepts           (list_accepts),
         .last_spot         (list_last_spot),
+        .next_last_spot    (list_next_last_spot),
         .spots             (list_spots)
     );
 
-    // Close stage
-    assign head_cluster = head_valid & (head_kind == KIND_CLUSTER);
-    assign close_claim  = head_cluster & ((close_state == CLOSE_RUN) | (close_state == CLOSE_COMMIT));
-    assign slow_read    = head_cluster & (close_state == CLOSE_RUN) & spot_enters & target_pending;
-    assign commit       = head_cluster & (((close_state == CLOSE_RUN) & ~(spot_enters & target_pending)) |
-                                          (close_state == CLOSE_COMMIT));
-    assign store        = commit & spot_enters;
-    assign drop         = commit & ~spot_enters;
-    assign list_insert  = store & list_accepts;
-    assign frame_end    = head_valid & (head_kind == KIND_FRAME_END) & (close_state == CLOSE_RUN);
-    assign frame_abort  = head_valid & head_kind[1] & (close_state == CLOSE_RUN);
-    assign list_clear   = frame_end | frame_abort;
-    assign queue_pop    = commit | frame_end | frame_abort;
+    // A queue head is handled in two steps: the first compares it with the
+    // list, looks up the pending bit of its address and moves the entry into
+    // the close stage, the second acts on the registered results. Only the
+    // close stage itself changes the list, the live count and the pending
+    // bits in between, and the engine's clears are tracked.
+    assign evaluate = head_valid & (close_state == CLOSE_IDLE);
+    assign decide   = (close_state == CLOSE_DECIDE);
+
+    assign target_cleared       = pending_clear & (job_spot == target);
+    assign close_target_cleared = pending_clear & (job_spot == close_target);
+
+    always_ff @(posedge clk) begin
+        if (evaluate) begin
+            close_target  <= target;
+            entry_label   <= head_label;
+            entry_sum     <= head_sum;
+            entry_cluster <= (head_kind == KIND_CLUSTER);
+            entry_end     <= (head_kind == KIND_FRAME_END);
+            entry_abort   <= head_kind[1];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            target_pending <= 1'b0;
+        else if (evaluate)
+            target_pending <= (pending[target] & ~target_cleared) |
+                              (pending_set & (pending_set_address == target));
+        else if (close_target_cleared)
+            target_pending <= 1'b0;
+    end
+
+    // Close stage. A cluster that reuses a pending address always enters,
+    // so its writes in the fourth cycle are stores.
+    assign slow_read   = decide & entry_cluster & spot_enters & target_pending;
+    assign store       = (decide & entry_cluster & spot_enters & ~target_pending) |
+                         (close_state == CLOSE_COMMIT);
+    assign drop        = decide & entry_cluster & ~spot_enters;
+    assign frame_end   = decide & entry_end;
+    assign frame_abort = decide & entry_abort;
+    assign list_clear  = frame_end | frame_abort;
+    assign queue_pop   = evaluate;
+
+    // The list and the live count move in the deciding cycle, also when the
+    // writes wait for an earlier label, because nothing reads them before
+    // the close ends. That keeps the pending bit off the list's enables.
+    assign list_insert = decide & entry_cluster & list_accepts;
+    assign count_up    = decide & entry_cluster & ~table_full;
+
+    // The address of the next cluster is registered with the list
+    assign next_count = list_clear ? 8'd0 : live_count + {7'd0, count_up};
+    assign next_last  = list_insert ? list_next_last_spot : list_last_spot;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            target_spot <= '0;
+        else
+            target_spot <= next_count[7] ? next_last : next_count[6:0];
+    end
 
     // An earlier cluster still waiting at this address loses its division.
     // Its label goes back to the pool unless the engine has already read
     // its record, which returns the label by itself.
-    assign old_label      = uv_read_data[{target[2:0], 3'b000} +: 8];
+    assign old_label      = uv_read_data[{close_target[2:0], 3'b000} +: 8];
     assign release_old    = (close_state == CLOSE_COMMIT) & target_pending & ~(job_on_target & job_committed);
     assign job_abort      = (close_state == CLOSE_COMMIT) & job_on_target & ~job_committed;
     assign job_cancel_now = (close_state == CLOSE_COMMIT) & job_on_target & job_committed;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            close_state <= CLOSE_RUN;
+            close_state <= CLOSE_IDLE;
+            close_claim <= 1'b0;
         end else begin
+            close_claim <= (evaluate & (head_kind == KIND_CLUSTER)) | (close_state == CLOSE_WAIT);
             case (close_state)
-                CLOSE_RUN:    if (slow_read) close_state <= CLOSE_WAIT;
+                CLOSE_IDLE:   if (evaluate) close_state <= CLOSE_DECIDE;
+                CLOSE_DECIDE: close_state <= slow_read ? CLOSE_WAIT : CLOSE_IDLE;
                 CLOSE_WAIT:   close_state <= CLOSE_COMMIT;
-                CLOSE_COMMIT: close_state <= CLOSE_RUN;
-                default:      close_state <= CLOSE_RUN;
+                CLOSE_COMMIT: close_state <= CLOSE_IDLE;
+                default:      close_state <= CLOSE_IDLE;
             endcase
         end
     end
@@ -247,14 +322,11 @@ module centroid_vectors
             release_valid <= drop | release_old;
             spot_dropped  <= drop;
             if (drop)
-                release_label <= head_label;
+                release_label <= entry_label;
             else if (release_old)
                 release_label <= old_label;
 
-            if (store && !table_full)
-                live_count <= live_count + 8'd1;
-            if (list_clear)
-                live_count <= '0;
+            live_count <= next_count;
             if (frame_end && start_now)
                 live_parity <= ~live_parity;
         end
@@ -266,6 +338,7 @@ module centroid_vectors
 
     phase_t      phase;
     logic [5:0]  rank;
+    logic [5:0]  next_rank;
     logic [6:0]  copy_spots [DEPTH];
     logic [19:0] center_x;
     logic [19:0] center_y;
@@ -310,7 +383,7 @@ module centroid_vectors
     // ------------------------------------------------------------------------
 
     engine_state_t engine_state;
-    logic [7:0]    job_spot;
+    engine_state_t engine_next;
     logic [7:0]    job_label;
     logic [5:0]    job_rank;
     logic          job_cancel;
@@ -328,7 +401,6 @@ module centroid_vectors
     logic          engine_sp_want;
     logic          engine_uv_go;
     logic          engine_sp_go;
-    logic          pending_clear;
 
     // Pending spots, read a group of eight at a time. The spot of the current
     // rank is looked up one cycle ahead to keep the copy off this path.
@@ -344,12 +416,26 @@ module centroid_vectors
                 group_first = 3'(i);
     end
 
+    // A stored spot's pending bit is set one cycle after the store, which
+    // keeps the store decision off the 256 enables. The close stage looks
+    // past the delay, the engine does not need to.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            pending_set <= 1'b0;
+        else
+            pending_set <= store;
+    end
+
+    always_ff @(posedge clk)
+        if (store)
+            pending_set_address <= close_target;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending <= '0;
         end else begin
             for (int i = 0; i < 256; i++) begin
-                if (store && target == 8'(i))
+                if (pending_set && pending_set_address == 8'(i))
                     pending[i] <= 1'b1;
                 else if (pending_clear && job_spot == 8'(i))
                     pending[i] <= 1'b0;
@@ -360,7 +446,7 @@ module centroid_vectors
     assign job_is_centroid = (engine_state >= E_LABEL_READ) & (engine_state <= E_CENTROID_WRITE);
 
     // A cancelled job holds an older cluster's record, not the one in the table
-    assign job_on_target   = job_is_centroid & ~job_cancel & (job_spot == target);
+    assign job_on_target   = job_is_centroid & ~job_cancel & (job_spot == close_target);
     assign job_committed   = ((engine_state == E_RECORD_REQUEST) & record_grant) |
                              (engine_state == E_RECORD_WAIT) |
                              (engine_state == E_CENTROID_START) |
@@ -385,13 +471,22 @@ module centroid_vectors
     logic [10:0]        origin_y;
     logic [43:0]        focal_square;
     logic [45:0]        accumulator;
+    logic               accumulator_carry;
+    logic [20:0]        product_high;
+    logic [22:0]        accumulator_upper;
+    logic [45:0]        radicand;
     logic [18:0]        vector_x;
     logic [18:0]        vector_y;
     logic [19:0]        centroid_x;
     logic [19:0]        centroid_y;
 
     // Arithmetic units
+    logic               record_wait;
+    logic               vector_take;
+    logic               vector_delta;
     logic               divide_start;
+    logic               divide_record;
+    logic               divide_focal;
     logic signed [46:0] dividend_x;
     logic signed [46:0] dividend_y;
     logic [24:0]        divisor;
@@ -400,6 +495,10 @@ module centroid_vectors
     logic signed [21:0] quotient_y;
 
     logic               square_start;
+    logic               square_focal;
+    logic               square_x;
+    logic               sum_focal;
+    logic               sum_upper;
     logic [21:0]        square_value;
     logic               square_done;
     logic [43:0]        square_product;
@@ -412,16 +511,53 @@ module centroid_vectors
     logic signed [23:0] position_y;
     logic [45:0]        accumulator_base;
 
-    assign divide_start = (engine_state == E_CENTROID_START) | (engine_state == E_XY_START) |
-                          (engine_state == E_Z_START);
+    // The start strobes and operand selects of the arithmetic units are
+    // registered, because each one drives a wide operand mux. Each equals a
+    // decode of the engine state, as no abort can reach these states.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            record_wait   <= 1'b0;
+            vector_take   <= 1'b0;
+            vector_delta  <= 1'b0;
+            divide_start  <= 1'b0;
+            divide_record <= 1'b0;
+            divide_focal  <= 1'b0;
+            square_start  <= 1'b0;
+            square_focal  <= 1'b0;
+            square_x      <= 1'b0;
+            root_start    <= 1'b0;
+            sum_focal     <= 1'b0;
+            sum_upper     <= 1'b0;
+        end else begin
+            record_wait   <= ((engine_state == E_RECORD_REQUEST) & record_grant) |
+                             ((engine_state == E_RECORD_WAIT) & ~record_valid);
+            vector_take   <= (engine_state == E_VECTOR_WAIT);
+            vector_delta  <= (engine_state == E_VECTOR_TAKE);
+            divide_start  <= ((engine_state == E_RECORD_WAIT) & record_valid) |
+                             ((engine_state == E_ROOT) & root_done) |
+                             ((engine_state == E_XY_DIVIDE) & divide_done);
+            divide_record <= (engine_state == E_RECORD_WAIT) & record_valid;
+            divide_focal  <= (engine_state == E_XY_DIVIDE) & divide_done;
+            square_start  <= (engine_state == E_VECTOR_DELTA) |
+                             ((engine_state == E_FOCAL_SQUARE) & square_done) |
+                             ((engine_state == E_X_SQUARE) & square_done);
+            square_focal  <= (engine_state == E_VECTOR_DELTA) & (job_rank == 6'd0);
+            square_x      <= ((engine_state == E_VECTOR_DELTA) & (job_rank != 6'd0)) |
+                             ((engine_state == E_FOCAL_SQUARE) & square_done);
+            root_start    <= (engine_state == E_Y_SQUARE) & square_done;
+            sum_focal     <= (engine_state == E_X_START) | ((engine_state == E_X_SQUARE) & ~square_done);
+            sum_upper     <= ((engine_state == E_X_SQUARE) & square_done) |
+                             ((engine_state == E_Y_SQUARE) & square_done);
+        end
+    end
 
     // Dividends 1024 * moment over 2 * sum, or 2^18 * offset over 2 * norm. The
     // divider adds half the divisor, which rounds the quotient.
     always_comb begin
-        if (engine_state == E_CENTROID_START) begin
+        if (divide_record) begin
             dividend_x = 47'(operand_x) <<< 10;
             dividend_y = 47'(operand_y) <<< 10;
-        end else if (engine_state == E_Z_START) begin
+        end else if (divide_focal) begin
             dividend_x = 47'($signed({1'b0, focal_length})) <<< 18;
             dividend_y = '0;
         end else begin
@@ -444,13 +580,10 @@ module centroid_vectors
         .quotient_y (quotient_y)
     );
 
-    assign square_start = (engine_state == E_FOCAL_START) | (engine_state == E_X_START) |
-                          (engine_state == E_Y_START);
-
     always_comb begin
-        if (engine_state == E_FOCAL_START)
+        if (square_focal)
             square_value = focal_length;
-        else if (engine_state == E_X_START)
+        else if (square_x)
             square_value = {1'b0, operand_x[20] ? 21'(-operand_x[20:0]) : operand_x[20:0]};
         else
             square_value = {1'b0, operand_y[20] ? 21'(-operand_y[20:0]) : operand_y[20:0]};
@@ -465,13 +598,17 @@ module centroid_vectors
         .product (square_product)
     );
 
-    assign root_start = (engine_state == E_ROOT_START);
+    // The sum of squares is added in two halves. The upper half completes in
+    // the cycle after the lower one, and in the root's start cycle it goes
+    // straight into the root.
+    assign accumulator_upper = accumulator[45:23] + {2'b0, product_high} + 23'(accumulator_carry);
+    assign radicand          = {accumulator_upper, accumulator[22:0]};
 
     centroid_root u_root (
         .clk      (clk),
         .rst_n    (rst_n),
         .start    (root_start),
-        .radicand (accumulator),
+        .radicand (radicand),
         .done     (root_done),
         .root     (root_value)
     );
@@ -495,14 +632,68 @@ module centroid_vectors
             centroid_y = position_y[19:0];
     end
 
-    assign accumulator_base = (engine_state == E_X_SQUARE) ? {2'b0, focal_square} : accumulator;
+    assign accumulator_base = sum_focal ? {2'b0, focal_square} : accumulator;
 
     // Engine sequence
+    always_comb begin
+        engine_next = engine_state;
+        case (engine_state)
+            E_IDLE: begin
+                if (phase == PHASE_DIVIDE) begin
+                    if (rank != star_count && rank_pending)
+                        engine_next = E_LABEL_READ;
+                end else if (phase == PHASE_VECTOR) begin
+                    if (rank != star_count)
+                        engine_next = E_VECTOR_READ;
+                end else if (group_bits != 8'd0) begin
+                    engine_next = E_LABEL_READ;
+                end
+            end
+
+            // Division of one spot
+            E_LABEL_READ:      if (engine_uv_go) engine_next = E_LABEL_WAIT;
+            E_LABEL_WAIT:      engine_next = E_LABEL_TAKE;
+            E_LABEL_TAKE:      engine_next = E_RECORD_REQUEST;
+            E_RECORD_REQUEST:  if (record_grant) engine_next = E_RECORD_WAIT;
+            E_RECORD_WAIT:     if (record_valid) engine_next = E_CENTROID_START;
+            E_CENTROID_START:  engine_next = E_CENTROID_DIVIDE;
+            E_CENTROID_DIVIDE: if (divide_done) engine_next = E_CENTROID_WRITE;
+            E_CENTROID_WRITE:  if (job_cancel || engine_sp_go) engine_next = E_IDLE;
+
+            // Vector of one star
+            E_VECTOR_READ:     if (engine_sp_go) engine_next = E_VECTOR_WAIT;
+            E_VECTOR_WAIT:     engine_next = E_VECTOR_TAKE;
+            E_VECTOR_TAKE:     engine_next = E_VECTOR_DELTA;
+            E_VECTOR_DELTA:    engine_next = (job_rank == 6'd0) ? E_FOCAL_START : E_X_START;
+            E_FOCAL_START:     engine_next = E_FOCAL_SQUARE;
+            E_FOCAL_SQUARE:    if (square_done) engine_next = E_X_START;
+            E_X_START:         engine_next = E_X_SQUARE;
+            E_X_SQUARE:        if (square_done) engine_next = E_Y_START;
+            E_Y_START:         engine_next = E_Y_SQUARE;
+            E_Y_SQUARE:        if (square_done) engine_next = E_ROOT_START;
+            E_ROOT_START:      engine_next = E_ROOT;
+            E_ROOT:            if (root_done) engine_next = E_XY_START;
+            E_XY_START:        engine_next = E_XY_DIVIDE;
+            E_XY_DIVIDE:       if (divide_done) engine_next = E_Z_START;
+            E_Z_START:         engine_next = E_Z_DIVIDE;
+            E_Z_DIVIDE:        if (divide_done) engine_next = E_VECTOR_WRITE;
+            E_VECTOR_WRITE:    if (engine_uv_go) engine_next = E_IDLE;
+
+            default:           engine_next = E_IDLE;
+        endcase
+
+        // A cluster that takes over this job's address before the record
+        // read stops the job; the spot stays pending under its new label.
+        if (job_abort)
+            engine_next = E_IDLE;
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             engine_state  <= E_IDLE;
             phase         <= PHASE_NONE;
             rank          <= '0;
+            next_rank     <= 6'd1;
             rank_spot     <= '0;
             scan_group    <= '0;
             job_spot      <= '0;
@@ -510,9 +701,12 @@ module centroid_vectors
             job_cancel    <= 1'b0;
             vectors_ready <= '0;
         end else begin
+            engine_state <= engine_next;
+
             if (frame_end && start_now) begin
                 phase         <= PHASE_DIVIDE;
                 rank          <= '0;
+                next_rank     <= 6'd1;
                 rank_spot     <= list_spots[0];
                 vectors_ready <= '0;
             end
@@ -520,86 +714,40 @@ module centroid_vectors
             if (job_cancel_now)
                 job_cancel <= 1'b1;
 
-            case (engine_state)
-                E_IDLE: begin
-                    job_cancel <= 1'b0;
-                    if (phase == PHASE_DIVIDE) begin
-                        if (rank == star_count) begin
-                            phase     <= PHASE_VECTOR;
-                            rank      <= '0;
-                            rank_spot <= copy_spots[0];
-                        end else begin
-                            rank      <= rank + 6'd1;
-                            rank_spot <= copy_spots[RANK_BITS'(rank + 6'd1)];
-                            if (rank_pending) begin
-                                job_spot     <= {frame_parity, rank_spot};
-                                engine_state <= E_LABEL_READ;
-                            end
-                        end
-                    end else if (phase == PHASE_VECTOR) begin
-                        if (rank == star_count) begin
-                            phase <= PHASE_NONE;
-                        end else begin
-                            rank         <= rank + 6'd1;
-                            rank_spot    <= copy_spots[RANK_BITS'(rank + 6'd1)];
-                            job_rank     <= rank;
-                            job_spot     <= {frame_parity, rank_spot};
-                            engine_state <= E_VECTOR_READ;
-                        end
-                    end else if (group_bits != 8'd0) begin
-                        job_spot     <= {scan_group, group_first};
-                        engine_state <= E_LABEL_READ;
-                    end else if (any_pending) begin
-                        scan_group <= scan_group + 5'd1;
+            if (engine_state == E_IDLE) begin
+                job_cancel <= 1'b0;
+                if (phase == PHASE_DIVIDE) begin
+                    if (rank == star_count) begin
+                        phase     <= PHASE_VECTOR;
+                        rank      <= '0;
+                        next_rank <= 6'd1;
+                        rank_spot <= copy_spots[0];
+                    end else begin
+                        rank      <= next_rank;
+                        next_rank <= next_rank + 6'd1;
+                        rank_spot <= copy_spots[RANK_BITS'(next_rank)];
+                        if (rank_pending)
+                            job_spot <= {frame_parity, rank_spot};
                     end
-                end
-
-                // Division of one spot
-                E_LABEL_READ:      if (engine_uv_go) engine_state <= E_LABEL_WAIT;
-                E_LABEL_WAIT:      engine_state <= E_LABEL_TAKE;
-                E_LABEL_TAKE:      engine_state <= E_RECORD_REQUEST;
-                E_RECORD_REQUEST:  if (record_grant) engine_state <= E_RECORD_WAIT;
-                E_RECORD_WAIT:     if (record_valid) engine_state <= E_CENTROID_START;
-                E_CENTROID_START:  engine_state <= E_CENTROID_DIVIDE;
-                E_CENTROID_DIVIDE: if (divide_done) engine_state <= E_CENTROID_WRITE;
-                E_CENTROID_WRITE:  if (job_cancel || engine_sp_go) engine_state <= E_IDLE;
-
-                // Vector of one star
-                E_VECTOR_READ:     if (engine_sp_go) engine_state <= E_VECTOR_WAIT;
-                E_VECTOR_WAIT:     engine_state <= E_VECTOR_TAKE;
-                E_VECTOR_TAKE:     engine_state <= E_VECTOR_DELTA;
-                E_VECTOR_DELTA: begin
-                    if (job_rank == 6'd0)
-                        engine_state <= E_FOCAL_START;
-                    else
-                        engine_state <= E_X_START;
-                end
-                E_FOCAL_START:     engine_state <= E_FOCAL_SQUARE;
-                E_FOCAL_SQUARE:    if (square_done) engine_state <= E_X_START;
-                E_X_START:         engine_state <= E_X_SQUARE;
-                E_X_SQUARE:        if (square_done) engine_state <= E_Y_START;
-                E_Y_START:         engine_state <= E_Y_SQUARE;
-                E_Y_SQUARE:        if (square_done) engine_state <= E_ROOT_START;
-                E_ROOT_START:      engine_state <= E_ROOT;
-                E_ROOT:            if (root_done) engine_state <= E_XY_START;
-                E_XY_START:        engine_state <= E_XY_DIVIDE;
-                E_XY_DIVIDE:       if (divide_done) engine_state <= E_Z_START;
-                E_Z_START:         engine_state <= E_Z_DIVIDE;
-                E_Z_DIVIDE:        if (divide_done) engine_state <= E_VECTOR_WRITE;
-                E_VECTOR_WRITE: begin
-                    if (engine_uv_go) begin
-                        vectors_ready <= job_rank + 6'd1;
-                        engine_state  <= E_IDLE;
+                end else if (phase == PHASE_VECTOR) begin
+                    if (rank == star_count) begin
+                        phase <= PHASE_NONE;
+                    end else begin
+                        rank      <= next_rank;
+                        next_rank <= next_rank + 6'd1;
+                        rank_spot <= copy_spots[RANK_BITS'(next_rank)];
+                        job_rank  <= rank;
+                        job_spot  <= {frame_parity, rank_spot};
                     end
+                end else if (group_bits != 8'd0) begin
+                    job_spot <= {scan_group, group_first};
+                end else if (any_pending) begin
+                    scan_group <= scan_group + 5'd1;
                 end
+            end
 
-                default: engine_state <= E_IDLE;
-            endcase
-
-            // A cluster that takes over this job's address before the record
-            // read stops the job; the spot stays pending under its new label.
-            if (job_abort)
-                engine_state <= E_IDLE;
+            if (engine_state == E_VECTOR_WRITE && engine_uv_go)
+                vectors_ready <= job_rank + 6'd1;
         end
     end
 
@@ -608,7 +756,9 @@ module centroid_vectors
         if (engine_state == E_LABEL_TAKE)
             job_label <= uv_read_data[{job_spot[2:0], 3'b000} +: 8];
 
-        if (engine_state == E_RECORD_WAIT && record_valid) begin
+        // The record is taken in every waiting cycle, so record_valid only
+        // steers the engine and not the 120 load enables
+        if (record_wait) begin
             origin_x    <= record_data[10:0];
             origin_y    <= record_data[21:11];
             operand_low <= record_data[45:22];
@@ -616,19 +766,24 @@ module centroid_vectors
             operand_y   <= record_data[117:82];
         end
 
-        if (engine_state == E_VECTOR_TAKE) begin
+        if (vector_take) begin
             operand_x <= 36'(spot_read_data[19:0]);
             operand_y <= 36'(spot_read_data[39:20]);
         end
-        if (engine_state == E_VECTOR_DELTA) begin
+        if (vector_delta) begin
             operand_x <= 36'($signed(operand_x[20:0] - 21'(center_x)));
             operand_y <= 36'($signed(operand_y[20:0] - 21'(center_y)));
         end
 
         if (engine_state == E_FOCAL_SQUARE && square_done)
             focal_square <= square_product;
-        if ((engine_state == E_X_SQUARE || engine_state == E_Y_SQUARE) && square_done)
-            accumulator <= accumulator_base + {2'b0, square_product};
+        if ((engine_state == E_X_SQUARE || engine_state == E_Y_SQUARE) && square_done) begin
+            {accumulator_carry, accumulator[22:0]} <= {1'b0, accumulator_base[22:0]} + {1'b0, square_product[22:0]};
+            accumulator[45:23] <= accumulator_base[45:23];
+            product_high       <= square_product[43:23];
+        end
+        if (sum_upper)
+            accumulator[45:23] <= accumulator_upper;
         if (engine_state == E_ROOT && root_done)
             operand_low <= 24'(root_value);
 
@@ -658,41 +813,41 @@ module centroid_vectors
 
     logic        read_in_flight;
 
-    // The close stage owns both ports while a cluster is at the head of the
-    // queue, then the engine, then the read ports.
+    // The close stage owns both ports in the cycles in which a cluster
+    // writes or reads, then the engine, then the read ports.
     assign spot_read_grant = out_of_reset & spot_read_request & ~close_claim & ~engine_sp_want;
     assign uv_read_grant   = out_of_reset & uv_read_request & ~close_claim & ~engine_uv_want;
 
-    // Label of spot s: byte s[2:0] of UV word {s[7], 1, 00, s[6:3]}
+    // The write masks pick the field, so the spot-table data needs no select
+    assign sp_write_data = {entry_sum, centroid_y, centroid_x};
+
     always_comb begin
         if (close_claim) begin
             sp_enable     = store;
             sp_write      = 1'b1;
-            sp_address    = target;
-            sp_write_data = {head_sum, 40'd0};
+            sp_address    = close_target;
             sp_write_mask = {24'hFFFFFF, 40'd0};
         end else if (engine_sp_want) begin
             sp_enable     = 1'b1;
             sp_write      = (engine_state == E_CENTROID_WRITE);
             sp_address    = job_spot;
-            sp_write_data = {24'd0, centroid_y, centroid_x};
             sp_write_mask = {24'd0, 40'hFF_FFFF_FFFF};
         end else begin
             sp_enable     = spot_read_grant;
             sp_write      = 1'b0;
             sp_address    = spot_read_address;
-            sp_write_data = '0;
             sp_write_mask = '0;
         end
     end
 
+    // Label of spot s: byte s[2:0] of UV word {s[7], 1, 00, s[6:3]}
     always_comb begin
         if (close_claim) begin
             uv_enable     = store | slow_read;
             uv_write      = store;
-            uv_address    = {target[7], 3'b100, target[6:3]};
-            uv_write_data = {8{head_label}};
-            uv_write_mask = 64'hFF << {target[2:0], 3'b000};
+            uv_address    = {close_target[7], 3'b100, close_target[6:3]};
+            uv_write_data = {8{entry_label}};
+            uv_write_mask = 64'hFF << {close_target[2:0], 3'b000};
         end else if (engine_uv_want) begin
             uv_enable     = 1'b1;
             uv_write      = (engine_state == E_VECTOR_WRITE);
@@ -741,10 +896,11 @@ module centroid_vectors
     end
 
     // Every spot of the last registered frame has its centroid
-    assign spots_complete = frame_parity ? ~|pending[255:128] : ~|pending[127:0];
+    assign spots_complete = (frame_parity ? ~|pending[255:128] : ~|pending[127:0]) &
+                            ~(pending_set & (pending_set_address[7] == frame_parity));
 
-    assign busy = ~out_of_reset | head_valid | (close_state != CLOSE_RUN) | (engine_state != E_IDLE) |
-                  (phase != PHASE_NONE) | any_pending | read_in_flight | release_valid |
+    assign busy = ~out_of_reset | head_valid | (close_state != CLOSE_IDLE) | (engine_state != E_IDLE) |
+                  (phase != PHASE_NONE) | any_pending | pending_set | read_in_flight | release_valid |
                   spot_dropped | registration_start | registration_skipped;
 
 endmodule

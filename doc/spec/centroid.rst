@@ -7,7 +7,7 @@ register list, and computes the unit vectors of the brightest spots for registra
 owns two SRAM macros: the spot table (instance ``u_sp``) and the vector memory (instance
 ``u_uv``), which also holds the label of every spot that still waits for its centroid.
 
-A close is handled in one cycle: the spot gets the next spot number of its frame, its
+A close is handled in two cycles: the spot gets the next spot number of its frame, its
 brightness is written to the spot table, its label to the label table, and it is inserted
 into the sorted list. Its centroid is computed later by a single arithmetic engine, which
 reads the cluster record from the merge, divides, and writes x and y into the same spot
@@ -66,11 +66,28 @@ Close queue
 -----------
 
 Closes enter a queue of two entries, and ``close_ready`` is high while the queue holds fewer
-than two. The head of the queue is handled in one cycle, except when the spot address that
-it takes still has a division pending for an earlier cluster. Then the unit reads the
-earlier label from the label table first, and the head takes three cycles. A frame-end or
-frame-abort token takes one cycle. The queue therefore accepts one close a cycle as long as
-no spot address is reused.
+than two. The head of the queue sits in a fixed register. A close stage takes it in two
+cycles, which are listed below.
+
+=========  ==================================================================================
+Cycle      Action
+=========  ==================================================================================
+1          the head leaves the queue, its key is compared with every entry of the sorted
+           list and the pending bit of its spot address is looked up, and both results
+           are registered
+2          the spot enters the sorted list and takes its spot number, or the cluster is
+           dropped, and the spot table and the label table are written
+=========  ==================================================================================
+
+When the spot address still has a division pending for an earlier cluster, the unit reads
+the earlier label from the label table in the second cycle instead, and writes both tables
+in the fourth, so such a close takes four cycles. A frame-end or frame-abort token also
+takes two cycles and acts in the second. The close stage therefore takes one close every
+two cycles as long as no spot address is reused. The merge's close sweep spends at least
+two cycles on each previous-line run, so the queue keeps up with it, and a second entry
+takes the close of the list's last cluster, which costs the merge one cycle.
+When the queue is empty and the close stage idle, ``registration_start`` or
+``registration_skipped`` is high in the third cycle after the frame-end token is taken.
 
 Spot table
 ----------
@@ -105,8 +122,10 @@ Label table
 The label of every spot whose division is pending is kept in the vector memory, in the
 words that vectors do not use. The label of spot address s (8 bits, parity included) is
 byte s[2:0] of word {s[7], 1, 0, 0, s[6:3]}. It is written at the close with a byte mask.
-A pending bit for each of the 256 spot addresses is kept in registers. It is set at the
-close and cleared when the engine writes x and y.
+A pending bit for each of the 256 spot addresses is kept in registers. It is set in the
+cycle after the close writes the tables and cleared when the engine writes x and y. The
+close stage takes a bit that is about to be set into account, and the engine sees it one
+cycle later, which changes no result.
 
 Sorted list
 -----------
@@ -115,7 +134,9 @@ The live sorted list holds the ``MAX_STARS`` brightest spots of the frame whose 
 arrive, as brightness and spot number. Entries are ordered by descending brightness, and
 entries of equal brightness by ascending spot number. Every cluster that gets a spot
 address is offered to the list. It enters when the list is not full or when it ranks above
-the last entry, in which case the last entry leaves the list. Entries below the insertion
+the last entry, in which case the last entry leaves the list. The comparison with every
+entry is registered in the first cycle of the close, and the spot enters in the second, also
+when the writes of a reused address follow two cycles later. Entries below the insertion
 point move down by one in the same cycle. The list is cleared by the frame-end and the
 frame-abort tokens.
 
@@ -189,7 +210,11 @@ The divider receives 1024 * M and 2 * S and adds S, half the divisor, itself. It
 the magnitude of the sum, taking the one's complement of a negative sum and of its
 quotient, which gives the floor. It first compares the top 25 bits of the magnitude with
 the divisor to detect a quotient of 2^21 or more, then produces 21 quotient bits by
-restoring division. The rounding addition and the complement take one cycle each.
+non-restoring division, one bit a cycle. A negative partial remainder adds the divisor in
+the next step instead of being restored, and the sign of each partial remainder gives the
+same quotient bit as restoring division. The rounding addition takes two cycles. The
+first adds half the divisor to the lower 24 bits and settles the sign of the sum, and the
+second carries into the upper 22 bits and takes the complement.
 
 Unit-vector arithmetic
 ----------------------
@@ -246,14 +271,15 @@ below.
 ==========  ===========================================  ===========================================
 Priority    Spot table (``u_sp``)                        Vector memory (``u_uv``)
 ==========  ===========================================  ===========================================
-1           close queue head (brightness write)          close queue head (label write or read)
+1           close stage (brightness write)               close stage (label write or read)
 2           engine (x and y write, coordinate read)      engine (label read, vector write)
 3           ``spot_read_request``                        ``uv_read_request``
 ==========  ===========================================  ===========================================
 
-A cluster at the head of the close queue holds both ports in the cycle in which it is
-handled, also when it is dropped, and a cluster that reuses an address holds them in the
-first and the third of its three cycles. A read request is granted in a cycle in which neither higher
+A cluster in the close stage holds both ports in the second of its two cycles,
+also when it is dropped, and a cluster that reuses an address holds them in the second and
+the fourth of its four cycles. The first cycle of every close leaves both ports to the
+engine and the read ports. A read request is granted in a cycle in which neither higher
 priority uses the port. Its data is in ``*_read_data`` two cycles after the grant and holds
 until the next read of that memory. Addresses {p, 1, x} of the vector memory hold labels.
 

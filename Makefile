@@ -1,0 +1,113 @@
+# ============================================================================
+# Makefile : build, flow and checks of the aru macro
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export PDK_ROOT
+
+# Runs repeat exactly only at a fixed thread count
+NUM_CORES := 4
+
+BUILD     ?= $(CURDIR)/build
+FLOW_WORK ?= $(BUILD)/flow
+RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/aru/base
+PLACED     = $(RESULTS)/3_place.odb
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+
+
+.PHONY: synth floorplan place cts route gds place-report check-floorplan unit \
+        check-floorplan-bad ci-flow ci clean-flow
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+gds:
+	$(ORFS) finish
+
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
+
+# ----------------------------------------------------------------------------
+# Unit testbenches
+# ----------------------------------------------------------------------------
+
+UNIT_TESTS = cluster_tb centroid_tb vote_tb fit_tb chain_check host_check
+
+unit:
+	for test in $(UNIT_TESTS); do python3 tb/unit/$$test.py || exit 1; done
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+include scripts/checks.mk
+
+check-floorplan: place
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
+
+# A copy of the placed database with HT turned pins up, chain_out_sync moved
+# one track off its west partner and a flop dropped into the notch must fail
+BAD = $(FLOW_WORK)/floorplan-bad
+check-floorplan-bad: place
+	mkdir -p $(BAD)
+	printf '%s\n' \
+	    'read_db $(PLACED)' \
+	    'set block [ord::get_db_block]' \
+	    'foreach inst [$$block getInsts] {' \
+	    '    if {[string match u_vote?u_ht?u_macro [$$inst getName]]} { $$inst setPlacementStatus PLACED; $$inst setOrient MX; $$inst setPlacementStatus FIRM }' \
+	    '}' \
+	    'foreach bpin [[$$block findBTerm chain_out_sync] getBPins] {' \
+	    '    set box [lindex [$$bpin getBoxes] 0]' \
+	    '    place_pin -pin_name chain_out_sync -layer Metal3 -pin_size {1.0 0.3} -location [list \' \
+	    '        [ord::dbu_to_microns [expr {([$$box xMin] + [$$box xMax]) / 2}]] \' \
+	    '        [ord::dbu_to_microns [expr {([$$box yMin] + [$$box yMax]) / 2 + 960}]]]' \
+	    '}' \
+	    'foreach inst [$$block getInsts] {' \
+	    '    if {[string match sg13g2_sdf* [[$$inst getMaster] getName]]} { $$inst setLocation 20000 20000; break }' \
+	    '}' \
+	    'write_db $(BAD)/3_place.odb' > $(BAD)/damage.tcl
+	openroad -exit -no_init $(BAD)/damage.tcl
+	! openroad -exit -no_init -python scripts/check_floorplan.py $(BAD)/3_place.odb flow/config.mk \
+	    > $(BAD)/check.log 2>&1
+	grep -q 'u_vote/u_ht is MX' $(BAD)/check.log
+	grep -q 'chain_out_sync is not on the east edge' $(BAD)/check.log
+	grep -q 'lie in the notch' $(BAD)/check.log
+	@echo "check_floorplan.py rejects the damaged database"
+
+# The flow itself stops on an illegal macro (flow/macros.tcl) and on an
+# unconnected supply (flow/check_grid.tcl). These runs stop it on a
+# constraint that matches nothing and on an unconstrained endpoint.
+ci-flow: place
+	for mode in flow func shift; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl \
+	        RUN_LOG_NAME_STEM=check_$$mode ARU_CHECK_SDC=constraints/aru_$$mode.sdc || exit 1; \
+	done
+
+ci:
+	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-function
+	$(MAKE) ci-flow
+	signoff run signoff/aru.toml --early $(PLACED) --out build/signoff-ci-early
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk

@@ -1,0 +1,41 @@
+# ============================================================================
+# backend.mk : clock tree, routing and finishing settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# Ungated levels are built by flow/cts.tcl, gated nets by the tree builder
+export PRE_CTS_TCL            = $(ARU_FLOW)/cts.tcl
+export POST_CTS_TCL           = $(ARU_FLOW)/post_cts.tcl
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 100
+export CTS_BUF_DISTANCE       = 400
+export ARU_TRUNK_SPACING      = 400
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.08
+export SETUP_SLACK_MARGIN     = 0.0
+
+# Setup repair works on the worst 5% of the failing endpoints only, because
+# the placed design misses by several nanoseconds and a full pass would run
+# for hours without closing it
+export TNS_END_PERCENT        = 5
+
+# ----------------------------------------------------------------------------
+# Global and detailed routing
+# ----------------------------------------------------------------------------
+
+export FASTROUTE_TCL          = $(ARU_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(ARU_FLOW)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+
+# Decap cells break Metal1 spacing (M1.b) beside the rails, so fill only
+export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
+export SKIP_REPORT_METRICS    = 1

@@ -1,0 +1,97 @@
+# ============================================================================
+# config.mk : OpenROAD-flow-scripts settings for the aru macro
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = aru
+export DESIGN_NICKNAME = aru
+
+export ARU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export ARU_FLOW := $(ARU_ROOT)/flow
+SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CELL_LIB   = $(PLATFORM_DIR)/lib
+
+# The kit's SRAMs, all with their views from the kit itself because the
+# platform folder lacks the 256x32 and the two-port 512x32
+SRAMS = RM_IHPSG13_1P_256x32_c2_bm_bist \
+        RM_IHPSG13_1P_256x64_c2_bm_bist \
+        RM_IHPSG13_1P_512x64_c2_bm_bist \
+        RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+
+# The kit characterizes its SRAMs fast at -55 C and its cells fast at -40 C.
+# The fast corner takes both as they are, so its SRAM arcs stand 15 C colder.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+ARU_RTL ?= $(ARU_ROOT)/rtl/aru_pkg.sv $(filter-out %/aru_pkg.sv,$(wildcard $(ARU_ROOT)/rtl/*.sv))
+
+# MAX_STARS is set in rtl/aru_pkg.sv, so the RTL and its bench see one size
+export VERILOG_FILES      = $(ARU_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(ARU_ROOT)/constraints/aru_flow.sdc
+
+# ABC's area script maps to faster logic on this kit than its delay script
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+export POST_SYNTH_TCL     = $(ARU_FLOW)/post_synth.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, pins and grid
+# ----------------------------------------------------------------------------
+
+export ARU_UTILIZATION     = 0.53
+export PRE_FLOORPLAN_TCL   = $(ARU_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(ARU_FLOW)/scan_replace.tcl
+export IO_CONSTRAINTS      = $(ARU_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(ARU_FLOW)/macros.tcl
+export PDN_TCL             = $(ARU_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(ARU_FLOW)/check_grid.tcl
+export MAKE_TRACKS         = $(ARU_FLOW)/tracks.tcl
+export FASTROUTE_TCL       = $(ARU_FLOW)/fastroute.tcl
+export MACRO_PLACE_HALO    = 20 20
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export ARU_SCAN_CHAINS        = 8
+export POST_GLOBAL_PLACE_TCL  = $(ARU_FLOW)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The Liberty fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(ARU_FLOW)/post_cts.tcl
+export ARU_SDC                = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2

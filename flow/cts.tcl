@@ -1,0 +1,257 @@
+# ============================================================================
+# cts.tcl : clock regions and the tree builder's net list
+# ============================================================================
+
+# Registers straight on core_clk sit in four places at once (chain input at
+# the west edge, sequencer in the north-west, pixel input flops at the notch,
+# chain output at the east edge), and the unit clock gates lie between them.
+# The tree builder skips every net that already holds a buffer, so these
+# ungated levels are built here: one region buffer per group of registers,
+# a tree of at most 8 loads a buffer below it, and the same above the
+# regions and clock gates up to the pin. Only the gated nets are left to the
+# tree builder.
+set block [ord::get_db_block]
+set region_width  500.0
+set region_height 400.0
+set region_min    24
+set ::tree_cell   sg13g2_buf_16
+set ::tree_fanout 8
+set ::tree_count  0
+
+proc clock_pass_cell {master} {
+    return [regexp {^sg13g2_(buf|inv|dlygate|s?lgcp)} [$master getName]]
+}
+
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# A load is {pin x y}; splits loads across their wider extent until each
+# group holds at most fanout of them
+proc split_loads {loads fanout} {
+    if {[llength $loads] <= $fanout} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $fanout] \
+        [split_loads [lrange $sorted $half end] $fanout]]
+}
+
+proc load_of {iterm} {
+    lassign [[$iterm getInst] getLocation] x y
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [list $pin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Returns the new buffer, found as the driver of its first load
+proc insert_tree_buffer {net_name loads x y name} {
+    set pins [lmap load $loads {lindex $load 0}]
+    insert_buffer -buffer_cell $::tree_cell -net [get_nets $net_name] -load_pins $pins \
+        -location [list [format %.2f $x] [format %.2f $y]] -buffer_name $name -net_name $name
+    return [[clock_driver [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+}
+
+# Buffers the loads of a net level by level, bottom up, until the driver
+# sees at most fanout of them
+proc buffer_loads {net_name loads prefix} {
+    while {[llength $loads] > $::tree_fanout} {
+        set next {}
+        foreach group [split_loads $loads $::tree_fanout] {
+            set x [expr {[tcl::mathfunc::avg {*}[lmap load $group {lindex $load 1}]]}]
+            set y [expr {[tcl::mathfunc::avg {*}[lmap load $group {lindex $load 2}]]}]
+            set name ${prefix}_$::tree_count
+            incr ::tree_count
+            set inst [insert_tree_buffer $net_name $group $x $y $name]
+            lappend next [load_of [$inst findITerm A]]
+            }
+        set loads $next
+    }
+}
+
+proc tcl::mathfunc::avg {args} {
+    return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
+}
+
+# Taps every trunk_spacing along the corridor, each load on the nearest tap.
+# A riser above the pin feeds the first tap on either side, and each tap the
+# next one out. Returns the riser's input as a load for the root buffer.
+proc build_trunk {net_name loads pin_x trunk_y} {
+    set taps [dict create]
+    foreach load $loads {
+        set index [expr {round(([lindex $load 1] - $pin_x) / $::trunk_spacing)}]
+        dict lappend taps $index $load
+    }
+    set indices [lsort -integer [dict keys $taps]]
+    set xs [lmap load $loads {lindex $load 1}]
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set riser_loads [expr {[dict exists $taps 0] ? [dict get $taps 0] : {}}]
+    foreach side {-1 1} {
+        set outer {}
+        set far [expr {$side < 0 ? [lindex $indices 0] : [lindex $indices end]}]
+        for {set index $far} {$index * $side > 0} {incr index [expr {-$side}]} {
+            set tap_loads [expr {[dict exists $taps $index] ? [dict get $taps $index] : {}}]
+            if {$outer ne ""} {
+                lappend tap_loads $outer
+            }
+            if {[llength $tap_loads] == 0} {
+                continue
+            }
+            set x [expr {min(max($pin_x + $index * $::trunk_spacing, $west), $east)}]
+            set tap [insert_tree_buffer $net_name $tap_loads $x $trunk_y ${net_name}_tap_$index]
+            buffer_loads [[[$tap findITerm X] getNet] getName] $tap_loads ${net_name}_tap_$index
+            set outer [load_of [$tap findITerm A]]
+        }
+        if {$outer ne ""} {
+            lappend riser_loads $outer
+        }
+    }
+    set riser [insert_tree_buffer $net_name $riser_loads $pin_x $trunk_y ${net_name}_riser]
+    buffer_loads [[[$riser findITerm X] getNet] getName] $riser_loads ${net_name}_riser
+    return [load_of [$riser findITerm A]]
+}
+
+# The corridor's centre line above the notch
+source $::env(ARU_FLOW)/geometry.tcl
+set outline [aru_outline]
+set trunk_y [expr {[dict get $outline notch_y] + 55.0}]
+set ::trunk_spacing $::env(ARU_TRUNK_SPACING)
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+
+# On a gated net the SRAM clock pins make the tree builder start a separate
+# macro tree at the clock gate, whose weak output then drives two trees. The
+# pins come off here and join the register tree again in post_cts.tcl.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set driver [clock_driver $net]
+        if {$driver ne "" && [regexp {lgcp} [[[$driver getInst] getMaster] getName]]} {
+            lappend ::sram_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Ungated levels
+# ----------------------------------------------------------------------------
+
+foreach root_name {core_clk fabric_clk} {
+    set root [$block findNet $root_name]
+    set bins [dict create]
+    set gates {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[clock_pass_cell [[$iterm getInst] getMaster]]} {
+            lappend gates [load_of $iterm]
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set column [expr {int([ord::dbu_to_microns $x] / $region_width)}]
+        set row    [expr {int([ord::dbu_to_microns $y] / $region_height)}]
+        dict lappend bins "$column $row" $iterm
+    }
+
+    # Stragglers join the nearest full region
+    set regions [dict filter $bins script {key members} {expr {[llength $members] >= $region_min}}]
+    dict for {key members} $bins {
+        if {[llength $members] >= $region_min} {
+            continue
+        }
+        if {[dict size $regions] == 0} {
+            dict lappend regions $key {*}$members
+            continue
+        }
+        set best ""
+        set best_distance 1e9
+        dict for {other unused} $regions {
+            set distance [expr {abs([lindex $key 0] - [lindex $other 0]) + abs([lindex $key 1] - [lindex $other 1])}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        dict lappend regions $best {*}$members
+    }
+
+    # Region buffer and its tree
+    set index 0
+    set tops $gates
+    foreach key [lsort [dict keys $regions]] {
+        set loads [lmap iterm [dict get $regions $key] {load_of $iterm}]
+        set x [expr {[tcl::mathfunc::avg {*}[lmap load $loads {lindex $load 1}]]}]
+        set y [expr {[tcl::mathfunc::avg {*}[lmap load $loads {lindex $load 2}]]}]
+        set name ${root_name}_region_$index
+        set inst [insert_tree_buffer $root_name $loads $x $y $name]
+        buffer_loads [[[$inst findITerm X] getNet] getName] $loads ${name}
+        lappend tops [load_of [$inst findITerm A]]
+        utl::report [format "Clock region %s: %d registers around (%.0f, %.0f)" $name [llength $loads] $x $y]
+        incr index
+    }
+
+    # Regions and clock gates up to a root buffer at the pin, through the
+    # trunk along the corridor for core_clk
+    set pin_box [[$block findBTerm $root_name] getBBox]
+    set pin_x [ord::dbu_to_microns [$pin_box xCenter]]
+    set pin_y [ord::dbu_to_microns [$pin_box yCenter]]
+    if {$root_name eq "core_clk"} {
+        set tops [list [build_trunk $root_name $tops $pin_x $trunk_y]]
+    } else {
+        buffer_loads $root_name $tops ${root_name}_tree
+        set tops {}
+        foreach iterm [$root getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend tops [load_of $iterm]
+            }
+        }
+    }
+    insert_tree_buffer $root_name $tops $pin_x $pin_y ${root_name}_root
+}
+
+# ----------------------------------------------------------------------------
+# Tree builder arguments
+# ----------------------------------------------------------------------------
+
+# The gated nets get their trees from the builder. Names are joined by hand,
+# since a Tcl list braces the escaped names of the chain FIFO gates.
+set clock_nets {}
+foreach net [$block getNets] {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        lappend clock_nets [$net getName]
+    }
+}
+
+# Leaves of at most 8 sinks keep the Liberty fanout limit. Buffers every
+# 400 um suit buf_16 on the estimated clock wire of this kit.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -clk_nets [join $clock_nets " "]]

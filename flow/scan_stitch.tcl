@@ -1,0 +1,132 @@
+# ============================================================================
+# scan_stitch.tcl : eight scan chains stitched by location
+# ============================================================================
+
+# Chains 0 to 6 hold the core_clk flops and chain 7 the fabric_clk flops, so
+# no chain crosses a clock domain and no lockup latch is needed. Within a
+# domain the flops are cut into bands of equal count from south to north and
+# each band is walked in a serpentine.
+
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set band_height [ord::microns_to_dbu 40.0]
+
+proc scan_flops_of {clock_name} {
+    set flops {}
+    foreach cell [all_registers -clock [get_clocks $clock_name] -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[$inst findITerm SCD] ne "NULL"} {
+            lappend flops $inst
+        }
+    }
+    return $flops
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A chain must never end on a synchronizer's first stage, whose output may
+# be metastable at the scan output
+proc order_chain {flops band_height} {
+    set keyed {}
+    foreach inst $flops {
+        lassign [location $inst] x y
+        set band [expr {$y / $band_height}]
+        set key [expr {$band % 2 ? -$x : $x}]
+        lappend keyed [list $band $key $inst]
+    }
+    set ordered {}
+    foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+    }
+    set last [expr {[llength $ordered] - 1}]
+    for {set i $last} {$i >= 0} {incr i -1} {
+        if {![string match *first_stage* [[lindex $ordered $i] getName]]} {
+            break
+        }
+    }
+    if {$i != $last} {
+        set keep [lindex $ordered $i]
+        set ordered [lreplace $ordered $i $i]
+        lappend ordered $keep
+    }
+    return $ordered
+}
+
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "scan_[$inst getId]_q"]
+        $q connect $net
+    }
+    return [$q getNet]
+}
+
+proc stitch_chain {index flops} {
+    set block [ord::get_db_block]
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $flops {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+    }
+
+    # The RTL ties the scan output low until the chain exists
+    set port [$block findBTerm "scan_out\[$index\]"]
+    set tie_net [$port getNet]
+    $port disconnect
+    set drivers [$tie_net getITerms]
+    if {[llength $drivers] == 1} {
+        set tie [[lindex $drivers 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+        }
+    }
+    if {[llength [$tie_net getITerms]] == 0} {
+        odb::dbNet_destroy $tie_net
+    }
+    $port connect $previous
+    utl::report "Scan chain $index: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Split by domain and by location
+# ----------------------------------------------------------------------------
+
+set core_flops   [scan_flops_of core_clk]
+set fabric_flops [scan_flops_of fabric_clk]
+set core_chains  [expr {$::env(ARU_SCAN_CHAINS) - 1}]
+
+set all_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        incr all_flops
+    }
+}
+if {$all_flops != [llength $core_flops] + [llength $fabric_flops]} {
+    utl::error FLW 6 "[expr {$all_flops - [llength $core_flops] - [llength $fabric_flops]}] scan flops belong to neither clock."
+}
+
+set by_height {}
+foreach inst $core_flops {
+    lappend by_height [list [lindex [location $inst] 1] $inst]
+}
+set by_height [lsort -integer -index 0 $by_height]
+set per_chain [expr {int(ceil([llength $by_height] / double($core_chains)))}]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set members {}
+    foreach item [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
+        lappend members [lindex $item 1]
+    }
+    stitch_chain $chain [order_chain $members $band_height]
+}
+stitch_chain $core_chains [order_chain $fabric_flops $band_height]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+
+foreach inst [concat $core_flops $fabric_flops] {
+    [$inst findITerm SCE] connect $scan_enable
+}

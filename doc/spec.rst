@@ -148,15 +148,15 @@ Phase (cycles)                                  N = 24       N = 32       N = 40
 Last pixel to the frame-end close entry         1,114        1,114        1,114
 Registration start to the second vector         1,107        1,371        1,635
 Voting, 63 cycles a pair with full bins         17,421       31,281       49,173
-Fit: scan, triangle, matrix, 24 squarings       3,069        3,293        3,549
-Total                                           22,711       37,059       55,471
+Fit: scan, triangle, matrix, 24 squarings       3,230        3,454        3,710
+Total                                           22,872       37,220       55,632
 Bound                                           22,500       40,000       62,500
 ==============================================  ===========  ===========  ===========
 
 At N = 32 (``MAX_STARS``) the worst case is 7% inside its bound. At N = 24, which the
-``STARS`` register allows, the worst case exceeds its bound by 211 cycles (0.9%), and this
+``STARS`` register allows, the worst case exceeds its bound by 372 cycles (1.7%), and this
 is listed as an open item. It needs both last lines at the run-list limit, and with 40 runs a
-line the close sweep takes 250 cycles and the total is 21,847.
+line the close sweep takes 250 cycles and the total is 22,008.
 
 Verification
 ============

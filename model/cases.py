@@ -166,12 +166,15 @@ class Script:
         self.word(OP_CORE_RESET, a=0 if assert_reset else 1, b=delay_ps, c=c, d=int(access_next),
                   note="assert core_rst_n" if assert_reset else "release core_rst_n")
 
-    def fabric_reset(self, assert_reset, delay_ps=2500, read_in_flight=None, access_next=False):
+    def fabric_reset(self, assert_reset, delay_ps=2500, read_in_flight=None, access_next=False, pulse=False):
         c = 0
         if read_in_flight is not None:
             c = 1 | (read_in_flight << 16)
-        self.word(OP_FABRIC_RESET, a=0 if assert_reset else 1, b=delay_ps, c=c, d=int(access_next),
-                  note="assert fabric_rst_n" if assert_reset else "release fabric_rst_n")
+        note = "assert fabric_rst_n" if assert_reset else "release fabric_rst_n"
+        if pulse:
+            note = "fabric_rst_n pulse between two rising edges"
+        self.word(OP_FABRIC_RESET, a=0 if assert_reset else 1, b=delay_ps, c=c,
+                  d=int(access_next) | (int(pulse) << 1), note=note)
 
     def packet(self, records, gap=0, may_drop=False, latency=0, note=""):
         self.word(OP_PACKET, a=len(records), b=gap, c=int(may_drop) | (latency << 8),
@@ -413,6 +416,10 @@ class Run:
     def fabric_reset_release(self, access_next=False):
         self.script.fabric_reset(False, access_next=access_next)
 
+    def fabric_reset_pulse(self):
+        self.script.fabric_reset(True, pulse=True)
+        self.model.fabric_reset()
+
     def wait_registration(self, registration):
         # A status read takes about ten core cycles
         value = registration.frame_number | aru.host_status_bits(valid=True, list_valid=True)
@@ -592,6 +599,9 @@ def resets():
     run.read(aru.host.CENTER_X)
     run.read(aru.host.LEVELS, note="the write during the reset had no effect")
     run.read(aru.host.FRAME_SIZE)
+    for offset in (aru.host.CENTER_Y, aru.host.FOCAL_LENGTH, aru.host.ANGLE_STEP, aru.host.STARS,
+                   aru.host.HEAD_ID):
+        run.read(offset, note=f"0x{offset:03x} back at its reset value")
     run.read(aru.host.STATUS, note="status reads 0 after the fabric reset")
     run.read(aru.host.QUAT3, note="the read shadow is cleared by the fabric reset")
     run.read(aru.host.COUNTS)
@@ -604,6 +614,16 @@ def resets():
     run.frame(picture(camera, second, 0x7777))
     describe("resets second after fabric reset", run.frame_end().registration)
     run.read_results(spots=False)
+
+    run.step("a fabric reset pulse that covers no rising edge clears the read shadow")
+    run.read(aru.host.QUAT0, note="QUAT0 loads the read shadow")
+    run.fabric_reset_pulse()
+    run.script.wait_fabric(3)
+    for k in range(1, 4):
+        run.read(aru.host.QUAT0 + 4 * k, note=f"QUAT{k} from the cleared shadow")
+    run.read(aru.host.COUNTS)
+    run.read(aru.host.STATUS)
+    run.read(aru.host.LEVELS)
     return finish(run)
 
 
@@ -907,6 +927,9 @@ def overlap():
         assert busy_lines + 8 < camera.height, busy_lines
         run.wait_line(current, busy_lines)
         run.wait_registration(previous)
+        run.read(aru.host.QUAT0, size=0, note="byte read of QUAT0: ERROR, the shadow keeps its older result")
+        run.read(aru.host.COUNTS)
+        run.read(aru.host.QUAT2)
         run.read_results()
         if k == 2:
             run.write(aru.host.FRAME_SIZE, (8 << 16) | camera.width, note="short frames from the next frame on")
@@ -1025,8 +1048,12 @@ def shapes():
                scene.Boxes(38, 4, 1, 6, value=900), scene.Boxes(31, 10, 7, 1, value=900)]
     dots = scene.Boxes(72, 1, 1, 1, 13, 32, 4, 3, 200)
     last_pair = [scene.Boxes(124, 20, 2, 3, value=600), scene.Boxes(127, 20, 1, 3, value=600)]
+    # First x moment -1 with a sum above 1024: the rounded quotient crosses
+    # from negative to 0, so x is exactly the origin column
+    lean = [scene.Boxes(22, 1, 1, 1, value=2000), scene.Boxes(23, 1, 1, 1, value=100),
+            scene.Boxes(21, 2, 1, 1, value=101)]
     comb = drawing(44, 2, COMB, 800)
-    objects = [centre] + others + u_shape + w_shape + comb + [dots] + last_pair
+    objects = [centre] + others + u_shape + w_shape + comb + [dots] + last_pair + lean
     run.prologue(**camera_config(camera, center_x=64 * 512, center_y=48 * 512, angle_step=40, stars=12,
                                  head_id=6))
 

@@ -239,12 +239,13 @@ def pack_quaternion(q):
 
 SCAN_START = 2          # vote_done to the first counter read
 SCAN_TAIL = 4           # last counter read to the last owner update
-TRIANGLE_CYCLES = 35
+COLLECT_TAIL = 2        # last owner entry read to the end of the collection
+TRIANGLE_CYCLES = 40
 PAIR_CYCLES = 13
-ACCUMULATE_TAIL = 5
-FORM_CYCLES = 67
-SQUARE_CYCLES = 97
-SOLVE_CYCLES = 13 + 32 + 4 * 25 + 1
+ACCUMULATE_TAIL = 9
+FORM_CYCLES = 69
+SQUARE_CYCLES = 103
+SOLVE_CYCLES = 18 + 32 + 4 * 25 + 1
 
 
 def scan_reads(n, stars):
@@ -260,7 +261,7 @@ def cycles(n, stars, match_count, result_code):
     if result_code == NO_PREVIOUS:
         return 2
     t = SCAN_START + scan_reads(n, stars) + SCAN_TAIL
-    t += stars + 1
+    t += stars + COLLECT_TAIL
     if result_code == FEW_MATCHES:
         return t + 1
     t += TRIANGLE_CYCLES

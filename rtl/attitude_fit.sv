@@ -68,6 +68,7 @@ module attitude_fit
         logic       last;
         logic       preload;
         logic       term;
+        logic       weight;
         logic [3:0] term_select;
         logic       term_negate;
         logic [3:0] destination;
@@ -249,15 +250,14 @@ module attitude_fit
     logic [3:0] operand_b;
     logic [1:0] column;
     logic [1:0] solve_index;
-    logic [1:0] next_index;
+    logic [1:0] numerator_index;
+    logic       division_started;
     logic       root_start;
     logic       root_done;
     logic       divide_start;
     logic       divide_done;
     logic       clear_wide;
     logic       latch_shift;
-    logic       normalize_wide;
-    logic [3:0] normalize_index;
 
     logic [3:0] iterate_entry;
     logic [1:0] iterate_inner;
@@ -273,7 +273,7 @@ module attitude_fit
 
     assign iterate_entry  = step[6:3];
     assign iterate_inner  = step[2:1];
-    assign form_index     = (step < 7'd34) ? step[4:0] : 5'(step - 7'd34);
+    assign form_index     = (step < 7'd32) ? step[4:0] : 5'(step - 7'd32);
     assign form_entry     = form_term(form_index);
     assign triangle_index = (step < 7'd19) ? 5'(step - 7'd5) : 5'(step - 7'd19);
     assign triangle_pair  = 2'(triangle_index / 5'd3);
@@ -281,7 +281,8 @@ module attitude_fit
     assign accumulate_index  = 4'(step - 7'd4);
     assign accumulate_row    = 2'(accumulate_index / 4'd3);
     assign accumulate_column = 2'(accumulate_index % 4'd3);
-    assign solve_issue       = 3'(step - 7'd1);
+    assign solve_issue       = 3'(step - 7'd2);
+    assign numerator_index   = division_started ? solve_index + 2'd1 : 2'd0;
 
     always_comb begin
         issue            = '0;
@@ -295,8 +296,6 @@ module attitude_fit
         list_next        = 1'b0;
         clear_wide       = 1'b0;
         latch_shift      = 1'b0;
-        normalize_wide   = 1'b0;
-        normalize_index  = 4'(step - 7'd86);
 
         case (state)
             TRIANGLE: begin
@@ -319,7 +318,7 @@ module attitude_fit
                     operand_b         = (triangle_pair == 2'd0) ? 4'(3 + triangle_axis)
                                                                 : 4'(6 + triangle_axis);
                 end
-                clear_wide = step == 7'd34 && !failed;
+                clear_wide = step == 7'd39 && !failed;
             end
 
             ACCUMULATE: begin
@@ -343,9 +342,10 @@ module attitude_fit
             end
 
             FORM: begin
-                if (step < 7'd28 || (step >= 7'd34 && step < 7'd62)) begin
+                if (step < 7'd28 || (step >= 7'd32 && step < 7'd60)) begin
                     issue.valid       = 1'b1;
                     issue.term        = 1'b1;
+                    issue.weight      = form_entry[6:3] == 4'd9;
                     issue.destination = form_entry[10:7];
                     issue.term_select = form_entry[6:3];
                     issue.term_negate = form_entry[2];
@@ -353,7 +353,7 @@ module attitude_fit
                     issue.last        = form_entry[0];
                     issue.kind        = (step < 7'd28) ? KIND_MAGNITUDE : KIND_NORMALIZE;
                 end
-                latch_shift = step == 7'd33;
+                latch_shift = step == 7'd37;
             end
 
             ITERATE: begin
@@ -368,13 +368,21 @@ module attitude_fit
                     operand_a         = entry_of(2'(row_of(iterate_entry)), iterate_inner);
                     operand_b         = entry_of(iterate_inner, 2'(column_of(iterate_entry)));
                 end
-                latch_shift    = step == 7'd85;
-                normalize_wide = step >= 7'd86 && step < 7'd96;
+                if (step >= 7'd84 && step < 7'd94) begin
+                    issue.valid       = 1'b1;
+                    issue.term        = 1'b1;
+                    issue.first       = 1'b1;
+                    issue.last        = 1'b1;
+                    issue.term_select = 4'(step - 7'd84);
+                    issue.destination = 4'(step - 7'd84);
+                    issue.kind        = KIND_NORMALIZE;
+                end
+                latch_shift = step == 7'd89;
             end
 
             SOLVE: begin
-                operand_a = entry_of(next_index, column);
-                if (step >= 7'd1 && step < 7'd9) begin
+                operand_a = entry_of(numerator_index, column);
+                if (step >= 7'd2 && step < 7'd10) begin
                     issue.valid       = 1'b1;
                     issue.high        = solve_issue[0];
                     issue.first       = solve_issue == 3'd0;
@@ -401,6 +409,25 @@ module attitude_fit
     logic signed [40:0] wide   [10];
 
     // ------------------------------------------------------------------------
+    // Issue register
+    // ------------------------------------------------------------------------
+
+    // The decoded operation is registered with one-hot operand selects, so
+    // the matrix muxes start from flip-flops
+    tag_t       tag_issue;
+    operand_t   mode_issue;
+    logic [9:0] select_a;
+    logic [9:0] select_b;
+
+    always_ff @(posedge clk) begin
+        mode_issue <= operand_mode;
+        for (int e = 0; e < 10; e++) begin
+            select_a[e] <= operand_a == 4'(e);
+            select_b[e] <= operand_b == 4'(e);
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Multiply and accumulate pipeline
     // ------------------------------------------------------------------------
 
@@ -410,23 +437,31 @@ module attitude_fit
     logic signed [30:0] selected_b;
     logic signed [49:0] product;
     logic signed [40:0] wide_read;
+    logic [9:0]         read_select;
     logic signed [63:0] addend;
+    logic               addend_carry;
     logic signed [40:0] preset;
-    logic signed [63:0] accumulator;
-    logic signed [63:0] base;
-    logic signed [63:0] addend_signed;
-    tag_t               tag_issue;
+    tag_t               tag_operand;
     tag_t               tag_partial;
+    tag_t               tag_low;
     tag_t               tag_product;
     tag_t               tag_addend;
+    tag_t               tag_accumulate;
+    tag_t               tag_total;
     tag_t               tag_sum;
 
-    assign selected_a = matrix[operand_a];
-    assign selected_b = matrix[operand_b];
+    always_comb begin
+        selected_a = '0;
+        selected_b = '0;
+        for (int e = 0; e < 10; e++) begin
+            selected_a = selected_a | (select_a[e] ? matrix[e] : 31'sd0);
+            selected_b = selected_b | (select_b[e] ? matrix[e] : 31'sd0);
+        end
+    end
 
     always_ff @(posedge clk) begin
         multiplier_a <= selected_a;
-        case (operand_mode)
+        case (mode_issue)
             OPERAND_LOW:  multiplier_b <= {1'b0, selected_b[17:0]};
             OPERAND_HIGH: multiplier_b <= 19'(signed'(selected_b[30:18]));
             default:      multiplier_b <= selected_b[18:0];
@@ -435,17 +470,25 @@ module attitude_fit
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_issue   <= '0;
-            tag_partial <= '0;
-            tag_product <= '0;
-            tag_addend  <= '0;
-            tag_sum     <= '0;
+            tag_issue      <= '0;
+            tag_operand    <= '0;
+            tag_partial    <= '0;
+            tag_low        <= '0;
+            tag_product    <= '0;
+            tag_addend     <= '0;
+            tag_accumulate <= '0;
+            tag_total      <= '0;
+            tag_sum        <= '0;
         end else begin
-            tag_issue   <= issue;
-            tag_partial <= tag_issue;
-            tag_product <= tag_partial;
-            tag_addend  <= tag_product;
-            tag_sum     <= tag_addend;
+            tag_issue      <= issue;
+            tag_operand    <= tag_issue;
+            tag_partial    <= tag_operand;
+            tag_low        <= tag_partial;
+            tag_product    <= tag_low;
+            tag_addend     <= tag_product;
+            tag_accumulate <= tag_addend;
+            tag_total      <= tag_accumulate;
+            tag_sum        <= tag_total;
         end
     end
 
@@ -456,172 +499,288 @@ module attitude_fit
         .product (product)
     );
 
-    // Rounding after a squaring takes the wide entry registered in the cycle
-    // before, so the read mux and the rounding adder are in separate cycles
-    logic       normalize_write;
-    logic [3:0] write_index;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            normalize_write <= 1'b0;
-        end else begin
-            normalize_write <= normalize_wide;
-        end
-    end
-
-    always_ff @(posedge clk)
-        write_index <= normalize_index;
-
-    // One wide read a cycle: the term of K + W I, the B entry that a product
-    // adds to, or the entry being rounded after a squaring
-    assign wide_read = wide[normalize_wide ? normalize_index :
-                           (tag_product.term ? tag_product.term_select : tag_product.destination)];
-
+    // One wide read a cycle, the term of K + W I, the B entry that a product
+    // adds to or the T entry being rounded. Its select is decoded a cycle ahead.
     always_ff @(posedge clk) begin
-        preset <= wide_read;
-        if (tag_product.term && tag_product.term_select == 4'd9) begin
-            addend <= 64'(accepted) <<< 34;
-        end else if (tag_product.term) begin
-            addend <= 64'(wide_read);
-        end else if (tag_product.high) begin
-            addend <= 64'(product) <<< 18;
-        end else begin
-            addend <= 64'(product);
+        for (int e = 0; e < 10; e++) begin
+            read_select[e] <= (tag_low.term ? tag_low.term_select : tag_low.destination) == 4'(e);
         end
     end
 
-    // A negative term is added as its complement with a carry in
     always_comb begin
-        if (!tag_addend.first) begin
-            base = accumulator;
-        end else if (tag_addend.preload) begin
-            base = 64'(preset);
-        end else begin
-            base = '0;
+        wide_read = '0;
+        for (int e = 0; e < 10; e++) begin
+            wide_read = wide_read | (read_select[e] ? wide[e] : 41'sd0);
         end
-        addend_signed = tag_addend.term_negate ? ~addend : addend;
     end
 
+    // A negative term is registered as its complement and added with a carry in
+    always_ff @(posedge clk) begin
+        logic signed [63:0] value;
+        if (tag_product.weight) begin
+            value = 64'(accepted) <<< 34;
+        end else if (tag_product.term) begin
+            value = 64'(wide_read);
+        end else if (tag_product.high) begin
+            value = 64'(product) <<< 18;
+        end else begin
+            value = 64'(product);
+        end
+        preset       <= wide_read;
+        addend       <= tag_product.term_negate ? ~value : value;
+        addend_carry <= tag_product.term_negate;
+    end
+
+    // The 64-bit accumulation takes three cycles of 21, 21 and 22 bits, the
+    // low part first. A sum starts from zero, from a wide entry (B) or from a
+    // rounding constant, so the cosine and the normalized entries only need a
+    // shift at write-back.
+    logic [15:0]        round_constant;
+    logic signed [63:0] start;
+    logic [20:0]        base_low;
+    logic [21:0]        low_sum;
+    logic [20:0]        accumulator_low;
+    logic               carry_low;
+    logic [42:0]        upper_addend;
+    logic [21:0]        upper_start;
+    logic [20:0]        base_middle;
+    logic [21:0]        middle_sum;
+    logic [20:0]        accumulator_middle;
+    logic               carry_middle;
+    logic [21:0]        top_addend;
+    logic               top_start;
+    logic [21:0]        base_top;
+    logic [21:0]        accumulator_top;
+    logic [20:0]        low_delayed [2];
+    logic [20:0]        middle_delayed;
+    logic signed [63:0] accumulator;
+
+    always_comb begin
+        if (tag_addend.preload) begin
+            start = 64'(preset);
+        end else if (tag_addend.kind == KIND_COSINE_CURRENT ||
+                     tag_addend.kind == KIND_COSINE_PREVIOUS) begin
+            start = 64'sd65536;
+        end else if (tag_addend.kind == KIND_NORMALIZE) begin
+            start = 64'(round_constant);
+        end else begin
+            start = '0;
+        end
+        base_low = tag_addend.first ? start[20:0] : accumulator_low;
+        low_sum  = {1'b0, base_low} + {1'b0, addend[20:0]} + 22'(addend_carry);
+    end
+
+    // Above bit 41 a start value is all copies of its sign
     always_ff @(posedge clk) begin
         if (tag_addend.valid) begin
-            accumulator <= base + addend_signed + 64'(tag_addend.term_negate);
+            accumulator_low <= low_sum[20:0];
+            carry_low       <= low_sum[21];
         end
+        upper_addend <= addend[63:21];
+        upper_start  <= start[42:21];
     end
+
+    assign base_middle = tag_accumulate.first ? upper_start[20:0] : accumulator_middle;
+    assign middle_sum  = {1'b0, base_middle} + {1'b0, upper_addend[20:0]} + 22'(carry_low);
+
+    always_ff @(posedge clk) begin
+        if (tag_accumulate.valid) begin
+            accumulator_middle <= middle_sum[20:0];
+            carry_middle       <= middle_sum[21];
+        end
+        top_addend <= upper_addend[42:21];
+        top_start  <= upper_start[21];
+    end
+
+    assign base_top = tag_total.first ? {22{top_start}} : accumulator_top;
+
+    always_ff @(posedge clk) begin
+        if (tag_total.valid) begin
+            accumulator_top <= base_top + top_addend + 22'(carry_middle);
+        end
+        low_delayed[0] <= accumulator_low;
+        low_delayed[1] <= low_delayed[0];
+        middle_delayed <= accumulator_middle;
+    end
+
+    assign accumulator = {accumulator_top, middle_delayed, low_delayed[1]};
 
     // ------------------------------------------------------------------------
     // Write-back
     // ------------------------------------------------------------------------
 
     logic signed [63:0] stored;
-    logic signed [44:0] cosine_sum;
+    logic signed [46:0] cosine_wide;
     logic signed [19:0] cosine;
     logic               compare_valid;
+    logic               change_valid;
     logic signed [19:0] previous_cosine;
     logic [1:0]         compare_side;
     logic signed [20:0] cosine_change;
-    logic [20:0]        cosine_distance;
+    logic signed [21:0] change_wide;
+    logic signed [21:0] limit;
+    logic               too_far;
     logic signed [44:0] magnitude_in;
-    logic [43:0]        magnitude_abs;
+    logic [44:0]        complement;
+    logic               power_of_two;
+    logic [43:0]        magnitude_bits;
     logic [43:0]        magnitude;
     logic [4:0]         shift;
-    logic [5:0]         length;
-    logic signed [44:0] round_in;
-    logic signed [44:0] round_shifted;
-    logic signed [30:0] rounded;
+    logic [4:0]         next_shift;
+    logic signed [30:0] shifted;
     logic               writeback;
 
-    assign writeback  = tag_sum.valid && tag_sum.last;
-    assign stored     = accumulator >>> 27;
-    assign cosine_sum = 45'(accumulator) + 45'sd65536;
+    assign writeback   = tag_sum.valid && tag_sum.last;
+    assign stored      = accumulator >>> 27;
+    assign cosine_wide = 47'(accumulator >>> 17);
 
     always_comb begin
-        cosine = 20'(cosine_sum >>> 17);
-        if (cosine > 20'sd131072) begin
+        cosine = 20'(cosine_wide);
+        if (cosine_wide > 47'sd131072) begin
             cosine = 20'sd131072;
-        end else if (cosine < -20'sd131072) begin
+        end else if (cosine_wide < -47'sd131072) begin
             cosine = -20'sd131072;
         end
     end
 
-    // The previous-frame cosine is registered before the compare to keep the
-    // rounding and the difference in separate cycles
+    // The previous-frame cosine and its difference to the current one are
+    // registered, so the rounding, the difference and the compare take a
+    // cycle each
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             compare_valid <= 1'b0;
+            change_valid  <= 1'b0;
         end else begin
             compare_valid <= writeback && tag_sum.kind == KIND_COSINE_PREVIOUS;
+            change_valid  <= compare_valid;
         end
     end
 
     always_ff @(posedge clk) begin
         previous_cosine <= cosine;
         compare_side    <= tag_sum.destination[1:0];
+        cosine_change   <= 21'(previous_cosine) - 21'(wide[compare_side]);
     end
 
-    assign cosine_change   = 21'(previous_cosine) - 21'(wide[compare_side]);
-    assign cosine_distance = cosine_change[20] ? 21'(-cosine_change) : 21'(cosine_change);
+    assign change_wide = 22'(cosine_change);
+    assign limit       = {5'b00000, tolerance};
+    assign too_far     = change_wide > limit || change_wide < -limit;
 
-    assign magnitude_in  = (tag_sum.kind == KIND_SQUARE) ? 45'(stored) : 45'(accumulator);
-    assign magnitude_abs = magnitude_in[44] ? 44'(-magnitude_in) : 44'(magnitude_in);
+    // Bit length of a magnitude without a negation: a negative value has the
+    // length of its complement, one more when it is a power of two
+    assign magnitude_in = (tag_sum.kind == KIND_SQUARE) ? 45'(stored) : 45'(accumulator);
+    assign complement   = ~magnitude_in;
+    assign power_of_two = ~|(complement[44:1] & ~complement[43:0]);
 
     always_comb begin
-        length = '0;
-        for (int b = 0; b < 44; b++) begin
+        if (!magnitude_in[44]) begin
+            magnitude_bits = magnitude_in[43:0];
+        end else if (power_of_two) begin
+            magnitude_bits = {complement[42:0], 1'b1};
+        end else begin
+            magnitude_bits = complement[43:0];
+        end
+    end
+
+    // Shift to 29 magnitude bits, max(L - 29, 0)
+    always_comb begin
+        next_shift = '0;
+        for (int b = MATRIX_BITS; b < 44; b++) begin
             if (magnitude[b]) begin
-                length = 6'(b + 1);
+                next_shift = 5'(b + 1 - MATRIX_BITS);
             end
         end
     end
 
-    // Rounding to 29 magnitude bits, from the accumulator while the shifted
-    // matrix is formed and from the wide entries after every squaring
-    assign round_in      = normalize_write ? 45'(preset) : 45'(accumulator);
-    assign round_shifted = (shift == 5'd0) ? round_in : (round_in >>> (shift - 5'd1)) + 45'sd1;
-    assign rounded       = (shift == 5'd0) ? 31'(round_in) : 31'(round_shifted >>> 1);
+    assign shifted = 31'(accumulator >>> shift);
+
+    // Write enables of the wide and matrix registers are decoded a cycle
+    // ahead, and the wide registers are cleared a cycle after the triangle
+    // check, when no write is in flight
+    logic       wide_clear;
+    logic [9:0] wide_write;
+    logic       wide_cosine;
+    logic       wide_square;
+    logic [9:0] matrix_write;
+    logic [9:0] vector_write;
+    logic       last_total;
+
+    assign last_total = tag_total.valid && tag_total.last;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            wide_clear   <= 1'b0;
+            wide_write   <= '0;
+            matrix_write <= '0;
+            vector_write <= '0;
+        end else begin
+            wide_clear <= clear_wide;
+            for (int e = 0; e < 10; e++) begin
+                wide_write[e]   <= last_total && tag_total.destination == 4'(e) &&
+                                   (tag_total.kind == KIND_COSINE_CURRENT ||
+                                    tag_total.kind == KIND_PROFILE ||
+                                    tag_total.kind == KIND_SQUARE);
+                matrix_write[e] <= last_total && tag_total.destination == 4'(e) &&
+                                   tag_total.kind == KIND_NORMALIZE;
+                vector_write[e] <= return_valid[0] && 4'(e) >= return_destination[0] &&
+                                   4'(e) <= return_destination[0] + 4'd2;
+            end
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (clear_wide) begin
-            for (int e = 0; e < 10; e++) begin
+        wide_cosine <= tag_total.kind == KIND_COSINE_CURRENT;
+        wide_square <= tag_total.kind == KIND_SQUARE;
+    end
+
+    always_ff @(posedge clk) begin
+        for (int e = 0; e < 10; e++) begin
+            if (wide_clear) begin
                 wide[e] <= '0;
-            end
-        end else if (writeback) begin
-            case (tag_sum.kind)
-                KIND_COSINE_CURRENT: wide[tag_sum.destination] <= 41'(cosine);
-                KIND_PROFILE:        wide[tag_sum.destination] <= accumulator[40:0];
-                KIND_SQUARE:         wide[tag_sum.destination] <= stored[40:0];
-                default: begin
+            end else if (wide_write[e]) begin
+                if (wide_cosine) begin
+                    wide[e] <= 41'(cosine);
+                end else if (wide_square) begin
+                    wide[e] <= stored[40:0];
+                end else begin
+                    wide[e] <= accumulator[40:0];
                 end
-            endcase
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (latch_shift) begin
-            magnitude <= '0;
-            shift     <= (length > 6'(MATRIX_BITS)) ? 5'(length - 6'(MATRIX_BITS)) : 5'd0;
+            magnitude      <= '0;
+            shift          <= next_shift;
+            round_constant <= (next_shift == 5'd0) ? 16'd0 : 16'd1 << (next_shift - 5'd1);
         end else if (state == IDLE) begin
             magnitude <= '0;
         end else if (writeback && (tag_sum.kind == KIND_MAGNITUDE || tag_sum.kind == KIND_SQUARE)) begin
-            magnitude <= magnitude | magnitude_abs;
+            magnitude <= magnitude | magnitude_bits;
         end
     end
 
+    // A vector goes to entries 3j to 3j + 2, so entry e always takes
+    // component e mod 3
     always_ff @(posedge clk) begin
-        if (return_valid[1]) begin
-            matrix[return_destination[1]]        <= 31'(signed'(uv_read_data[18:0]));
-            matrix[return_destination[1] + 4'd1] <= 31'(signed'(uv_read_data[37:19]));
-            matrix[return_destination[1] + 4'd2] <= 31'(signed'(uv_read_data[56:38]));
-        end else if (normalize_write) begin
-            matrix[write_index] <= rounded;
-        end else if (writeback && tag_sum.kind == KIND_NORMALIZE) begin
-            matrix[tag_sum.destination] <= rounded;
+        for (int e = 0; e < 10; e++) begin
+            if (vector_write[e]) begin
+                case (e % 3)
+                    0:       matrix[e] <= 31'(signed'(uv_read_data[18:0]));
+                    1:       matrix[e] <= 31'(signed'(uv_read_data[37:19]));
+                    default: matrix[e] <= 31'(signed'(uv_read_data[56:38]));
+                endcase
+            end else if (matrix_write[e]) begin
+                matrix[e] <= shifted;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (state == TRIANGLE && step == 7'd0) begin
             failed <= 1'b0;
-        end else if (compare_valid && cosine_distance > 21'(tolerance)) begin
+        end else if (change_valid && too_far) begin
             failed <= 1'b1;
         end
     end
@@ -631,31 +790,48 @@ module attitude_fit
     // ------------------------------------------------------------------------
 
     logic [30:0]        root;
-    logic [22:0]        quotient;
-    logic [30:0]        next_abs;
+    logic [23:0]        quotient;
+    logic [30:0]        numerator;
+    logic               numerator_negative;
     logic               divide_negative;
     logic signed [23:0] result [4];
+    logic signed [23:0] rounded_quotient;
     logic               sign_known;
     logic               column_negative;
 
     assign root_start   = writeback && tag_sum.kind == KIND_SUM;
-    assign next_index   = root_done ? 2'd0 : solve_index + 2'd1;
-    assign next_abs     = selected_a[30] ? 31'(-selected_a) : 31'(selected_a);
     assign divide_start = root_done || divide_done && solve_index != 2'd3;
 
+    // The numerator of the next division comes through the operand register,
+    // selected long before its start
+    always_ff @(posedge clk) begin
+        numerator          <= multiplier_a[30] ? 31'(-multiplier_a) : 31'(multiplier_a);
+        numerator_negative <= multiplier_a[30];
+    end
+
     // The column is negated when its first nonzero entry is negative, found
-    // while the squares are issued in the order q0 to q3
+    // while the squares pass the operand register in the order q0 to q3
     always_ff @(posedge clk) begin
         if (state == SOLVE && step == 7'd0) begin
             sign_known      <= 1'b0;
             column_negative <= 1'b0;
-        end else if (issue.valid && issue.kind == KIND_SUM && !issue.high &&
-                     !sign_known && selected_a != 31'sd0) begin
+        end else if (tag_operand.valid && tag_operand.kind == KIND_SUM && !tag_operand.high &&
+                     !sign_known && multiplier_a != 31'sd0) begin
             sign_known      <= 1'b1;
-            column_negative <= selected_a[30];
+            column_negative <= multiplier_a[30];
         end
         if (divide_start) begin
-            divide_negative <= selected_a[30] ^ column_negative;
+            divide_negative <= numerator_negative ^ column_negative;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            division_started <= 1'b0;
+        end else if (state == SOLVE && step == 7'd0) begin
+            division_started <= 1'b0;
+        end else if (root_done) begin
+            division_started <= 1'b1;
         end
     end
 
@@ -672,37 +848,36 @@ module attitude_fit
         .clk       (clk),
         .rst_n     (rst_n),
         .start     (divide_start),
-        .numerator (next_abs),
+        .numerator (numerator),
         .divisor   (root),
         .quotient  (quotient),
         .done      (divide_done)
     );
 
+    // Rounding and sign in one addition, -((x + 1) >> 1) = ~(x >> 1) + !x[0]
+    assign rounded_quotient = ({24{divide_negative}} ^ {1'b0, quotient[23:1]}) +
+                              24'(quotient[0] ^ divide_negative);
+
     always_ff @(posedge clk) begin
-        if (state == IDLE && vote_done) begin
-            for (int q = 0; q < 4; q++) begin
-                result[q] <= '0;
-            end
-        end else if (divide_done) begin
-            result[solve_index] <= divide_negative ? -24'(quotient) : 24'(quotient);
+        if (divide_done) begin
+            result[solve_index] <= rounded_quotient;
         end
     end
 
-    // Column of the largest diagonal entry, ties to the lower index
-    logic [1:0] best_column;
-
+    // Column of the largest diagonal entry, ties to the lower index, as two
+    // compares in the first cycle of the solve and one in the second
+    logic pick_low;
+    logic pick_high;
     logic signed [30:0] best_low;
-    logic signed [30:0] best_middle;
-    logic               pick_one;
-    logic               pick_two;
-    logic               pick_three;
+    logic signed [30:0] best_high;
 
-    assign pick_one    = matrix[4] > matrix[0];
-    assign best_low    = pick_one ? matrix[4] : matrix[0];
-    assign pick_two    = matrix[7] > best_low;
-    assign best_middle = pick_two ? matrix[7] : best_low;
-    assign pick_three  = matrix[9] > best_middle;
-    assign best_column = pick_three ? 2'd3 : (pick_two ? 2'd2 : (pick_one ? 2'd1 : 2'd0));
+    assign best_low  = pick_low ? matrix[4] : matrix[0];
+    assign best_high = pick_high ? matrix[9] : matrix[7];
+
+    always_ff @(posedge clk) begin
+        pick_low  <= matrix[4] > matrix[0];
+        pick_high <= matrix[9] > matrix[7];
+    end
 
     // ------------------------------------------------------------------------
     // State
@@ -751,7 +926,7 @@ module attitude_fit
                     if (!stall) begin
                         step <= step + 7'd1;
                     end
-                    if (step == 7'd34) begin
+                    if (step == 7'd39) begin
                         step <= '0;
                         if (failed) begin
                             state <= FINISH;
@@ -768,7 +943,7 @@ module attitude_fit
                     end
                     if (step == 7'd12 && list_valid) begin
                         step <= '0;
-                    end else if (step == 7'd17) begin
+                    end else if (step == 7'd21) begin
                         step  <= '0;
                         state <= FORM;
                     end
@@ -776,7 +951,7 @@ module attitude_fit
 
                 FORM: begin
                     step <= step + 7'd1;
-                    if (step == 7'd66) begin
+                    if (step == 7'd68) begin
                         step      <= '0;
                         iteration <= '0;
                         state     <= ITERATE;
@@ -785,7 +960,7 @@ module attitude_fit
 
                 ITERATE: begin
                     step <= step + 7'd1;
-                    if (step == 7'd96) begin
+                    if (step == 7'd102) begin
                         step      <= '0;
                         iteration <= iteration + 5'd1;
                         if (iteration == 5'(ITERATIONS - 1)) begin
@@ -795,11 +970,13 @@ module attitude_fit
                 end
 
                 SOLVE: begin
+                    if (step == 7'd1) begin
+                        column <= ((best_high > best_low) ? {1'b1, pick_high} : {1'b0, pick_low});
+                    end
                     if (step == 7'd0) begin
-                        column      <= best_column;
                         solve_index <= '0;
-                        step        <= 7'd1;
-                    end else if (step < 7'd9) begin
+                    end
+                    if (step < 7'd10) begin
                         step <= step + 7'd1;
                     end else if (divide_done) begin
                         solve_index <= solve_index + 2'd1;
@@ -832,7 +1009,7 @@ module attitude_fit
             scan_done <= reads_done || state == IDLE && vote_done && !previous_valid;
             fit_done  <= state == FINISH;
             if (state == FINISH) begin
-                quaternion  <= {result[3], result[2], result[1], result[0]};
+                quaternion  <= (code == 4'd0) ? {result[3], result[2], result[1], result[0]} : '0;
                 match_count <= (code == 4'd3) ? 8'd0 : 8'(accepted);
                 result_code <= code;
             end

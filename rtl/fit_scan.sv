@@ -190,14 +190,13 @@ module fit_scan
     logic       claim_valid;
     logic       claim_final;
     logic [7:0] claim_count;
-    logic [5:0] claim_previous;
     logic [5:0] claim_current;
 
     logic [7:0] owner_count   [MAX_STARS];
+    logic [7:0] owner_votes   [MAX_STARS];
+    logic [MAX_STARS-1:0] owner_valid;
     logic [5:0] owner_current [MAX_STARS];
 
-    // One read port on the table: the claimed entry while scanning, the
-    // collection position after it and the list head while the fit walks the list
     logic       collecting;
     logic [5:0] position;
     logic [$clog2(MAX_STARS)-1:0] table_index;
@@ -207,11 +206,47 @@ module fit_scan
     logic       head_valid;
     logic [5:0] head;
 
-    assign table_index   = $bits(table_index)'(collecting ? position :
-                                              (claim_valid ? claim_previous : head));
-    assign entry_count   = owner_count[table_index];
-    assign entry_current = owner_current[table_index];
-    assign claim_wins    = claim_valid && claim_count >= MIN_VOTES && claim_count > entry_count;
+    // The table select is the claimed entry while scanning and the collection
+    // position after it. It is registered one-hot from the next claim and the
+    // next collection state, so the table mux starts from flip-flops. The list
+    // head has a read port of its own.
+    logic                 next_collecting;
+    logic [5:0]           next_position;
+    logic [MAX_STARS-1:0] table_select;
+
+    always_comb begin
+        next_collecting = collecting;
+        if (start && star_count == 6'd0 || claim_final) begin
+            next_collecting = 1'b1;
+        end else if (collecting && position == stars - 6'd1) begin
+            next_collecting = 1'b0;
+        end
+        next_position = position;
+        if (start) begin
+            next_position = '0;
+        end else if (collecting) begin
+            next_position = position + 6'd1;
+        end
+    end
+
+    assign table_index = $bits(table_index)'(next_collecting ? next_position : merged_previous);
+
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < MAX_STARS; k++) begin
+            table_select[k] <= table_index == $bits(table_index)'(k);
+        end
+    end
+
+    always_comb begin
+        entry_count   = '0;
+        entry_current = '0;
+        for (int k = 0; k < MAX_STARS; k++) begin
+            entry_count   = entry_count | (table_select[k] ? owner_votes[k] : 8'd0);
+            entry_current = entry_current | (table_select[k] ? owner_current[k] : 6'd0);
+        end
+    end
+
+    assign claim_wins = claim_valid && claim_count >= MIN_VOTES && claim_count > entry_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -225,15 +260,23 @@ module fit_scan
 
     always_ff @(posedge clk) begin
         claim_count    <= merged_count;
-        claim_previous <= merged_previous;
         claim_current  <= tags[2].row;
+    end
+
+    // A start clears only the valid bits, so it drives 32 flip-flops and not
+    // the whole table
+    always_comb begin
+        for (int k = 0; k < MAX_STARS; k++) begin
+            owner_votes[k] = owner_valid[k] ? owner_count[k] : 8'd0;
+        end
     end
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < MAX_STARS; k++) begin
             if (start) begin
-                owner_count[k] <= '0;
-            end else if (claim_wins && claim_previous == 6'(k)) begin
+                owner_valid[k] <= 1'b0;
+            end else if (claim_wins && table_select[k]) begin
+                owner_valid[k]   <= 1'b1;
                 owner_count[k]   <= claim_count;
                 owner_current[k] <= claim_current;
             end
@@ -247,10 +290,33 @@ module fit_scan
     logic [7:0] top_count [3];
     logic [2:0] beats;
 
+    // The table entry is registered before it is ranked
+    logic       candidate_valid;
+    logic       candidate_last;
+    logic [7:0] candidate_count;
+    logic [5:0] candidate_current;
+    logic [5:0] candidate_previous;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+            candidate_last  <= 1'b0;
+        end else begin
+            candidate_valid <= collecting;
+            candidate_last  <= collecting && position == stars - 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        candidate_count    <= entry_count;
+        candidate_current  <= entry_current;
+        candidate_previous <= position;
+    end
+
     always_comb begin
         for (int s = 0; s < 3; s++) begin
-            beats[s] = entry_count > top_count[s] ||
-                       (entry_count == top_count[s] && entry_current < top_current[s]);
+            beats[s] = candidate_count > top_count[s] ||
+                       (candidate_count == top_count[s] && candidate_current < top_current[s]);
         end
     end
 
@@ -260,27 +326,22 @@ module fit_scan
             collect_done <= 1'b0;
             reads_done   <= 1'b0;
         end else begin
-            collect_done <= collecting && position == stars - 6'd1;
+            collect_done <= candidate_valid && candidate_last;
             reads_done   <= start && star_count == 6'd0 ||
                             tags[2].valid && tags[2].last && tags[2].final_row;
-            if (start && star_count == 6'd0 || claim_final) begin
-                collecting <= 1'b1;
-            end else if (collecting && position == stars - 6'd1) begin
-                collecting <= 1'b0;
-            end
+            collecting <= next_collecting;
         end
     end
 
     always_ff @(posedge clk) begin
+        position <= next_position;
         if (start) begin
-            position    <= '0;
             match_count <= '0;
             for (int s = 0; s < 3; s++) begin
                 top_count[s] <= '0;
             end
-        end else if (collecting) begin
-            position <= position + 6'd1;
-            if (entry_count != 8'd0) begin
+        end else if (candidate_valid) begin
+            if (candidate_count != 8'd0) begin
                 match_count <= match_count + 6'd1;
                 if (beats[0]) begin
                     top_count[2]    <= top_count[1];
@@ -289,20 +350,20 @@ module fit_scan
                     top_count[1]    <= top_count[0];
                     top_current[1]  <= top_current[0];
                     top_previous[1] <= top_previous[0];
-                    top_count[0]    <= entry_count;
-                    top_current[0]  <= entry_current;
-                    top_previous[0] <= position;
+                    top_count[0]    <= candidate_count;
+                    top_current[0]  <= candidate_current;
+                    top_previous[0] <= candidate_previous;
                 end else if (beats[1]) begin
                     top_count[2]    <= top_count[1];
                     top_current[2]  <= top_current[1];
                     top_previous[2] <= top_previous[1];
-                    top_count[1]    <= entry_count;
-                    top_current[1]  <= entry_current;
-                    top_previous[1] <= position;
+                    top_count[1]    <= candidate_count;
+                    top_current[1]  <= candidate_current;
+                    top_previous[1] <= candidate_previous;
                 end else if (beats[2]) begin
-                    top_count[2]    <= entry_count;
-                    top_current[2]  <= entry_current;
-                    top_previous[2] <= position;
+                    top_count[2]    <= candidate_count;
+                    top_current[2]  <= candidate_current;
+                    top_previous[2] <= candidate_previous;
                 end
             end
         end
@@ -316,8 +377,8 @@ module fit_scan
 
     always_ff @(posedge clk) begin
         for (int k = 0; k < MAX_STARS; k++) begin
-            if (collecting && position == 6'(k)) begin
-                remaining[k] <= entry_count != 8'd0;
+            if (candidate_valid && candidate_previous == 6'(k)) begin
+                remaining[k] <= candidate_count != 8'd0;
             end else if (start || list_next && list_previous == 6'(k)) begin
                 remaining[k] <= 1'b0;
             end
@@ -347,7 +408,7 @@ module fit_scan
 
     always_ff @(posedge clk) begin
         list_previous <= head;
-        list_current  <= entry_current;
+        list_current  <= owner_current[$bits(table_index)'(head)];
     end
 
 endmodule

@@ -208,6 +208,23 @@ module aru_tb;
             fail("hreadyout not 1 during the fabric reset");
     end
 
+    // hrdata is 0 from a fabric reset until the next address phase is taken
+    bit hrdata_cleared;
+
+    initial
+        hrdata_cleared = 1'b0;
+
+    always @(negedge fabric_rst_n)
+        hrdata_cleared = 1'b1;
+
+    always @(negedge fabric_clk)
+        if (hrdata_cleared && hrdata !== 32'd0)
+            fail($sformatf("hrdata 0x%08h after the fabric reset, before any transfer", hrdata));
+
+    always @(posedge fabric_clk)
+        if (fabric_rst_n && hsel && htrans[1] && hreadyout)
+            hrdata_cleared = 1'b0;
+
     // ------------------------------------------------------------------------
     // Host accesses
     // ------------------------------------------------------------------------
@@ -403,6 +420,12 @@ module aru_tb;
                     fabric_rst_n = 1'b0;
                     while (host_busy)
                         @(posedge fabric_clk);
+                    // A pulse released at the next falling edge, so it
+                    // covers no rising edge of fabric_clk
+                    if (word.d[1]) begin
+                        @(negedge fabric_clk);
+                        fabric_rst_n = 1'b1;
+                    end
                 end else begin
                     // Released at the falling edge, so the slave sees it at
                     // the next rising edge together with an address phase

@@ -222,25 +222,25 @@ Phase                       Cycles                        Work
 ==========================  ============================  ==========================================
 Start                       2                             latch inputs, first counter read
 Counter scan                R + 4                         one word a cycle, last owner update
-Collection                  N + 1                         owner table walk, m and top three
-Triangle check              35                            six vector reads, 18 products, compare
-Accumulation                13 m + 5                      two vector reads and 9 products each
-Shifted matrix              67                            two passes of 28 terms, normalization
-Iterations                  24 x 97                       80 products, drain, rounding of 10 entries
-Quaternion                  146                           8 products, square root, 4 divisions
+Collection                  N + 2                         owner table walk, m and top three
+Triangle check              40                            six vector reads, 18 products, compare
+Accumulation                13 m + 9                      two vector reads and 9 products each
+Shifted matrix              69                            two passes of 28 terms, normalization
+Iterations                  24 x 103                      80 products, drain, rounding of 10 entries
+Quaternion                  151                           8 products, square root, 4 divisions
 Result                      1                             outputs and ``fit_done``
 ==========================  ============================  ==========================================
 
-A fit that ends with code 1 takes 2 + R + 4 + N + 1 + 1 cycles, one with code 2 takes 35
+A fit that ends with code 1 takes 2 + R + 4 + N + 2 + 1 cycles, one with code 2 takes 40
 more, and one with code 3 takes 2 (``scan_done`` in cycle 1). The worst case, with n = m = N,
 is given below. It adds to the registration after ``vote_done``.
 
 =====  ======  ==================  ============================  ============================
 N      Cycles  Scan, collection    Triangle check, accumulation  Solve and result
 =====  ======  ==================  ============================  ============================
-24     3,069   175                 352                           2,542
-32     3,293   295                 456                           2,542
-40     3,549   447                 560                           2,542
+24     3,230   176                 361                           2,693
+32     3,454   296                 465                           2,693
+40     3,710   448                 569                           2,693
 =====  ======  ==================  ============================  ============================
 
 The solve (shifted matrix, iterations and quaternion) does not depend on N or m.
@@ -265,27 +265,47 @@ The stages of an operation issued in cycle t are listed below.
 =====  ===============================================================================
 Cycle  Work
 =====  ===============================================================================
-t      operand selection from the matrix registers, operand registers
-t+1    two partial products, a x b[9:0] and a x b[18:10]
-t+2    partial products added into the 50-bit product
-t+3    product shifted by 0 or 18, or a term of K + W I read from the wide registers
-t+4    64-bit accumulation, from zero, from the accumulator or from a wide register
-t+5    write-back: cosine, B entry, T entry, magnitude or rounded matrix entry
+t      operation decoded from the step counter, registered with one-hot operand selects
+t+1    operand selection from the matrix registers, operand registers
+t+2    20 partial-product rows reduced to a sum and a carry word (carry-save)
+t+3    final addition, bits 0 to 24
+t+4    final addition, bits 25 to 49, the 50-bit product
+t+5    product shifted by 0 or 18, or a term of K + W I read from the wide registers
+t+6    accumulation, bits 0 to 20
+t+7    accumulation, bits 21 to 41
+t+8    accumulation, bits 42 to 63
+t+9    write-back: cosine, B entry, T entry, magnitude or normalized matrix entry
 =====  ===============================================================================
 
-Two write-backs take one more cycle. The previous-frame cosine is registered before it is
-compared with the current-frame cosine, and the rounding after a squaring reads each T
-entry into a register one cycle before it writes the rounded value into the matrix.
+The product and the accumulation are split across cycles because the flow maps adders as
+ripple chains. A sum starts from zero, from the B entry that a product adds to, from 2^16
+for a cosine or from 2^(s-1) for a normalized entry. The rounding of a cosine and of a matrix
+entry is then an arithmetic shift at write-back, since round(x, s) = (x + 2^(s-1)) >>> s for
+s > 0. After a squaring the ten T entries pass through the adder once more as single terms
+to be normalized. A negative term is registered as its complement and added with a carry
+in. The bit length of a negative value is taken from its complement, plus one when the value
+is a negative power of two, so no negation is needed.
+
+The previous-frame cosine is registered, its difference to the current-frame cosine is
+registered, and the compare with the tolerance takes a third cycle. The column of the
+largest diagonal entry is chosen by two compares in the first cycle of the solve and one in
+the second. The numerator of each division passes through the operand register and its
+magnitude is registered well before the division starts. The rounding and the sign of a
+quotient are applied by one addition. The write enables of the wide and matrix registers are
+decoded a cycle ahead of their write.
 
 The unit holds ten 31-bit matrix registers and ten 41-bit wide registers. During the
 triangle check and the accumulation the matrix registers hold vector components and the wide
 registers the cosines and then B. During the iterations they hold M and T. The owner table
 holds a count and a current star for every previous star. The square root takes two bits a
 cycle (31 cycles) and each division one quotient bit a cycle (24 cycles), both on their own
-registers. The counter read data is registered once before any compare.
+registers, and both form their trial subtraction in two halves with a carry select. The
+counter read data is registered once before any compare. The owner table has a valid bit
+for every entry, so a start clears only those, its read select is registered one-hot, and
+the collection registers each entry it reads before ranking it.
 
 The plain synthesis of the unit (Yosys ``synth``, ``dfflibmap`` and ``abc`` on the slow
-Liberty) gives 16,458 cells, 2,659 of them flip-flops, with N = 32.
+Liberty) gives 16,125 cells, 2,881 of them flip-flops, with N = 32.
 
 Verification
 ------------

@@ -201,3 +201,73 @@ simulation in Icarus in which no control output is unknown after reset
 (``scripts/clock_tree.tcl``), DC current density on the supply nets
 (``scripts/current_density.py``), and the outline, utilization, pins and chains of the placed
 design (``scripts/check_floorplan.py``).
+
+Floorplan
+=========
+
+The outline is an L. Its bounding box is 1.6 times as wide as it is high, and a notch of 30%
+of the width by 40% of the height is cut from the south-west corner for the sensor receiver.
+The die is drawn as one polygon. Its size follows from the synthesized netlist at 53%
+utilization, counted at the floorplan on the scan-replaced netlist as cell area plus macro
+area over the core L (``flow/outline.tcl``). The figures of the current netlist (run 04) are
+given below.
+
+=========================================  =====================
+Quantity                                   Value
+=========================================  =====================
+Cell area after synthesis                  0.94 mm2
+Added by scan replacement                  0.15 mm2
+SRAM area                                  0.77 mm2
+Core L at 53%                              3.51 mm2
+Bounding box                               2552.6 x 1595.2 um
+Notch                                      766.1 x 638.8 um
+=========================================  =====================
+
+The floorplan follows the data flow in three bands, listed below from south to north.
+
+==================  ===========================================================================
+Band                Contents
+==================  ===========================================================================
+Cluster band        East of the notch, 0.40 of the height. A front-end strip of at least 150 um
+                    beside the pixel pins, which is also the band's only crossing gap. CM0 and
+                    RL0 are flush on the south edge, flipped so that their pins face up, and
+                    CM1 and RL1 sit at the top of the band with their pins down. The merge logic
+                    fills the channel between the rows. The east end keeps a 20 um halo.
+Chain corridor      A strip of 110 um over the full width, with no macro. The chain pins sit at
+                    identical offsets on the west and east edges, with the input stage at the
+                    west end and the middle and output stages toward the east end.
+Upper band          SP and UV in a row above the corridor, flipped with pins up, 180 um from
+                    each end. HT and CC flush on the north edge with pins down. The centroid,
+                    voting and fit logic fills the channel between the rows. The AHB slave and
+                    the register file sit in the north-west corner, west of HT.
+==================  ===========================================================================
+
+Every macro has a 20 um halo, placed as a hard blockage, and every macro row keeps its halo
+toward the corridor. The macros block Metal1 to Metal4, so vertical signals cross a macro
+row only in its gaps. Pins are placed by interface: the pixels and ``core_clk`` on the
+notch's inner east-facing edge on Metal3, the chain on the west and east edges on Metal3
+above the notch, and the AHB slave, ``fabric_clk``, the resets and scan on the north edge.
+
+Clock tree, scan and clock gating
+=================================
+
+The ``core_clk`` tree is rooted at the notch pin. Leaf clusters are at most 8 sinks, the
+kit's fanout limit. Insertion delay must stay under 2.7 ns and skew under 0.6 ns over all
+sinks, SRAM clock pins included, at every corner, so the hop between abutted instances times
+as it is. SRAM clock pins may be given up to 0.4 ns of early skew to widen the read window.
+
+Every core unit has a clock gate enabled while it has work, with ``scan_en`` on its test
+enable. Every flop is scanned. The flow replaces flops before the power grid and stitches
+eight chains by location after global placement. Each chain stays inside one clock domain
+and never ends on the first stage of a synchronizer. ``test_mode`` bypasses the core reset
+synchronizer.
+
+Power grid
+==========
+
+Standard-cell rails on Metal1 are strapped by vertical TopMetal1 stripes, which are also the
+macro's supply pins. Horizontal Metal5 straps at a 40 um pitch cross every SRAM and join its
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) to the TopMetal1 stripes. TopMetal2
+is left to the chip. The static IR drop of the macro must stay under 2% of 1.08 V on each
+rail (21.6 mV), taken with feed points where the chip's TopMetal2 straps cross the TopMetal1
+pins. The chip's own drop adds to this, so the chip's budget must leave the macro its 2%.

@@ -1,0 +1,20 @@
+==========
+Run table
+==========
+
+Every run that decided something is listed below, with its record in this folder. Timing is
+mode ``func`` at the slow corner with 5% OCV and uncertainty. Placement figures use
+estimated parasitics and ideal clocks.
+
+=====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
+Run    Change                                 Stage reached   WNS (ns)    TNS (ns)     Hold (ns)   Overflow   DRC    Area (mm2)
+=====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
+01     first synthesis count                  synthesis       n/a         n/a          n/a         n/a        n/a    0.90 cells
+02     first integrated RTL                   placement       -14.53      -24,887      -0.513      n/a        n/a    1.99 design
+03     stock tree, global route               global route    -4.29       -4,534       +0.009      0          n/a    1.99 design
+04     integration fixes, buffers removed     placement       -5.585      -4,885       -0.573      n/a        n/a    3.51 core L
+05     centroid and fit pipelined             placement       -4.967      -2,343       -0.586      n/a        n/a    1.99 design
+06     setup repair after placement           placement       -0.066      -0.422       -0.586      n/a        n/a    1.99 design
+=====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
+
+"Design" area is the flow's cell and macro area. DRC has not been run on any database yet.

@@ -1,0 +1,82 @@
+# ARU: star-field attitude registration unit
+
+The ARU takes the pixel stream of one optical head of a star tracker, finds the stars in
+every frame, and measures the rotation between consecutive frames as a unit quaternion. It
+is hardened as an IHP SG13G2 macro (level and top module `aru`) at 120 MHz, with eight SRAM
+macros, and the chip places three instances side by side. Results leave on a record chain
+that runs from the west edge to the east edge through every instance, and software
+configures the unit over an AHB-Lite slave.
+
+![Placed ARU macro](runs/layout_placed.png)
+
+The L-shaped outline, the notch for the sensor receiver in the south-west corner, the two
+SRAM rows of the cluster band east of the notch, the chain corridor, and the SP/UV and HT/CC
+rows of the upper band are visible in the picture (run 06).
+
+## Status
+
+The design is **not signed off**. The RTL is complete at full size and passes its testbench
+and the mutant and coverage bars. The flow runs through global placement on the designed
+floorplan, where the placed setup WNS at the slow corner is -0.066 ns, within 5% of the
+period. Clock tree, routing, GDS and the full sign-off run are open work.
+
+## Targets and measured results
+
+The targets of the specification are listed below with the latest measured figure and the
+run that gave it. Runs are recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 120 MHz (8.333 ns) at slow corner, 5% OCV, 250 ps setup uncertainty | placed setup WNS -0.066 ns, TNS -0.422 ns | run 06 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 06 |
+| Scan shift | 25 MHz on both clocks | constraints in place, not yet timed after placement | |
+| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
+| Registration | within 40,000 cycles at N = 32 | 17,905 in the workload, 37,220 worst case | bench `workload`, specification |
+| Results | bit-exact to the reference model | 9 of 9 runs pass | bench |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,626 after synthesis (10,094 flops), without ABC's buffers | run 06 |
+| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2552.6 x 1595.2 um box, 52.9% at the floorplan, 56.9% placed | run 06 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns | 2.97 ns insertion with the stock tree (trial) | run 03 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` | run 06 |
+| Static IR drop | under 2% per rail | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| Liberty and LEF views, 3% model match, abutted pair | | not built | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, with wrappers for SRAMs, clock gates and synchronizers |
+| `tb/` | self-checking testbench, and unit testbenches in `tb/unit/` |
+| `model/` | bit-exact reference model in Python, scene generator and case writer |
+| `tests/cases/` | testbench scripts written by `model/cases.py`, and bad inputs for the own checks |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | specification, interface, design review and integration notes |
+| `runs/` | run table and run records |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off, and OpenROAD,
+OpenROAD-flow-scripts (in `$FLOW_HOME`), Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and Python 3 with NumPy, with the IHP SG13G2 kit in `$PDK_ROOT`.
+
+## Commands
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs `signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants`, the flow
+through global placement with the constraint checks, `signoff run --early` on the placed
+database, and `scripts/check_floorplan.py`. Other targets:
+
+| Target | Does |
+|---|---|
+| `make unit` | the unit testbenches |
+| `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
+| `make place-report` | placed timing at the slow corner |
+| `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |
+| `make check-xprop`, `check-scan`, `check-clock`, `check-em`, `check-own-bad` | the own checks |
+| `python3 -m model.cases` | rewrites `tests/cases/*.mem` from the model |

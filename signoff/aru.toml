@@ -120,3 +120,54 @@ driver    = "sg13g2_buf_8"
 [[timing.port]]
 name      = "*_clk"
 driver    = "sg13g2_buf_8"
+
+# ----------------------------------------------------------------------------
+# Crossings between core_clk and fabric_clk
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_config.config_acknowledge", "u_registers.u_spot.spot_request",
+          "u_registers.u_status.status_acknowledge", "u_sequencer.config_request",
+          "u_sequencer.list_valid", "u_sequencer.result_matches", "u_sequencer.result_spots",
+          "u_sequencer.spot_acknowledge", "u_sequencer.status_request"]
+reason = "four-phase request and acknowledge levels and held status levels, each through sync_2ff"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+reason = "outside pin, asserted asynchronously and released through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_core_reset.second_stage"]
+reason = "the core's synchronized reset tells the fabric domain that the core is in reset, through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_config.config_snapshot", "u_registers.u_config.snapshot_valid"]
+reason = "configuration snapshot, held while the core's request is open and taken after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.clusters_dropped_held", "u_sequencer.list_parity", "u_sequencer.result_code_held",
+          "u_sequencer.result_cycles", "u_sequencer.result_frame", "u_sequencer.result_quaternion",
+          "u_sequencer.runs_dropped_held"]
+reason = "status snapshot, held until the fabric's synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_sequencer.spot_error", "u_sequencer.spot_data", "u_registers.u_spot.spot_select"]
+reason = "spot-list read: address held by the fabric while its request is open, data held by the core until the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "AHB-Lite: SEQ and NONSEQ transfers are served alike, and no register has writable bits 31 to 28"

@@ -278,7 +278,7 @@ read of QUAT0 followed by QUAT1, QUAT2, QUAT3 and COUNTS returns one registratio
 even when a new snapshot arrives in between. STATUS, DROPS and CYCLES are not shadowed. To
 read them consistently, software reads STATUS before and after and compares the frame number.
 
-Registration cycles count from the front-end's last-pixel strobe, two cycles after the frame's
+Registration cycles count from the front-end's last-pixel strobe, three cycles after the frame's
 last pair is on the pins, to the fit's done strobe, and saturate at 65,535. The drop counts
 saturate at 65,535 and restart from 0 after a core reset. Runs dropped counts the runs that the
 merge could not take, clusters dropped the clusters that got no label or no place in the spot

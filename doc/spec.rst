@@ -145,18 +145,18 @@ cycles at N = 32, scaled by N squared.
 ==============================================  ===========  ===========  ===========
 Phase (cycles)                                  N = 24       N = 32       N = 40
 ==============================================  ===========  ===========  ===========
-Last pixel to the frame-end close entry         1,114        1,114        1,114
+Last pixel to the frame-end close entry         1,119        1,119        1,119
 Registration start to the second vector         1,107        1,371        1,635
-Voting, 63 cycles a pair with full bins         17,421       31,281       49,173
+Voting, 63 cycles a pair with full bins         17,422       31,282       49,174
 Fit: scan, triangle, matrix, 24 squarings       3,230        3,454        3,710
-Total                                           22,872       37,220       55,632
+Total                                           22,878       37,226       55,638
 Bound                                           22,500       40,000       62,500
 ==============================================  ===========  ===========  ===========
 
 At N = 32 (``MAX_STARS``) the worst case is 7% inside its bound. At N = 24, which the
-``STARS`` register allows, the worst case exceeds its bound by 372 cycles (1.7%), and this
+``STARS`` register allows, the worst case exceeds its bound by 378 cycles (1.7%), and this
 is listed as an open item. It needs both last lines at the run-list limit, and with 40 runs a
-line the close sweep takes 250 cycles and the total is 22,008.
+line the close sweep takes 255 cycles and the total is 22,014.
 
 Verification
 ============

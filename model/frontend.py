@@ -185,7 +185,7 @@ class ClusterMerge:
             if label == survivor:
                 self.cost += 3
             else:
-                self.cost += 8
+                self.cost += 9
                 if survivor is None:
                     survivor = label
                 else:

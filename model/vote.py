@@ -157,7 +157,7 @@ def vote_indices(i, j, p, q, stars):
 # ----------------------------------------------------------------------------
 
 FIRST_STAGE = 26        # rank-i grant to cosine and bin ready
-DONE_DELAY = 4          # stage free after the last pair to vote_done
+DONE_DELAY = 5          # stage free after the last pair to vote_done
 
 
 def generation_cycles(ht, b, previous_half, previous_valid):

@@ -20,20 +20,21 @@ module chain_fifo #(
 
     logic [WIDTH-1:0]        entries [DEPTH];
     logic [POINTER_BITS-1:0] write_pointer;
-    logic [POINTER_BITS-1:0] read_pointer;
+    logic [DEPTH-1:0]        read_mark;
+    logic [DEPTH-1:0]        read_select;
     logic [POINTER_BITS:0]   count;
 
     // Pointers
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             write_pointer <= '0;
-            read_pointer  <= '0;
+            read_mark     <= '0;
             count         <= '0;
         end else begin
             if (push)
                 write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
             if (pop)
-                read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+                read_mark <= {read_select[DEPTH-2:0], read_select[DEPTH-1]} ^ DEPTH'(1);
             if (push && !pop)
                 count <= count + 1'b1;
             else if (pop && !push)
@@ -58,7 +59,16 @@ module chain_fifo #(
         assign entries[k] = entry;
     end
 
-    assign head  = entries[read_pointer];
+    // The read side is one-hot, so each entry's select is a flop. Bit 0 is
+    // stored inverted, so that the reset state is all zeros like the rest.
+    assign read_select = read_mark ^ DEPTH'(1);
+
+    always_comb begin
+        head = '0;
+        for (int k = 0; k < DEPTH; k++)
+            head = head | ({WIDTH{read_select[k]}} & entries[k]);
+    end
+
     assign empty = (count == '0);
 
 endmodule

@@ -270,6 +270,7 @@ module cluster_merge
         RUN_RL_DATA,
         RUN_CM_WAIT,
         RUN_RESOLVE,
+        COMBINE_ORIGIN,
         COMBINE_X_LOW,
         COMBINE_X_HIGH,
         COMBINE_Y_LOW,
@@ -293,6 +294,7 @@ module cluster_merge
         ABORT_DATA
     } merge_state_t;
 
+    (* fsm_encoding = "one-hot" *)
     merge_state_t state;
 
     logic [10:0] row;
@@ -348,15 +350,19 @@ module cluster_merge
     logic [23:0]        late_sum;
     logic signed [5:0]  delta_x_high;
     logic signed [11:0] delta_y;
-    logic signed [37:0] product;
-    logic               resolving;
 
     logic               late_is_acc;
+    logic               origin_step;
+    logic               product_high;
+    logic               product_low;
+    logic               resolve_step;
     logic [24:0]        sum_total;
     logic signed [6:0]  multiplier_digit;
-    logic signed [31:0] multiplier_out;
-    logic signed [37:0] addend_x;
-    logic signed [37:0] addend_y;
+    logic [37:0]        product_sum;
+    logic [37:0]        product_carry;
+    logic [37:0]        addend_x;
+    logic [37:0]        addend_y;
+    logic [37:0]        addend_carry;
     logic signed [37:0] total_x;
     logic signed [37:0] total_y;
 
@@ -370,9 +376,22 @@ module cluster_merge
             return value;
     endfunction
 
-    assign late_is_acc = (acc_origin_y > cm_origin_y) ||
-                         ((acc_origin_y == cm_origin_y) && (acc_origin_x > cm_origin_x));
-    assign sum_total   = {1'b0, acc_sum} + {1'b0, cm_sum};
+    // The record to combine is copied out of the CM read register in the
+    // resolve cycle, with the order of the two origins, and combined in the
+    // next one, so no wide select hangs on the wrapper's register.
+    logic [10:0]        record_origin_x;
+    logic [10:0]        record_origin_y;
+    logic [23:0]        record_sum;
+
+    always_ff @(posedge clk) begin
+        record_origin_x <= cm_origin_x;
+        record_origin_y <= cm_origin_y;
+        record_sum      <= cm_sum;
+        late_is_acc     <= (acc_origin_y > cm_origin_y) ||
+                           ((acc_origin_y == cm_origin_y) && (acc_origin_x > cm_origin_x));
+    end
+
+    assign sum_total = {1'b0, acc_sum} + {1'b0, record_sum};
 
     // The offset digit for the next cycle's multiply is registered, so the
     // multiplier starts at a flop
@@ -380,14 +399,14 @@ module cluster_merge
     logic signed [11:0] delta_y_next;
     logic signed [6:0]  digit_next;
 
-    assign delta_x_next = late_is_acc ? $signed({1'b0, acc_origin_x} - {1'b0, cm_origin_x})
-                                      : $signed({1'b0, cm_origin_x} - {1'b0, acc_origin_x});
-    assign delta_y_next = late_is_acc ? $signed({1'b0, acc_origin_y} - {1'b0, cm_origin_y})
-                                      : $signed({1'b0, cm_origin_y} - {1'b0, acc_origin_y});
+    assign delta_x_next = late_is_acc ? $signed({1'b0, acc_origin_x} - {1'b0, record_origin_x})
+                                      : $signed({1'b0, record_origin_x} - {1'b0, acc_origin_x});
+    assign delta_y_next = late_is_acc ? $signed({1'b0, acc_origin_y} - {1'b0, record_origin_y})
+                                      : $signed({1'b0, record_origin_y} - {1'b0, acc_origin_y});
 
     always_comb
         case (state)
-            RUN_RESOLVE:    digit_next = $signed({1'b0, delta_x_next[5:0]});
+            COMBINE_ORIGIN: digit_next = $signed({1'b0, delta_x_next[5:0]});
             COMBINE_X_LOW:  digit_next = 7'(delta_x_high);
             COMBINE_X_HIGH: digit_next = $signed({1'b0, delta_y[5:0]});
             default:        digit_next = 7'($signed(delta_y[11:6]));
@@ -396,12 +415,46 @@ module cluster_merge
     always_ff @(posedge clk)
         multiplier_digit <= digit_next;
 
-    assign multiplier_out = $signed({1'b0, late_sum}) * multiplier_digit;
+    // Full-adder row: three vectors to a sum and a carry vector, modulo 2^38
+    function automatic logic [75:0] compress(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
+        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+    endfunction
 
-    assign addend_x = resolving ? 38'($signed(cm_moment_x)) : product;
-    assign addend_y = resolving ? 38'($signed(cm_moment_y)) : product;
-    assign total_x  = acc_moment_x + addend_x;
-    assign total_y  = acc_moment_y + addend_y;
+    // The product is kept in carry-save form, so the multiply is only the
+    // partial products and four full-adder rows, and its carries are
+    // resolved by the accumulator's adder in the next cycle. The digit's
+    // sign bit weighs -64, taken as the complement of the shifted sum plus
+    // one, and that one sits in bit 0 of the second partial product.
+    logic [37:0] partial [7];
+    logic [75:0] row_1;
+    logic [75:0] row_2;
+    logic [75:0] row_3;
+    logic [75:0] row_4;
+    logic [75:0] row_5;
+
+    always_comb begin
+        for (int i = 0; i < 6; i++)
+            partial[i] = multiplier_digit[i] ? 38'(late_sum) << i : 38'd0;
+        partial[1][0] = multiplier_digit[6];
+        partial[6]    = multiplier_digit[6] ? ~(38'(late_sum) << 6) : 38'd0;
+    end
+
+    assign row_1         = compress(partial[0], partial[1], partial[2]);
+    assign row_2         = compress(partial[3], partial[4], partial[5]);
+    assign row_3         = compress(row_1[37:0], row_1[75:38], row_2[37:0]);
+    assign row_4         = compress(row_2[75:38], partial[6], row_3[37:0]);
+    assign row_5         = compress(row_3[75:38], row_4[37:0], row_4[75:38]);
+    assign product_sum   = row_5[37:0];
+    assign product_carry = row_5[75:38];
+
+    // Accumulation: one more full-adder row, then the carry-propagate add
+    logic [75:0] gather_x;
+    logic [75:0] gather_y;
+
+    assign gather_x = compress(acc_moment_x, addend_x, addend_carry);
+    assign gather_y = compress(acc_moment_y, addend_y, addend_carry);
+    assign total_x  = gather_x[37:0] + gather_x[75:38];
+    assign total_y  = gather_y[37:0] + gather_y[75:38];
 
     // ------------------------------------------------------------------------
     // Memory and pool controls
@@ -638,8 +691,11 @@ module cluster_merge
                     end else if (survivor_valid && lookup_label == survivor) begin
                         state <= RUN_NEXT;
                     end else begin
-                        state <= COMBINE_X_LOW;
+                        state <= COMBINE_ORIGIN;
                     end
+
+                COMBINE_ORIGIN:
+                    state <= COMBINE_X_LOW;
 
                 COMBINE_X_LOW:
                     state <= COMBINE_X_HIGH;
@@ -818,84 +874,89 @@ module cluster_merge
     // Datapath
     // ------------------------------------------------------------------------
 
+    // The accumulator takes its source from flags registered one cycle
+    // ahead, because a decode of the state in front of the wide multiplexers
+    // is too slow once their select trees are built.
+    logic combine_begin;
+    logic take_head;
+    logic add_x;
+    logic add_y;
+    logic saturate_x;
+    logic saturate_y;
+    logic hold_x;
+    logic hold_y;
+
+    assign combine_begin = (state == RUN_RESOLVE) && !cm_forwarded && !(survivor_valid && lookup_label == survivor);
+    assign take_head     = (state == IDLE) && fifo_count != 4'd0 && head_kind == KIND_RUN;
+    assign hold_x        = !(take_head || add_x || saturate_x);
+    assign hold_y        = !(take_head || add_y || saturate_y);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            origin_step  <= 1'b0;
+            add_x        <= 1'b0;
+            add_y        <= 1'b0;
+            saturate_x   <= 1'b0;
+            saturate_y   <= 1'b0;
+            product_high <= 1'b0;
+            resolve_step <= 1'b0;
+        end else begin
+            origin_step  <= combine_begin;
+            add_x        <= combine_begin || (state == COMBINE_X_LOW) || (state == COMBINE_X_HIGH);
+            add_y        <= combine_begin || (state == COMBINE_Y_LOW) || (state == COMBINE_Y_HIGH);
+            saturate_x   <= state == COMBINE_Y_LOW;
+            saturate_y   <= (state == COMBINE_DONE) ||
+                            ((state == RUN_RESOLVE) && !cm_forwarded && survivor_valid && lookup_label == survivor);
+            product_high <= (state == COMBINE_X_LOW) || (state == COMBINE_Y_LOW);
+            resolve_step <= state == RUN_CM_WAIT;
+        end
+
+    assign product_low = !product_high && !resolve_step;
+
     always_ff @(posedge clk) begin
-        case (state)
-            IDLE:
-                if (fifo_count != 4'd0 && head_kind == KIND_RUN) begin
-                    run_start    <= head_start;
-                    run_end      <= head_end;
-                    acc_origin_x <= head_start;
-                    acc_origin_y <= row;
-                    acc_sum      <= {1'b0, head_sum};
-                    acc_moment_x <= {4'd0, head_moment};
-                    acc_moment_y <= '0;
-                end
+        if (take_head) begin
+            run_start    <= head_start;
+            run_end      <= head_end;
+            acc_origin_x <= head_start;
+            acc_origin_y <= row;
+            acc_sum      <= {1'b0, head_sum};
+        end else if (origin_step) begin
+            acc_origin_x <= late_is_acc ? record_origin_x : acc_origin_x;
+            acc_origin_y <= late_is_acc ? record_origin_y : acc_origin_y;
+            acc_sum      <= sum_total[24] ? 24'hFF_FFFF : sum_total[23:0];
+        end
 
-            RUN_RL_DATA: begin
-                previous_start <= rl_previous_data[10:0];
-                previous_end   <= rl_previous_data[21:11];
-                previous_label <= rl_previous_data[29:22];
-            end
+        // The later origin is translated onto the earlier one
+        if (origin_step) begin
+            late_sum     <= late_is_acc ? acc_sum : record_sum;
+            delta_x_high <= delta_x_next[11:6];
+            delta_y      <= delta_y_next;
+        end
 
-            // The later origin is translated onto the earlier one. The
-            // record is taken straight from the CM read register, whose
-            // data changes with the next read.
-            RUN_RESOLVE:
-                if (!cm_forwarded && !(survivor_valid && lookup_label == survivor)) begin
-                    late_sum     <= late_is_acc ? acc_sum : cm_sum;
-                    delta_x_high <= delta_x_next[11:6];
-                    delta_y      <= delta_y_next;
-                    acc_origin_x <= late_is_acc ? cm_origin_x : acc_origin_x;
-                    acc_origin_y <= late_is_acc ? cm_origin_y : acc_origin_y;
-                    acc_sum      <= sum_total[24] ? 24'hFF_FFFF : sum_total[23:0];
-                    acc_moment_x <= total_x;
-                    acc_moment_y <= total_y;
-                end
+        // The sources are exclusive, so an AND-OR keeps their selects parallel
+        acc_moment_x <= ({38{take_head}} & {4'd0, head_moment}) | ({38{add_x}} & total_x) |
+                        ({38{saturate_x}} & saturate_moment(acc_moment_x)) | ({38{hold_x}} & acc_moment_x);
+        acc_moment_y <= ({38{add_y}} & total_y) | ({38{saturate_y}} & saturate_moment(acc_moment_y)) |
+                        ({38{hold_y}} & acc_moment_y);
 
-            COMBINE_X_LOW:
-                product <= 38'(multiplier_out);
+        // Each adder takes a register: the record's moments in the origin
+        // step, else the product of the cycle before, shifted for a high digit
+        addend_x     <= ({38{resolve_step}} & 38'($signed(cm_moment_x))) |
+                        ({38{product_high}} & (product_sum << 6)) | ({38{product_low}} & product_sum);
+        addend_y     <= ({38{resolve_step}} & 38'($signed(cm_moment_y))) |
+                        ({38{product_high}} & (product_sum << 6)) | ({38{product_low}} & product_sum);
+        addend_carry <= ({38{product_high}} & (product_carry << 6)) | ({38{product_low}} & product_carry);
 
-            COMBINE_X_HIGH: begin
-                acc_moment_x <= total_x;
-                product      <= 38'(multiplier_out) <<< 6;
-            end
-
-            COMBINE_Y_LOW: begin
-                acc_moment_x <= total_x;
-                product      <= 38'(multiplier_out);
-            end
-
-            COMBINE_Y_HIGH: begin
-                acc_moment_x <= saturate_moment(acc_moment_x);
-                acc_moment_y <= total_y;
-                product      <= 38'(multiplier_out) <<< 6;
-            end
-
-            COMBINE_DONE:
-                acc_moment_y <= total_y;
-
-            RUN_NEXT: begin
-                acc_moment_y <= saturate_moment(acc_moment_y);
-                if (prefetched && previous_end <= run_end) begin
-                    previous_start <= rl_previous_data[10:0];
-                    previous_end   <= rl_previous_data[21:11];
-                    previous_label <= rl_previous_data[29:22];
-                end
-            end
-
-            default: ;
-        endcase
+        if (state == RUN_RL_DATA || (state == RUN_NEXT && prefetched && previous_end <= run_end)) begin
+            previous_start <= rl_previous_data[10:0];
+            previous_end   <= rl_previous_data[21:11];
+            previous_label <= rl_previous_data[29:22];
+        end
     end
 
     assign cm_reserved = (state == RUN_CHECK) || (state == RUN_RESOLVE) || (state == COMBINE_DONE) ||
                          (state == RUN_FINISH) || (state == SWEEP_LABEL) || (state == SWEEP_CHECK) ||
                          (state == SWEEP_CLOSE) || (state == FREE_READ);
-
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            resolving <= 1'b0;
-        else
-            resolving <= state == RUN_CM_WAIT;
 
     assign busy = (state != IDLE) | (fifo_count != 4'd0) | close_valid | (|record_stage) | pool_settling |
                   runs_dropped | clusters_dropped | line_overrun;

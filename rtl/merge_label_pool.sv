@@ -46,19 +46,42 @@ module merge_label_pool (
         if (release_free)
             held_label <= release_label;
 
-    // Map update, one inner and one outer port
+    // Map update, one inner and one outer port. Both requests are registered
+    // first, so the 256-way decode starts at a flop and the map changes one
+    // cycle after the request.
     logic [7:0] inner_label;
+    logic       allocate_held;
+    logic       free_held;
+    logic       outer_held;
+    logic [7:0] inner_held_label;
+    logic [7:0] outer_held_label;
 
     assign inner_label = allocate ? next_label : free_label;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            allocate_held <= 1'b0;
+            free_held     <= 1'b0;
+            outer_held    <= 1'b0;
+        end else begin
+            allocate_held <= allocate;
+            free_held     <= free;
+            outer_held    <= outer_free;
+        end
+
+    always_ff @(posedge clk) begin
+        inner_held_label <= inner_label;
+        outer_held_label <= outer_label;
+    end
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
             free_map <= '1;
         else
             for (int i = 0; i < 256; i++)
-                if ((outer_free && outer_label == 8'(i)) || (free && inner_label == 8'(i)))
+                if ((outer_held && outer_held_label == 8'(i)) || (free_held && inner_held_label == 8'(i)))
                     free_map[i] <= 1'b1;
-                else if (allocate && inner_label == 8'(i))
+                else if (allocate_held && inner_held_label == 8'(i))
                     free_map[i] <= 1'b0;
 
     // Lowest free label, two levels of sixteen
@@ -82,17 +105,18 @@ module merge_label_pool (
         any_free = |group_free;
     end
 
-    // The encoder output is registered, so a label allocated in one cycle is
-    // not offered again before the second cycle after it.
+    // The encoder output is registered and the map changes a cycle after the
+    // allocation, so a label allocated in one cycle is not offered again
+    // before the third cycle after it.
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             available  <= 1'b0;
             next_label <= '0;
             settling   <= 1'b1;
         end else begin
-            available  <= any_free & ~allocate;
+            available  <= any_free & ~allocate & ~allocate_held;
             next_label <= {first_group, group_index[first_group]};
-            settling   <= allocate | free | outer_free;
+            settling   <= allocate | free | outer_free | allocate_held | free_held | outer_held;
         end
 
 endmodule

@@ -166,7 +166,7 @@ module pair_vote
                 VOTE_RUN: begin
                     if (front_finished && table_idle) begin
                         state <= VOTE_DRAIN;
-                        drain <= 2'd2;
+                        drain <= 2'd3;
                     end
                 end
                 default: begin

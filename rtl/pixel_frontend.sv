@@ -33,6 +33,32 @@ module pixel_frontend
     localparam logic [1:0] KIND_FRAME_ABORT = 2'd3;
 
     // ------------------------------------------------------------------------
+    // Stage A: input registers
+    // ------------------------------------------------------------------------
+
+    // The pair and its configuration are registered before any logic,
+    // because both arrive over long wires from the top's input flops and
+    // from the sequencer.
+    logic          a_valid;
+    logic          a_line_start;
+    logic          a_frame_start;
+    logic [23:0]   a_data;
+    pixel_config_t a_config;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            a_valid <= 1'b0;
+        else
+            a_valid <= pix_valid;
+
+    always_ff @(posedge clk) begin
+        a_line_start  <= pix_line_start;
+        a_frame_start <= pix_frame_start;
+        a_data        <= pix_data;
+        a_config      <= pixel_config;
+    end
+
+    // ------------------------------------------------------------------------
     // Frame and line position
     // ------------------------------------------------------------------------
 
@@ -46,6 +72,8 @@ module pixel_frontend
     logic        frame_abort;
     logic        new_line;
     logic        in_line;
+    logic [10:0] column_next;
+    logic [10:0] row_next;
     logic [10:0] column_now;
     logic [10:0] row_now;
     logic [10:0] last_column;
@@ -53,19 +81,24 @@ module pixel_frontend
     logic        line_last;
     logic        frame_last;
 
-    assign last_column = pixel_config.width[11:1] - 11'd1;
-    assign last_row    = 11'(pixel_config.height - 12'd1);
+    assign last_column = a_config.width[11:1] - 11'd1;
+    assign last_row    = 11'(a_config.height - 12'd1);
 
-    assign start_frame = pix_valid & pix_frame_start;
-    assign line_abort  = pix_valid & pix_line_start & ~pix_frame_start & active & line_open;
+    assign start_frame = a_valid & a_frame_start;
+    assign line_abort  = a_valid & a_line_start & ~a_frame_start & active & line_open;
     assign frame_abort = (start_frame & active) | line_abort;
-    assign new_line    = start_frame | (pix_valid & pix_line_start & active & ~line_open);
-    assign in_line     = new_line | (pix_valid & ~pix_line_start & ~pix_frame_start & active & line_open);
+    assign new_line    = start_frame | (a_valid & a_line_start & active & ~line_open);
+    assign in_line     = new_line | (a_valid & ~a_line_start & ~a_frame_start & active & line_open);
 
-    assign column_now  = new_line ? 11'd0 : column + 11'd1;
-    assign row_now     = start_frame ? 11'd0 : (new_line ? row + 11'd1 : row);
-    assign line_last   = column_now == last_column;
-    assign frame_last  = line_last & (row_now == last_row);
+    // The end comparisons are made for every case from flops, and the pair's
+    // strobes only pick one, to keep them off the increment and compare
+    assign column_next = column + 11'd1;
+    assign row_next    = row + 11'd1;
+    assign column_now  = new_line ? 11'd0 : column_next;
+    assign row_now     = start_frame ? 11'd0 : (new_line ? row_next : row);
+    assign line_last   = new_line ? (last_column == 11'd0) : (column_next == last_column);
+    assign frame_last  = line_last & (start_frame ? (last_row == 11'd0) :
+                                      (new_line ? (row_next == last_row) : (row == last_row)));
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
@@ -115,8 +148,8 @@ module pixel_frontend
     logic [11:0] value0;
     logic [11:0] value1;
 
-    assign difference0 = {1'b0, pix_data[11:0]} - {1'b0, pixel_config.background};
-    assign difference1 = {1'b0, pix_data[23:12]} - {1'b0, pixel_config.background};
+    assign difference0 = {1'b0, a_data[11:0]} - {1'b0, a_config.background};
+    assign difference1 = {1'b0, a_data[23:12]} - {1'b0, a_config.background};
     assign value0      = difference0[12] ? 12'd0 : difference0[11:0];
     assign value1      = difference1[12] ? 12'd0 : difference1[11:0];
 
@@ -137,8 +170,8 @@ module pixel_frontend
         b_row        <= row_now;
         b_value0     <= value0;
         b_value1     <= value1;
-        b_lit0       <= value0 > pixel_config.threshold;
-        b_lit1       <= value1 > pixel_config.threshold;
+        b_lit0       <= value0 > a_config.threshold;
+        b_lit1       <= value1 > a_config.threshold;
     end
 
     // ------------------------------------------------------------------------
@@ -324,39 +357,49 @@ module pixel_frontend
         end
 
     always_ff @(posedge clk) begin
-        if (b_abort) begin
+        if (b_abort)
             token_kind <= KIND_FRAME_ABORT;
-        end else if (emit_before) begin
-            token_kind  <= KIND_RUN;
-            run_row     <= d_row;
-            run_start_x <= start;
-            run_end_x   <= d_before_x;
-            run_sum     <= {1'b0, sum};
-            run_moment  <= moment;
-        end else if (emit_after) begin
-            token_kind  <= KIND_RUN;
-            run_row     <= d_row;
-            run_start_x <= start_next;
-            run_end_x   <= d_after_x;
-            run_sum     <= {1'b0, sum_next};
-            run_moment  <= moment_next;
-        end else if (line_done) begin
+        else if (emit_before || emit_after)
+            token_kind <= KIND_RUN;
+        else if (line_done)
             token_kind <= KIND_LINE_END;
-            run_row    <= d_row;
-        end else if (pending_run) begin
-            token_kind  <= KIND_RUN;
-            run_row     <= pending_row;
-            run_start_x <= pending_start;
-            run_end_x   <= pending_end;
-            run_sum     <= {1'b0, pending_sum};
-            run_moment  <= pending_moment;
-        end else if (pending_line) begin
+        else if (pending_run)
+            token_kind <= KIND_RUN;
+        else if (pending_line)
             token_kind <= KIND_LINE_END;
-            run_row    <= pending_row;
-        end else if (pending_frame) begin
+        else if (pending_frame)
             token_kind <= KIND_FRAME_END;
-        end
 
+        if (!b_abort && (emit_before || emit_after || line_done))
+            run_row <= d_row;
+        else if (!b_abort && (pending_run || pending_line))
+            run_row <= pending_row;
+    end
+
+    // Run fields: the three sources are selected by parallel decodes of
+    // flops, to keep the wide select trees off each other's paths
+    logic take_before;
+    logic take_after;
+    logic take_pending;
+    logic take_none;
+
+    assign take_before  = ~b_abort & emit_before;
+    assign take_after   = ~b_abort & ~emit_before & emit_after;
+    assign take_pending = ~b_abort & ~emit_before & ~emit_after & ~line_done & pending_run;
+    assign take_none    = ~(take_before | take_after | take_pending);
+
+    always_ff @(posedge clk) begin
+        run_start_x <= ({11{take_before}} & start) | ({11{take_after}} & start_next) |
+                       ({11{take_pending}} & pending_start) | ({11{take_none}} & run_start_x);
+        run_end_x   <= ({11{take_before}} & d_before_x) | ({11{take_after}} & d_after_x) |
+                       ({11{take_pending}} & pending_end) | ({11{take_none}} & run_end_x);
+        run_sum     <= {1'b0, ({23{take_before}} & sum) | ({23{take_after}} & sum_next) |
+                              ({23{take_pending}} & pending_sum) | ({23{take_none}} & run_sum[22:0])};
+        run_moment  <= ({34{take_before}} & moment) | ({34{take_after}} & moment_next) |
+                       ({34{take_pending}} & pending_moment) | ({34{take_none}} & run_moment);
+    end
+
+    always_ff @(posedge clk) begin
         if (emit_before && emit_after) begin
             pending_start  <= start_next;
             pending_end    <= d_after_x;
@@ -367,7 +410,7 @@ module pixel_frontend
             pending_row <= d_row;
     end
 
-    assign busy = b_valid | c_valid | d_valid | b_abort | token_valid | pending_run | pending_line |
+    assign busy = a_valid | b_valid | c_valid | d_valid | b_abort | token_valid | pending_run | pending_line |
                   pending_frame | frame_begin | last_pixel;
 
 endmodule

@@ -94,20 +94,33 @@ module result_chain (
     logic [3:0]  own_type;
     logic [31:0] own_data;
 
+    // The record after the current one is prepared a cycle ahead, so only the
+    // header record comes straight from the sequencer's result registers.
+    // Those registers hold still from the first cycle of the request until
+    // the packet is sent.
+    logic [2:0]  ahead_index;
+    logic [31:0] ahead_data;
+    logic [39:0] own_ahead;
+
+    assign ahead_index = own_index + 3'd1;
+
     always_comb begin
-        case (own_index)
-            3'd0:    own_data = {frame_number, spot_count, match_count};
-            3'd1:    own_data = {result_code, 12'd0, cycles};
-            3'd2:    own_data = time_code;
-            3'd3:    own_data = {{8{quaternion[23]}}, quaternion[23:0]};
-            3'd4:    own_data = {{8{quaternion[47]}}, quaternion[47:24]};
-            3'd5:    own_data = {{8{quaternion[71]}}, quaternion[71:48]};
-            default: own_data = {{8{quaternion[95]}}, quaternion[95:72]};
+        case (ahead_index)
+            3'd1:    ahead_data = {result_code, 12'd0, cycles};
+            3'd2:    ahead_data = time_code;
+            3'd3:    ahead_data = {{8{quaternion[23]}}, quaternion[23:0]};
+            3'd4:    ahead_data = {{8{quaternion[47]}}, quaternion[47:24]};
+            3'd5:    ahead_data = {{8{quaternion[71]}}, quaternion[71:48]};
+            default: ahead_data = {{8{quaternion[95]}}, quaternion[95:72]};
         endcase
     end
 
-    assign own_type   = {1'b0, own_index} + 4'd1;
-    assign own_record = {own_index == 3'(PACKET_RECORDS - 1), own_type, head_id, own_data};
+    always_ff @(posedge clk)
+        own_ahead <= {ahead_index == 3'(PACKET_RECORDS - 1), {1'b0, ahead_index} + 4'd1, head_id, ahead_data};
+
+    assign own_data   = {frame_number, spot_count, match_count};
+    assign own_type   = 4'd1;
+    assign own_record = own_active ? own_ahead : {1'b0, own_type, head_id, own_data};
 
     // ------------------------------------------------------------------------
     // Middle stage source

@@ -24,7 +24,7 @@ module vote_counters (
     logic [1:0] byte_read;
     logic [1:0] byte_update;
     logic [2:0] match_read;
-    logic [2:0] match_update;
+    logic [3:0] pick_update;
 
     logic [31:0] result;
     logic [31:0] result_1;
@@ -32,8 +32,6 @@ module vote_counters (
 
     logic [2:0]  match;
     logic [31:0] source;
-    logic [7:0]  count;
-    logic [7:0]  count_next;
     logic [31:0] merged;
 
     // Read issue, compared with the votes one, two and three cycles ahead
@@ -62,35 +60,28 @@ module vote_counters (
         match_read   <= match;
         word_update  <= word_read;
         byte_update  <= byte_read;
-        match_update <= match_read;
         word_write   <= word_update;
     end
 
+    // The forwarding priority is resolved a cycle early into one-hot picks
+    always_ff @(posedge clk) begin
+        pick_update[0] <= match_read[0];
+        pick_update[1] <= !match_read[0] && match_read[1];
+        pick_update[2] <= !match_read[0] && !match_read[1] && match_read[2];
+        pick_update[3] <= match_read == 3'b000;
+    end
+
     // Newest matching word, else the read data
-    always_comb begin
-        if (match_update[0])
-            source = result;
-        else if (match_update[1])
-            source = result_1;
-        else if (match_update[2])
-            source = result_2;
-        else
-            source = cc_read_data;
-    end
+    assign source = ({32{pick_update[0]}} & result) | ({32{pick_update[1]}} & result_1) |
+                    ({32{pick_update[2]}} & result_2) | ({32{pick_update[3]}} & cc_read_data);
 
-    // Increment with saturation at 255
-    assign count      = source[8 * byte_update +: 8];
-    assign count_next = (count == 8'd255) ? count : count + 8'd1;
-
-    always_comb begin
-        merged = source;
-        case (byte_update)
-            2'd0:    merged[7:0]   = count_next;
-            2'd1:    merged[15:8]  = count_next;
-            2'd2:    merged[23:16] = count_next;
-            default: merged[31:24] = count_next;
-        endcase
-    end
+    // Increment with saturation at 255, every byte in parallel, one kept
+    always_comb
+        for (int k = 0; k < 4; k++)
+            if (byte_update == 2'(k) && source[8 * k +: 8] != 8'd255)
+                merged[8 * k +: 8] = source[8 * k +: 8] + 8'd1;
+            else
+                merged[8 * k +: 8] = source[8 * k +: 8];
 
     always_ff @(posedge clk) begin
         result   <= merged;

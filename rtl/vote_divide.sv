@@ -38,10 +38,23 @@ module vote_divide (
 
     assign last_step = running && count == 3'd7;
 
-    // One quotient bit a cycle, most significant first
+    // The step is copied next to the divider, because it comes from the
+    // registration configuration far away and is stable long before a vote
+    logic [15:0] step;
+
+    always_ff @(posedge clk)
+        step <= angle_step;
+
+    // One quotient bit a cycle, most significant first. The first trial has
+    // its own subtractor, so start selects a result rather than an operand.
+    logic [23:0] first_trial;
+    logic [23:0] next_trial;
+
+    assign first_trial  = {5'd0, distance} - {1'b0, step, 7'd0};
+    assign next_trial   = {5'd0, remainder} - {1'b0, divisor};
+    assign trial        = start ? first_trial : next_trial;
     assign remainder_in = start ? distance : remainder;
-    assign divisor_in   = start ? {angle_step, 7'd0} : divisor;
-    assign trial        = {5'd0, remainder_in} - {1'b0, divisor_in};
+    assign divisor_in   = start ? {step, 7'd0} : divisor;
 
     always_ff @(posedge clk) begin
         if (start || running) begin
@@ -57,7 +70,7 @@ module vote_divide (
     // A distance of 256 steps or more has no bin
     always_ff @(posedge clk) begin
         if (start)
-            binned <= angle_step != 16'd0 && {5'd0, distance} < {angle_step, 8'd0};
+            binned <= step != 16'd0 && {5'd0, distance} < {step, 8'd0};
     end
 
 endmodule

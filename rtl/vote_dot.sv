@@ -33,7 +33,7 @@ module vote_dot (
     logic signed [26:0] sum;
     logic signed [26:0] sum_base;
     logic signed [24:0] rounded;
-    logic signed [18:0] cosine;
+    logic [18:0]        difference;
 
     // Term count: twelve partial products, then the sum and the distance
     always_ff @(posedge clk or negedge rst_n) begin
@@ -127,16 +127,15 @@ module vote_dot (
     // Round, clamp to [-1, +1] and take the distance from +1
     assign rounded = 25'(sum >>> 2);
 
-    always_comb begin
-        if (rounded > 25'sd131072)
-            cosine = 19'sd131072;
-        else if (rounded < -25'sd131072)
-            cosine = -19'sd131072;
-        else
-            cosine = rounded[18:0];
-    end
+    // The difference is formed beside the clamp tests, which only pick it
+    assign difference = 19'(20'sd131072 - 20'($signed(rounded[18:0])));
 
     always_ff @(posedge clk)
-        distance <= 19'(20'sd131072 - 20'(cosine));
+        if (rounded > 25'sd131072)
+            distance <= 19'd0;
+        else if (rounded < -25'sd131072)
+            distance <= 19'd262144;
+        else
+            distance <= difference;
 
 endmodule

@@ -168,14 +168,26 @@ module vote_table (
         end
     end
 
+    // The candidate selection and the index add take a cycle each, because
+    // the selects of the candidate multiplexers fan out widely
+    logic        star_valid;
+    logic [5:0]  star_held;
+    logic [10:0] offset_held;
+
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
+            star_valid <= 1'b0;
             vote_valid <= 1'b0;
-        else
-            vote_valid <= emit;
+        end else begin
+            star_valid <= emit;
+            vote_valid <= star_valid;
+        end
     end
 
-    always_ff @(posedge clk)
-        vote_index <= offset + 11'(star_previous);
+    always_ff @(posedge clk) begin
+        star_held   <= star_previous;
+        offset_held <= offset;
+        vote_index  <= offset_held + 11'(star_held);
+    end
 
 endmodule

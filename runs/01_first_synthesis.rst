@@ -20,7 +20,7 @@ the fit and 3,617 for the top-level control.
 
 ``MAX_STARS`` moves only the sorted list, the fit's owner table and a few counters, about
 230 cells a star in the centroid unit. At 24 it would save about 2,500 cells, still far from
-33,000, while the worst-case registration at N = 24 (22,872 cycles with the later fit)
+33,000, while the worst-case registration at N = 24 (22,878 cycles with the later fit and merge)
 exceeds its bound of 22,500. ``MAX_STARS`` therefore stays 32, and the outline is sized from
 the scan-replaced netlist (run 02).
 

@@ -72,8 +72,8 @@ pairs after the last pair of a line without ``pix_line_start``      ignored
 pairs after the last pair of a frame                                ignored until ``pix_frame_start``
 ==================================================================  ===========================================================
 
-``frame_begin`` pulses one cycle after the pair with ``pix_frame_start``, and
-``last_pixel`` one cycle after the pair at column ``width`` - 2 of row ``height`` - 1.
+``frame_begin`` pulses two cycles after the pair with ``pix_frame_start``, and
+``last_pixel`` two cycles after the pair at column ``width`` - 2 of row ``height`` - 1.
 
 Threshold and runs
 ------------------
@@ -92,13 +92,14 @@ moment M, both exact:
 Runs are found at two pixels a cycle. A pair can end at most one run, except the last pair
 of a line, which can end one run at its even pixel's left neighbour and a second one at
 its odd pixel. The moment takes one product a cycle, (x0 - s) * (v0 + v1) + v1 for a pair
-whose two pixels both extend the run, so the pipeline has four stages.
+whose two pixels both extend the run. The pipeline has five stages, the first of which
+only registers the pair and its configuration.
 
 Token stream
 ------------
 
 The front-end sends tokens to the merge, one a cycle at most and without flow control. A
-run token leaves four cycles after the pair in which the run ends (five for the second run
+run token leaves five cycles after the pair in which the run ends (six for the second run
 of a line's last pair). Every complete line sends its runs in x order followed by a line
 end. After the line end of the last line follows a frame end. A frame abort token replaces
 everything of the aborted frame that has not been sent yet: runs and tokens still in the
@@ -260,7 +261,7 @@ Work                                         Cycles
 run, fixed                                   2
 read of a previous-line run                  3, or 0 when read during a combination
 comparison with a previous-line run          1 (also for reaching the end of the list)
-cluster combined                             8
+cluster combined                             9
 touching run of a cluster already combined   3
 forward step in a resolution                 2
 line end, fixed                              4, plus 2 when the previous line has runs
@@ -276,13 +277,13 @@ frame abort                                  6, plus 3 per run in either list an
 While a cluster is combined, the next previous-line run is read if the list will advance
 past the current one, and the sweep reads the record of the next run while it decides on
 the current one, so a close costs no extra cycle when ``close_ready`` is high. A run that
-joins one cluster below a single run of the previous line costs 11 to 15 cycles, and a
+joins one cluster below a single run of the previous line costs 12 to 16 cycles, and a
 line end without merges costs at most 7 + 2P cycles for P runs in the previous line.
 Nothing is dropped when both of these hold for every line:
 
 * the work of the line, its runs plus the line end of the line before, fits in the
   line period of ``width`` / 2 + B cycles, where B is the horizontal blanking, and
-* in any t cycles of the line at most 4 + t / 15 runs arrive.
+* in any t cycles of the line at most 4 + t / 16 runs arrive.
 
 For a 2048-pixel line with 64 cycles of blanking, star images with at most 40 runs in a
 line and at most four runs within any 120 pixels of a line meet both conditions.
@@ -291,9 +292,9 @@ Merges and long forward chains cost more and need correspondingly sparser lines.
 After a frame's last pixel the merge still has the queued runs of the last line, the
 last line's line end and the frame end to do. With the density rule met, at most five runs
 are left, so the frame-end close entry follows the last pixel by at most
-5 x 15 + (7 + 2P') + (8 + 2P) cycles plus three per merged label, for P' runs in the
-last-but-one line and P in the last. That is 1,114 cycles when both lines hold 256 runs,
-and 250 cycles for 40 runs a line. ``cycles`` in the reference model gives this work for
+5 x 16 + (7 + 2P') + (8 + 2P) cycles plus three per merged label, for P' runs in the
+last-but-one line and P in the last. That is 1,119 cycles when both lines hold 256 runs,
+and 255 cycles for 40 runs a line. ``cycles`` in the reference model gives this work for
 a given frame, counting every run of the last line as still queued.
 
 Record port
@@ -324,8 +325,8 @@ Port                      Dir    Width       Description
 ``pix_data``              in     24          pixel pair
 ``pixel_config``          in     48          ``aru_pkg::pixel_config_t``
 ``token_*``, ``run_*``    out    see above   token stream to the merge
-``frame_begin``           out    1           pulse, one cycle after the frame start pair
-``last_pixel``            out    1           pulse, one cycle after the frame's last pair
+``frame_begin``           out    1           pulse, two cycles after the frame start pair
+``last_pixel``            out    1           pulse, two cycles after the frame's last pair
 ``busy``                  out    1           pipeline or pending tokens hold data
 ========================  =====  ==========  ================================================
 
@@ -356,13 +357,24 @@ the free map's encoder and the status pulses.
 Timing structure
 ----------------
 
+The front-end registers the pair and its configuration before any logic, because both
+arrive over long wires. Its largest stage is the 11 by 13 bit moment product, and the token
+fields are selected by parallel decodes of flops.
+
 Every SRAM read is captured in its wrapper's register. The state machine takes the run-list
-word and the forward pointer from there directly, and adds a record's moments to the
-accumulator in the cycle in which the record arrives (two 38-bit adds, nothing else in
-series). The translation multiplies the 24-bit sum by the 12-bit origin offset six bits at
-a time (25 by 7 bits signed, from a registered digit), so each combination spends four
-multiply cycles, and each saturation has a cycle of its own. The record grant is a decode
-of the merge state. The front-end's largest stage is the 11 by 13 bit moment product.
+word and the forward pointer from there directly. A record to be combined is copied from
+the CM read register in the resolve cycle, together with the order of the two origins, and
+the combination starts in the next cycle (the origin step) from these copies. Its moments
+are added to the accumulator there, from a register in front of each 38-bit adder. The
+translation then multiplies the 24-bit sum by the 12-bit origin offset six bits at a time
+(25 by 7 bits signed, from a registered digit), so each combination spends an origin step
+and four multiply cycles, and each saturation has a cycle of its own. The product is
+registered in carry-save form, as the partial products reduced by four full-adder rows, and
+the accumulator's adder resolves its carries after one more row. The state register
+is one-hot, and the accumulator's sources are selected by flags registered a cycle ahead.
+The head of the input queue is a register, and the label pool registers its requests, so
+the free map changes one cycle after an allocation, a free or a grant. The record grant is
+a decode of the merge state.
 
 Verification
 ------------

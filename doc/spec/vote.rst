@@ -130,18 +130,20 @@ listed below.
 =========  ==============================================================================
 Cycle      Action
 =========  ==============================================================================
-t          counter index from the candidate and the pair, registered
-t+1        word read issued, word address compared with the votes 1, 2 and 3 ahead
-t+2        memory access
-t+3        count selected, incremented, saturated, merged into its word, registered
-t+4        word written
+t          star index of the candidate and offset of the pair selected, registered
+t+1        counter index added, registered
+t+2        word read issued, word address compared with the votes 1, 2 and 3 ahead
+t+3        memory access
+t+4        count selected, incremented, saturated, merged into its word, registered
+t+5        word written
 =========  ==============================================================================
 
 The votes one, two and three cycles ahead may still be writing the same word, and the one
 three ahead writes it in the very cycle of the read, which the macro does not resolve. The
 vote therefore takes its word from the newest of these votes whose word address matches,
-and takes the read data only when none matches. The selection is registered at t+1, so
-only a multiplexer, an 8-bit increment and the saturation follow the read register. A vote
+and takes the read data only when none matches. The selection is registered at t+2 as one select
+per source, so only an AND-OR multiplexer, an 8-bit increment of each byte and the
+saturation follow the read register. A vote
 four or more cycles ahead has written its word before the read, so all votes count at one
 vote a cycle. Same-word votes occur at all three distances, for example with N of 3 or 4.
 
@@ -158,7 +160,8 @@ pair was taken (or in the first cycle of the registration) once ``vectors_ready`
 j, and the rank-i read is requested in the cycle after the rank-j grant. Without a rank-j
 read, the rank-i read is requested in the cycle after the previous pair was taken. The dot
 product is formed from twelve partial products of one 19 by 6-bit multiplier, least
-significant digit first, and the bin from eight steps of a restoring division. With the
+significant digit first, and the bin from eight steps of a restoring division (the first
+step has its own subtractor, and the angle step is copied next to the divider). With the
 rank-i grant in cycle g, the cosine and bin are ready in cycle g+26. The stage holds the
 result until the second stage takes it, so two pairs are taken at least 27 cycles apart
 (28 when the second one starts a new j).
@@ -188,7 +191,7 @@ again at c0 + T, where::
 A pair whose three candidate bins are full (G = 60) takes 63 cycles.
 
 When the first stage has handed over the last pair and the second stage is free, in cycle F,
-``vote_done`` follows in cycle F+4, after the last counter write. With n below 2, F is the
+``vote_done`` follows in cycle F+5, after the last counter write. With n below 2, F is the
 first cycle of the registration.
 
 Clears
@@ -225,16 +228,16 @@ Registration cycles
 With all vectors available and each request granted at once, the pair (0, 1) is ready in
 cycle 29 counted from ``registration_start`` (cycle 0). The first stage, at 27 or 28 cycles
 a pair, is then never slower than the second with full bins. With all candidate bins full,
-``vote_done`` comes in cycle 33 + 63 P for P = N(N-1)/2 pairs. The table compares this worst
+``vote_done`` comes in cycle 34 + 63 P for P = N(N-1)/2 pairs. The table compares this worst
 case with the voting line of the registration budget (three bins of five candidates, four
 votes each, plus four cycles a pair).
 
 =======  ======  ==================  ===============
 N        Pairs   Voting, worst case  Budget line
 =======  ======  ==================  ===============
-24       276     17,421              17,664
-32       496     31,281              31,744
-40       780     49,173              49,920
+24       276     17,422              17,664
+32       496     31,282              31,744
+40       780     49,174              49,920
 =======  ======  ==================  ===============
 
 Pairs without a bin, with sparse bins or in the first frame are paced by the first stage

@@ -27,8 +27,23 @@ proc location {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A flop whose reset pin sits on a tie cell has no reset
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 # A chain must never end on a synchronizer's first stage, whose output may
-# be metastable at the scan output
+# be metastable at the scan output. It ends on a flop with a reset, so that
+# scan_out is known once the reset has acted in functional mode.
 proc order_chain {flops band_height} {
     set keyed {}
     foreach inst $flops {
@@ -43,9 +58,13 @@ proc order_chain {flops band_height} {
     }
     set last [expr {[llength $ordered] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-        if {![string match *first_stage* [[lindex $ordered $i] getName]]} {
+        set candidate [lindex $ordered $i]
+        if {![string match *first_stage* [$candidate getName]] && [has_reset $candidate]} {
             break
         }
+    }
+    if {$i < 0} {
+        utl::error FLW 7 "No flop with a reset can end a scan chain."
     }
     if {$i != $last} {
         set keep [lindex $ordered $i]

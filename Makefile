@@ -108,6 +108,7 @@ ci-flow: place
 
 ci:
 	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-function
+	$(MAKE) unit
 	$(MAKE) ci-flow
 	signoff run signoff/aru.toml --early $(PLACED) --out build/signoff-ci-early
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk

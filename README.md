@@ -68,8 +68,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants`, the flow
-through global placement with the constraint checks, `signoff run --early` on the placed
+It runs `signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants`, the unit
+testbenches, the flow through global placement with the constraint checks, `signoff run --early` on the placed
 database, and `scripts/check_floorplan.py`. Other targets:
 
 | Target | Does |

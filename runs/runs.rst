@@ -17,6 +17,7 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 06     setup repair after placement           placement       -0.066      -0.422       -0.586      n/a        n/a    1.99 design
 07     size, structure, crossings, gatesim    checks on 06    n/a         n/a          n/a         n/a        n/a    n/a
 08     chains end on flops with a reset       placement       n/a         n/a          n/a         n/a        n/a    n/a
+09     four more units pipelined              placement       -0.185      -0.245       -0.570      n/a        n/a    2.02 design
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area. DRC has not been run on any database yet.

@@ -11,13 +11,13 @@ configures the unit over an AHB-Lite slave.
 
 The L-shaped outline, the notch for the sensor receiver in the south-west corner, the two
 SRAM rows of the cluster band east of the notch, the chain corridor, and the SP/UV and HT/CC
-rows of the upper band are visible in the picture (run 06).
+rows of the upper band are visible in the picture (run 09).
 
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and passes its testbench
 and the mutant and coverage bars. The flow runs through global placement on the designed
-floorplan, where the placed setup WNS at the slow corner is -0.066 ns, within 5% of the
+floorplan, where the placed setup WNS at the slow corner is -0.185 ns, within 5% of the
 period. Clock tree, routing, GDS and the full sign-off run are open work.
 
 ## Targets and measured results
@@ -27,16 +27,16 @@ run that gave it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow corner, 5% OCV, 250 ps setup uncertainty | placed setup WNS -0.066 ns, TNS -0.422 ns | run 06 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 06 |
+| Core clock | 120 MHz (8.333 ns) at slow corner, 5% OCV, 250 ps setup uncertainty | placed setup WNS -0.185 ns, TNS -0.245 ns | run 09 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 09 |
 | Scan shift | 25 MHz on both clocks | constraints in place, not yet timed after placement | |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
-| Registration | within 40,000 cycles at N = 32 | 17,905 in the workload, 37,220 worst case | bench `workload`, specification |
+| Registration | within 40,000 cycles at N = 32 | 17,905 in the workload, 37,226 worst case | bench `workload`, specification |
 | Results | bit-exact to the reference model | 9 of 9 runs pass | bench |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,626 after synthesis (10,094 flops), without ABC's buffers | run 06 |
-| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2552.6 x 1595.2 um box, 52.9% at the floorplan, 56.9% placed | run 06 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 61,254 after synthesis (10,493 flops), without ABC's buffers | run 09 |
+| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2564.64 x 1602.72 um box, 52.9% at the floorplan, 56.9% placed | run 09 |
 | Clock insertion and skew | under 2.7 ns and 0.6 ns | 2.97 ns insertion with the stock tree (trial) | run 03 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` | run 06 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` | run 09 |
 | Static IR drop | under 2% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Liberty and LEF views, 3% model match, abutted pair | | not built | |

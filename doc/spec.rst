@@ -184,11 +184,30 @@ Run               Contents
                   quaternion reads during registration, and a skipped frame
 ``bound``         256 clusters open at the last pixel and full angle bins, against the
                   registration bound
-``shapes``        U, W and comb clusters, labels reused within a frame, a star at the
-                  optical centre, and identical frames that give q0 = +1.0 exactly
-``counters``      counters driven to 255, votes to one word at distances 1, 2 and 3, a core
-                  reset during registration, and the quaternion sign rule
+``shapes``        U, W and comb clusters, labels reused within a frame, a label freed by a
+                  record read while 20 higher labels stay open, a star at the optical
+                  centre, a unit vector whose y component is a negative rounding tie, and
+                  identical frames that give q0 = +1.0 exactly
+``counters``      counters driven to 255, votes to one word at distances 1, 2 and 3, pairs
+                  that wait for a busy vote table, a core reset during registration, and the
+                  quaternion sign rule
 ================  ==========================================================================
+
+The mutant check of the sign-off command (default draw) catches 29 of 30 mutants over all
+modules and 16 of 20 in control logic. Five mutants survive it. They were analysed by reading
+the RTL and by comparing every output in every cycle of the nine runs, not by proof, and are
+listed here as weaknesses of the testbench:
+
+* ``merge_enable`` held high (``rtl/aru.sv``) and the front-end's clock-gate enable changed
+  around reset. Extra clock edges reach only registers that hold or are reloaded before use,
+  so they cost power and change no output.
+* ``cc_write_enable`` held high during a half-table clear (``rtl/pair_vote.sv``). The extra
+  writes put zeros into counters that are already zero, because a clear of all counters
+  follows every counter scan.
+* ``owner_current`` written in the scan start cycle (``rtl/fit_scan.sv``). It is written
+  only when a claim wins, and no claim is pending at a start.
+* ``row_previous`` updated while the scan's read tags are not valid (``rtl/fit_scan.sv``).
+  The first word of every row ignores it.
 
 Each unit also has a testbench of its own under ``tb/unit/``, which compares the unit cycle
 by cycle or result by result with its part of the model. The unit testbenches are run by

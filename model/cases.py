@@ -2,6 +2,7 @@
 # cases.py : testbench scripts and expected results
 # ============================================================================
 
+import math
 import os
 import random
 import sys
@@ -493,6 +494,15 @@ def camera_config(camera, **fields):
 
 def picture(camera, objects, seed, noise_bits=4, height=None, width=None):
     return scene.Frame(width or camera.width, height or camera.height, 100, noise_bits, seed, list(objects))
+
+
+def spot_centroids(frame, config):
+    """(brightness, x, y) of a frame's ranked spots, brightest first, from the model."""
+    pixel = {key: config[key] for key in ("width", "height", "threshold", "background")}
+    closes, _ = frontend.close_stream(scene.render(frame), pixel)
+    records = [record for kind, record in closes if kind == frontend.CLOSE_CLUSTER]
+    table, entries, _ = aru.centroid.frame_table(records, aru.MAX_STARS)
+    return [(brightness, table[spot] & 0xFFFFF, (table[spot] >> 20) & 0xFFFFF) for brightness, spot in entries]
 
 
 def describe(name, registration):
@@ -1037,7 +1047,7 @@ def drawing(x, y, text, value):
 
 
 def shapes():
-    run = Run("shapes", "U and W clusters, label reuse in a frame, star at the centre, no rotation")
+    run = Run("shapes", "U and W clusters, label reuse in a frame, star at the centre, no rotation, a rounding tie")
     camera = SMALL_CAMERA
     centre = scene.Star(64, 48, 0, 0, 26000)
     others, _ = sky(camera, 60, 81, SMALL_ROTATION, amplitudes=(9000, 24000))
@@ -1066,6 +1076,40 @@ def shapes():
     print(f"shapes: {len(result.records)} clusters, {result.spots_dropped} without a spot address")
     assert len(result.records) > 256
     assert result.registration.quaternion == (1 << 22, 0, 0, 0)
+
+    # Row 0 gives labels 0 to 20 to 21 bars in x order. Only the first bar
+    # ends early, and its record read frees label 0 while label 20 is still
+    # open. The two dots of row 12 must then take labels 0 and 21.
+    run.step("a label freed by a record read while 20 higher labels stay open")
+    bars = [scene.Boxes(2, 0, 2, 3, value=500), scene.Boxes(8, 0, 2, 24, 20, 1, 6, 0, 500),
+            scene.Boxes(5, 12, 1, 1, 2, 1, 6, 0, 500)]
+    reuse = run.frame(picture(camera, bars, 0x4242, noise_bits=0), gap_before=40, pair_gap=1, pair_idle=6)
+
+    # The optical centre is placed 33/512 pixel below a star and the focal
+    # length is 2^18, so the norm is exactly 2^18 and the y component of that
+    # star's vector is the negative tie -16.5, which rounds up to -16.
+    near = scene.Camera(camera.width, camera.height, 64 * 512, 48 * 512, 1 << 18)
+    before, after = sky(near, 90, 2, SMALL_ROTATION)
+    rotated = picture(near, after, 0x4444)
+    ranked = spot_centroids(rotated, run.config)[:run.config["stars"]]
+    _, star_x, star_y = min(ranked, key=lambda spot: (spot[1] - near.center_x) ** 2 + (spot[2] - near.center_y) ** 2)
+    run.wait_line(reuse, 40)
+    run.configure(focal_length=near.focal_length, center_x=star_x, center_y=star_y + 33)
+    run.commit()
+    result = run.frame_end()
+    describe("shapes label reuse", result.registration)
+    run.read_results()
+    assert len(result.records) == 23
+
+    run.step("a star whose unit vector has a negative rounding tie")
+    run.frame(picture(near, before, 0x4343), gap_before=40)
+    run.frame_end()
+    run.frame(rotated)
+    registration = run.frame_end().registration
+    describe("shapes near the centre", registration)
+    run.read_results(spots=False)
+    norm = math.isqrt(33 * 33 + near.focal_length ** 2)
+    assert norm == 1 << 18 and (-33 * (1 << 18) + norm) % (2 * norm) == 0
     return finish(run)
 
 
@@ -1074,7 +1118,8 @@ def shapes():
 # ----------------------------------------------------------------------------
 
 def counters():
-    run = Run("counters", "saturated counters, same-word votes at distances 1 to 3, stale tables after a core reset")
+    run = Run("counters", "saturated counters, same-word votes at distances 1 to 3, stale tables after a core reset, "
+                          "a busy vote table")
     stars = row_of_stars(6)
     wide = scene.Camera(BOUND_WIDTH, BOUND_HEIGHT, 576 * 512, 6 * 512, 300 * 512)
     camera = SMALL_CAMERA
@@ -1130,10 +1175,25 @@ def counters():
     before, after = sky(camera, 120, 100, TURN_ROTATION, amplitudes=(3000, 24000), radius=40)
     run.frame(picture(camera, before, 0x5757))
     run.frame_end()
-    run.frame(picture(camera, after, 0x5858))
+    turned = run.frame(picture(camera, after, 0x5858))
+    run.wait_line(turned, 20)
+    run.configure(angle_step=200, stars=17)
+    run.commit()
     registration = run.frame_end().registration
     describe("counters turned", registration)
     assert registration.result_code == 0 and registration.quaternion[3] < -(1 << 21)
+    run.read_results(spots=False)
+
+    # Wide bins keep the vote table busy, so most pairs are held at the divider
+    # output until the table takes them, many of them in bins with bit 2 set
+    run.step("pairs that wait for a busy vote table")
+    before, after = sky(camera, 120, 370, SMALL_ROTATION)
+    run.frame(picture(camera, before, 0x5959), gap_before=40)
+    run.frame_end()
+    run.frame(picture(camera, after, 0x5A5A))
+    registration = run.frame_end().registration
+    describe("counters busy table", registration)
+    assert registration.result_code == 0 and registration.match_count >= 12
     run.read_results(spots=False)
     return finish(run)
 

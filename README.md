@@ -31,7 +31,7 @@ run that gave it. Runs are recorded in `runs/`.
 | Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 09 |
 | Scan shift | 25 MHz on both clocks | constraints in place, not yet timed after placement | |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
-| Registration | within 40,000 cycles at N = 32 | 17,905 in the workload, 37,226 worst case | bench `workload`, specification |
+| Registration | within 40,000 cycles at N = 32 | 17,906 in the workload, 37,226 worst case | bench `workload`, specification |
 | Results | bit-exact to the reference model | 9 of 9 runs pass | bench |
 | Standard cells | about 33,000 (estimate), 66,000 ceiling | 61,254 after synthesis (10,493 flops), without ABC's buffers | run 09 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2564.64 x 1602.72 um box, 52.9% at the floorplan, 56.9% placed | run 09 |

@@ -19,7 +19,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 
 
-.PHONY: synth floorplan place cts route gds place-report check-floorplan unit \
+.PHONY: synth floorplan place cts route gds signoff place-report check-floorplan unit \
         check-floorplan-bad ci-flow ci clean-flow
 
 # ----------------------------------------------------------------------------
@@ -49,6 +49,14 @@ place-report: place
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# ----------------------------------------------------------------------------
+# Sign-off: every check of the command, then the project's own checks
+# ----------------------------------------------------------------------------
+
+signoff: gds
+	signoff run signoff/aru.toml -j 8 --out build/signoff/aru
+	$(MAKE) check-xprop check-scan check-clock check-em check-own-bad
 
 # ----------------------------------------------------------------------------
 # Unit testbenches

@@ -17,18 +17,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.08
 export SETUP_SLACK_MARGIN     = 0.0
 
-# Setup repair works on the worst 5% of the failing endpoints only, because
-# the placed design misses by several nanoseconds and a full pass would run
-# for hours without closing it
+# Setup repair after the tree is limited to the worst 5% of the failing
+# endpoints to bound its run time
 export TNS_END_PERCENT        = 5
 
 # ----------------------------------------------------------------------------
 # Global and detailed routing
 # ----------------------------------------------------------------------------
 
-export FASTROUTE_TCL          = $(ARU_FLOW)/global_route.tcl
+# The floorplan stores FASTROUTE_TCL's adjustments in the database, so the
+# ones for global routing are set again right before it
+export PRE_GLOBAL_ROUTE_TCL   = $(ARU_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(ARU_FLOW)/post_global_route.tcl
-export SKIP_INCREMENTAL_REPAIR = 1
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 
@@ -39,3 +39,4 @@ export MAX_ROUTING_LAYER      = Metal5
 # Decap cells break Metal1 spacing (M1.b) beside the rails, so fill only
 export FILL_CELLS             = sg13g2_fill_1 sg13g2_fill_2
 export SKIP_REPORT_METRICS    = 1
+export PRE_FINAL_REPORT_TCL   = $(ARU_FLOW)/finish.tcl

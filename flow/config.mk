@@ -77,22 +77,8 @@ export POST_GLOBAL_PLACE_TCL  = $(ARU_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(ARU_FLOW)/post_place.tcl
 
 # ----------------------------------------------------------------------------
-# Clock tree and repair
+# Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
-# The Liberty fanout limit of 8 binds the tree as well
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(ARU_FLOW)/post_cts.tcl
-export ARU_SDC                = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 0.03
-export SETUP_SLACK_MARGIN     = 0.0
-
-# ----------------------------------------------------------------------------
-# Routing and finishing
-# ----------------------------------------------------------------------------
-
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
-export FILL_CELLS        = sg13g2_fill_1 sg13g2_fill_2
+export ARU_SDC = $(SDC_FILE)
+include $(ARU_FLOW)/backend.mk

@@ -1,15 +1,15 @@
 # ============================================================================
-# cts.tcl : clock regions and the tree builder's net list
+# cts.tcl : ungated clock levels, trunk and the builder's nets
 # ============================================================================
 
 # Registers straight on core_clk sit in four places at once (chain input at
 # the west edge, sequencer in the north-west, pixel input flops at the notch,
 # chain output at the east edge), and the unit clock gates lie between them.
 # The tree builder skips every net that already holds a buffer, so these
-# ungated levels are built here: one region buffer per group of registers,
-# a tree of at most 8 loads a buffer below it, and the same above the
-# regions and clock gates up to the pin. Only the gated nets are left to the
-# tree builder.
+# ungated levels are built here: a region buffer for each group of registers
+# with a tree of at most 8 loads a buffer below it, and a trunk from a root
+# buffer at the pin to the regions and clock gates. Only the gated nets are
+# left to the tree builder.
 set block [ord::get_db_block]
 set region_width  500.0
 set region_height 400.0
@@ -73,7 +73,7 @@ proc buffer_loads {net_name loads prefix} {
             incr ::tree_count
             set inst [insert_tree_buffer $net_name $group $x $y $name]
             lappend next [load_of [$inst findITerm A]]
-            }
+        }
         set loads $next
     }
 }

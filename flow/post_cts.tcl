@@ -104,6 +104,28 @@ proc delay_early_branches {net earliest latest} {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout limit
+# ----------------------------------------------------------------------------
+
+# Where a gated net's tree is only a few levels deep, the builder lets the
+# root buffer drive every leaf buffer (32 of them on the sequencer's nets).
+# Those nets get another level from buffer_loads in cts.tcl.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] <= $::tree_fanout + 1} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend loads [load_of $iterm]
+        }
+    }
+    utl::report "Clock net [$net getName]: [llength $loads] loads split"
+    buffer_loads [$net getName] $loads clock_split
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 
@@ -136,7 +158,6 @@ proc leaf_feeds {net} {
     return $found
 }
 
-set block [ord::get_db_block]
 foreach entry $::sram_clock_pins {
     lassign $entry iterm net_name
     lassign [$iterm getAvgXY] valid pin_x pin_y

@@ -18,6 +18,11 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 07     size, structure, crossings, gatesim    checks on 06    n/a         n/a          n/a         n/a        n/a    n/a
 08     chains end on flops with a reset       placement       n/a         n/a          n/a         n/a        n/a    n/a
 09     four more units pipelined              placement       -0.185      -0.245       -0.570      n/a        n/a    2.02 design
+10     own clock tree (older RTL)             clock tree      -3.11       -952         +0.08       n/a        n/a    n/a
+11     global route layers (older RTL)        global route    -9.40       -13,240      -0.63       0          n/a    n/a
+12     first pass to GDS (older RTL)          sign-off        -16.70      -19,790      -0.44       0          0      1.33 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
-"Design" area is the flow's cell and macro area. DRC has not been run on any database yet.
+"Design" area is the flow's cell and macro area. DRC in run 12 is the router's count, and the
+kit's deck was stopped before its main rules finished. Runs 10 to 12 used the RTL and floorplan
+from before runs 05 and 09.

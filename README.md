@@ -18,7 +18,11 @@ rows of the upper band are visible in the picture (run 09).
 The design is **not signed off**. The RTL is complete at full size and passes its testbench
 and the mutant and coverage bars. The flow runs through global placement on the designed
 floorplan, where the placed setup WNS at the slow corner is -0.185 ns, within 5% of the
-period. Clock tree, routing, GDS and the full sign-off run are open work.
+period (run 09). A first pass to GDS and a sign-off run were made on the RTL from before the
+timing rework (run 12): routing, antennas, LVS, grid, macros and equivalence passed there, and
+timing, electrical limits, the clock tree and DRC are open. The open items are listed in
+`signoff/pending`. There is one hardened level, `aru`, so no flat timing across a hierarchy
+is needed.
 
 ## Targets and measured results
 
@@ -35,10 +39,10 @@ run that gave it. Runs are recorded in `runs/`.
 | Results | bit-exact to the reference model | 9 of 9 runs pass | bench |
 | Standard cells | about 33,000 (estimate), 66,000 ceiling | 61,254 after synthesis (10,493 flops), without ABC's buffers | run 09 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2564.64 x 1602.72 um box, 52.9% at the floorplan, 56.9% placed | run 09 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns | 2.97 ns insertion with the stock tree (trial) | run 03 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns | 3.26 ns insertion, 1.13 ns skew after routing, own tree | run 12 |
 | Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` | run 09 |
-| Static IR drop | under 2% per rail | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Static IR drop | under 2% per rail | not computed: no workload on run 12's older netlist | run 12 |
+| DRC, LVS, antennas | clean | LVS and antennas pass, router DRC 0, kit DRC not finished | run 12 |
 | Liberty and LEF views, 3% model match, abutted pair | | not built | |
 
 ## Layout of the repository
@@ -77,6 +81,8 @@ database, and `scripts/check_floorplan.py`. Other targets:
 | `make unit` | the unit testbenches |
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
 | `make place-report` | placed timing at the slow corner |
+| `make cts`, `route`, `gds` | the flow on to those stages |
+| `make signoff` | the flow to GDS, `signoff run signoff/aru.toml` and the own checks |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |
 | `make check-xprop`, `check-scan`, `check-clock`, `check-em`, `check-own-bad` | the own checks |
 | `python3 -m model.cases` | rewrites `tests/cases/*.mem` from the model |

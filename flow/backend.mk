@@ -29,8 +29,6 @@ export TNS_END_PERCENT        = 5
 # ones for global routing are set again right before it
 export PRE_GLOBAL_ROUTE_TCL   = $(ARU_FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(ARU_FLOW)/post_global_route.tcl
-export MIN_ROUTING_LAYER      = Metal2
-export MAX_ROUTING_LAYER      = Metal5
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -80,5 +80,9 @@ export POST_DETAIL_PLACE_TCL  = $(ARU_FLOW)/post_place.tcl
 # Clock tree, routing and finishing
 # ----------------------------------------------------------------------------
 
+# Signals stay on Metal1 to Metal5, TopMetal1 carries the grid
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
 export ARU_SDC = $(SDC_FILE)
 include $(ARU_FLOW)/backend.mk

@@ -33,7 +33,7 @@ run that gave it. Runs are recorded in `runs/`.
 |---|---|---|---|
 | Core clock | 120 MHz (8.333 ns) at slow corner, 5% OCV, 250 ps setup uncertainty | placed setup WNS -0.185 ns, TNS -0.245 ns | run 09 |
 | Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 09 |
-| Scan shift | 25 MHz on both clocks | constraints in place, not yet timed after placement | |
+| Scan shift | 25 MHz on both clocks | setup met, hold -0.44 ns after routing (older RTL) | run 12 |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
 | Registration | within 40,000 cycles at N = 32 | 17,906 in the workload, 37,226 worst case | bench `workload`, specification |
 | Results | bit-exact to the reference model | 9 of 9 runs pass | bench |

@@ -6,8 +6,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 export PDK_ROOT
 
-# Runs repeat exactly only at a fixed thread count
-NUM_CORES := 4
+# Runs repeat exactly only at a fixed thread count: four up to placement,
+# as in CI, and eight from the clock tree on
+NUM_CORES      := 4
+BACKEND_CORES  := 8
 
 BUILD     ?= $(CURDIR)/build
 FLOW_WORK ?= $(BUILD)/flow
@@ -17,6 +19,7 @@ PLACED     = $(RESULTS)/3_place.odb
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
+ORFS_BACKEND = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(BACKEND_CORES),$(ORFS))
 
 
 .PHONY: synth floorplan place cts route gds signoff place-report check-floorplan unit \
@@ -35,14 +38,14 @@ floorplan:
 place:
 	$(ORFS) place
 
-cts:
-	$(ORFS) cts
+cts: place
+	$(ORFS_BACKEND) cts
 
-route:
-	$(ORFS) route
+route: cts
+	$(ORFS_BACKEND) route
 
-gds:
-	$(ORFS) finish
+gds: route
+	$(ORFS_BACKEND) finish
 
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing

@@ -16,13 +16,16 @@ FLOW_WORK ?= $(BUILD)/flow
 RESULTS    = $(FLOW_WORK)/results/ihp-sg13g2/aru/base
 PLACED     = $(RESULTS)/3_place.odb
 
+# The routed database after the repair ECO, which sign-off reads
+FINAL      = $(FLOW_WORK)/results/ihp-sg13g2/aru/eco
+
 ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
        NUM_CORES=$(NUM_CORES) $(FLOW_ARGS)
 ORFS_BACKEND = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(BACKEND_CORES),$(ORFS))
 
 
-.PHONY: synth floorplan place cts route gds signoff place-report check-floorplan unit \
+.PHONY: synth floorplan place cts route gds eco signoff place-report check-floorplan check-floorplan-final unit \
         check-floorplan-bad ci-flow ci clean-flow
 
 # ----------------------------------------------------------------------------
@@ -47,6 +50,14 @@ route: cts
 gds: route
 	$(ORFS_BACKEND) finish
 
+# Repair on the routed database, with its own extraction, in the variant eco
+eco: gds
+	mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_in.sdc
+	$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
+
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_timing
 
@@ -57,9 +68,15 @@ clean-flow:
 # Sign-off: every check of the command, then the project's own checks
 # ----------------------------------------------------------------------------
 
-signoff: gds
-	signoff run signoff/aru.toml -j 8 --out build/signoff/aru
-	$(MAKE) check-xprop check-scan check-clock check-em check-own-bad
+# Every own check runs even when the command or another check fails
+OWN_CHECKS = check-floorplan-final check-xprop check-scan check-clock check-em check-own-bad \
+             views check-views check-pair check-views-bad
+
+signoff: eco
+	status=0; \
+	signoff run signoff/aru.toml -j 8 --out build/signoff/aru || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Unit testbenches
@@ -75,9 +92,14 @@ unit:
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/views.mk
 
 check-floorplan: place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
+
+check-floorplan-final:
+	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FINAL)/6_final.odb flow/config.mk routed
 
 # A copy of the placed database with HT turned pins up, chain_out_sync moved
 # one track off its west partner and a flop dropped into the notch must fail

@@ -11,8 +11,7 @@
 # buffer at the pin to the regions and clock gates. Only the gated nets are
 # left to the tree builder.
 set block [ord::get_db_block]
-set region_width  500.0
-set region_height 400.0
+set ::region_width 500.0
 set region_min    24
 set ::tree_cell   sg13g2_buf_16
 set ::tree_fanout 8
@@ -78,13 +77,62 @@ proc buffer_loads {net_name loads prefix} {
     }
 }
 
+# Bins are keyed {column row}. Members of a bin below the minimum join the
+# nearest bin that reaches it.
+proc merge_small_bins {bins minimum} {
+    set regions [dict filter $bins script {key members} {expr {[llength $members] >= $minimum}}]
+    dict for {key members} $bins {
+        if {[llength $members] >= $minimum} {
+            continue
+        }
+        if {[dict size $regions] == 0} {
+            dict lappend regions $key {*}$members
+            continue
+        }
+        set best ""
+        set best_distance 1e9
+        dict for {other unused} $regions {
+            set distance [expr {abs([lindex $key 0] - [lindex $other 0]) + abs([lindex $key 1] - [lindex $other 1])}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        dict lappend regions $best {*}$members
+    }
+    return $regions
+}
+
+# Bins are columns of region_width across the die and bands between the
+# SRAM rows, so that no tree below a bin has to cross a row
+proc clock_bin {x y} {
+    set band 0
+    foreach cut $::row_cuts {
+        if {$y > $cut} {
+            incr band
+        }
+    }
+    return [list [expr {int($x / $::region_width)}] $band]
+}
+
 proc tcl::mathfunc::avg {args} {
     return [expr {[tcl::mathop::+ {*}$args] / double([llength $args])}]
 }
 
 # Taps every trunk_spacing along the corridor, each load on the nearest tap.
-# A riser above the pin feeds the first tap on either side, and each tap the
-# next one out. Returns the riser's input as a load for the root buffer.
+# A riser above the pin feeds the first tap on either side, and each tap
+# drives only the next tap out and one branch buffer, which fans out to the
+# tap's own loads. The first pass loaded each tap with its loads as well as
+# the next tap (0.6 to 0.76 pF), so the east end came 2 ns after the pin.
+# Returns the riser's input as a load for the root buffer.
+proc build_branch {net_name loads name} {
+    set x [expr {[tcl::mathfunc::avg {*}[lmap load $loads {lindex $load 1}]]}]
+    set y [expr {[tcl::mathfunc::avg {*}[lmap load $loads {lindex $load 2}]]}]
+    set branch [insert_tree_buffer $net_name $loads $x $y $name]
+    buffer_loads [[[$branch findITerm X] getNet] getName] $loads $name
+    return [load_of [$branch findITerm A]]
+}
+
 proc build_trunk {net_name loads pin_x trunk_y} {
     set taps [dict create]
     foreach load $loads {
@@ -95,12 +143,18 @@ proc build_trunk {net_name loads pin_x trunk_y} {
     set xs [lmap load $loads {lindex $load 1}]
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
-    set riser_loads [expr {[dict exists $taps 0] ? [dict get $taps 0] : {}}]
+    set riser_loads {}
+    if {[dict exists $taps 0]} {
+        lappend riser_loads [build_branch $net_name [dict get $taps 0] ${net_name}_branch_0]
+    }
     foreach side {-1 1} {
         set outer {}
         set far [expr {$side < 0 ? [lindex $indices 0] : [lindex $indices end]}]
         for {set index $far} {$index * $side > 0} {incr index [expr {-$side}]} {
-            set tap_loads [expr {[dict exists $taps $index] ? [dict get $taps $index] : {}}]
+            set tap_loads {}
+            if {[dict exists $taps $index]} {
+                lappend tap_loads [build_branch $net_name [dict get $taps $index] ${net_name}_branch_$index]
+            }
             if {$outer ne ""} {
                 lappend tap_loads $outer
             }
@@ -109,7 +163,6 @@ proc build_trunk {net_name loads pin_x trunk_y} {
             }
             set x [expr {min(max($pin_x + $index * $::trunk_spacing, $west), $east)}]
             set tap [insert_tree_buffer $net_name $tap_loads $x $trunk_y ${net_name}_tap_$index]
-            buffer_loads [[[$tap findITerm X] getNet] getName] $tap_loads ${net_name}_tap_$index
             set outer [load_of [$tap findITerm A]]
         }
         if {$outer ne ""} {
@@ -117,9 +170,15 @@ proc build_trunk {net_name loads pin_x trunk_y} {
         }
     }
     set riser [insert_tree_buffer $net_name $riser_loads $pin_x $trunk_y ${net_name}_riser]
-    buffer_loads [[[$riser findITerm X] getNet] getName] $riser_loads ${net_name}_riser
     return [load_of [$riser findITerm A]]
 }
+
+# The platform's clock wire estimate (2.49 ohm and 0.145 fF a micron) put the
+# first routed tree 0.5 ns early. Its extracted nets held about twice the
+# estimated capacitance (0.668 pF for 0.360 pF on the riser) from detours
+# through the row gaps, while Metal2 to Metal5 have 0.52 ohm a micron at
+# minimum width. The tree is built and balanced with the routed figures.
+set_wire_rc -clock -resistance 7.5e-4 -capacitance 2.6e-4
 
 # The corridor's centre line above the notch
 source $::env(ARU_FLOW)/geometry.tcl
@@ -128,29 +187,121 @@ set trunk_y [expr {[dict get $outline notch_y] + 55.0}]
 set ::trunk_spacing $::env(ARU_TRUNK_SPACING)
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Clock gate copies
 # ----------------------------------------------------------------------------
 
-# On a gated net the SRAM clock pins make the tree builder start a separate
-# macro tree at the clock gate, whose weak output then drives two trees. The
-# pins come off here and join the register tree again in post_cts.tcl.
-set ::sram_clock_pins {}
+# Band edges at the centre lines of the SRAM rows
+set ::row_cuts {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal]} {
-            continue
-        }
-        set driver [clock_driver $net]
-        if {$driver ne "" && [regexp {lgcp} [[[$driver getInst] getMaster] getName]]} {
-            lappend ::sram_clock_pins [list $iterm [$net getName]]
-            $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        set centre [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[lsearch -exact $::row_cuts $centre] < 0} {
+            lappend ::row_cuts $centre
         }
     }
 }
+# Rows whose centres lie within 50 um of each other make one cut
+set cuts {}
+foreach centre [lsort -real $::row_cuts] {
+    if {[llength $cuts] == 0 || $centre - [lindex $cuts end] > 50.0} {
+        lappend cuts $centre
+    }
+}
+set ::row_cuts $cuts
+utl::report "Clock bands cut at $::row_cuts um"
+
+# The placer spreads a unit's registers over most of the die width (u_fit
+# from x = 100 to 2380 um), so one gate drove a tree across the die, six
+# levels deep with 1.7 mm nets above the leaves. A gate with enough
+# registers in several regions is copied into each of them, with the same
+# enable and test enable, and the trunk feeds the copies. The original
+# keeps the largest region and moves to its centre.
+#
+# Every SRAM gets a copy of its own beside its clock pins. On a shared net
+# the tree builder started a separate macro tree at the gate, whose weak
+# output then drove two trees, and the balancing below can now delay the
+# SRAM's copy like any other branch.
+set gate_copy_min 64
+set gate_copies 0
+
+proc copy_gate {inst members x y index} {
+    set block [ord::get_db_block]
+    set gated [[$inst findITerm GCLK] getNet]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_part_$index"]
+    set net [odb::dbNet_create $block "[$gated getName]_part_$index"]
+    $net setSigType CLOCK
+    foreach pin {CLK GATE SCE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+}
+
+proc centre_of {members} {
+    set xs {}
+    set ys {}
+    foreach iterm $members {
+        lassign [$iterm getAvgXY] valid x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [list [expr {round([tcl::mathfunc::avg {*}$xs])}] [expr {round([tcl::mathfunc::avg {*}$ys])}]]
+}
+
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set bins [dict create]
+    set srams [dict create]
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend srams [[$iterm getInst] getName] $iterm
+            continue
+        }
+        lassign [$iterm getAvgXY] valid x y
+        dict lappend bins [clock_bin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $iterm
+    }
+    set regions [merge_small_bins $bins $gate_copy_min]
+
+    set index 1
+    dict for {sram members} $srams {
+        copy_gate $inst $members {*}[centre_of $members] $index
+        incr index
+        incr gate_copies
+    }
+    if {[dict size $regions] < 2} {
+        continue
+    }
+    set sizes [lmap key [dict keys $regions] {list [llength [dict get $regions $key]] $key}]
+    set first 1
+    foreach entry [lsort -integer -decreasing -index 0 $sizes] {
+        set members [dict get $regions [lindex $entry 1]]
+        if {$first} {
+            $inst setLocation {*}[centre_of $members]
+            set first 0
+            continue
+        }
+        copy_gate $inst $members {*}[centre_of $members] $index
+        incr index
+        incr gate_copies
+    }
+    utl::report "Clock gate [$inst getName]: [dict size $regions] regions, [dict size $srams] SRAMs"
+}
+utl::report "Clock gate copies: $gate_copies"
 
 # ----------------------------------------------------------------------------
 # Ungated levels
@@ -169,32 +320,10 @@ foreach root_name {core_clk fabric_clk} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
-        set column [expr {int([ord::dbu_to_microns $x] / $region_width)}]
-        set row    [expr {int([ord::dbu_to_microns $y] / $region_height)}]
-        dict lappend bins "$column $row" $iterm
+        dict lappend bins [clock_bin [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] $iterm
     }
 
-    # Stragglers join the nearest full region
-    set regions [dict filter $bins script {key members} {expr {[llength $members] >= $region_min}}]
-    dict for {key members} $bins {
-        if {[llength $members] >= $region_min} {
-            continue
-        }
-        if {[dict size $regions] == 0} {
-            dict lappend regions $key {*}$members
-            continue
-        }
-        set best ""
-        set best_distance 1e9
-        dict for {other unused} $regions {
-            set distance [expr {abs([lindex $key 0] - [lindex $other 0]) + abs([lindex $key 1] - [lindex $other 1])}]
-            if {$distance < $best_distance} {
-                set best $other
-                set best_distance $distance
-            }
-        }
-        dict lappend regions $best {*}$members
-    }
+    set regions [merge_small_bins $bins $region_min]
 
     # Region buffer and its tree
     set index 0
@@ -243,7 +372,16 @@ foreach net [$block getNets] {
         continue
     }
     set inst [$driver getInst]
-    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            incr registers
+        }
+    }
+    if {$registers} {
         lappend clock_nets [$net getName]
     }
 }

@@ -52,7 +52,12 @@ def overlaps(a, b):
 # Database and settings
 # ----------------------------------------------------------------------------
 
+# A routed database adds the tree and repair buffers, so the starting
+# utilization is judged on the placed one only
 database_path, config_path = sys.argv[1], sys.argv[2]
+if sys.argv[3:] not in ([], ["routed"]):
+    sys.exit("FAIL usage: check_floorplan.py DATABASE CONFIG [routed]")
+routed = sys.argv[3:] == ["routed"]
 if not os.path.exists(database_path):
     sys.exit(f"FAIL no placed database at {database_path}")
 config = settings(config_path)
@@ -106,8 +111,11 @@ macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) fo
 utilization = (cell_area + macro_area) / polygon_area(core_points)
 target = float(config["ARU_UTILIZATION"])
 print(f"utilization over the L: {100 * utilization:.1f}% (floorplan target {100 * target:.0f}%)")
-check(target - 0.01 <= utilization <= target + UTILIZATION_HEADROOM,
-      f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f}% to {100 * (target + UTILIZATION_HEADROOM):.0f}%")
+if routed:
+    print("utilization not judged on a routed database")
+else:
+    check(target - 0.01 <= utilization <= target + UTILIZATION_HEADROOM,
+          f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f}% to {100 * (target + UTILIZATION_HEADROOM):.0f}%")
 
 macro_boxes = {name: box_of(inst.getBBox()) for name, inst in macros.items()}
 for inst in block.getInsts():

@@ -2,22 +2,25 @@
 # checks.mk : four-state, scan, clock-tree and current-density checks
 # ============================================================================
 
-# Included by the top-level Makefile, which sets BUILD and RESULTS
+# Included by the top-level Makefile, which sets BUILD, PLACED and FINAL
 
 CHECKS_WORK ?= $(BUILD)/checks
 SIGNOFF_RUN ?= $(BUILD)/signoff/aru
 
 # The final netlist, because scan_out is driven by the chains only after stitching
-XPROP_NETLIST ?= $(RESULTS)/6_final.v
-SCAN_DB       ?= $(RESULTS)/3_place.odb
-CLOCK_DB      ?= $(RESULTS)/4_cts.odb
+XPROP_NETLIST ?= $(FINAL)/6_final.v
+SCAN_DB       ?= $(FINAL)/6_final.odb
+CLOCK_DB      ?= $(FINAL)/6_final.odb
 CLOCK_SDC     ?= constraints/aru_func.sdc
-CLOCK_SPEF    ?=
 CLOCK_CORNERS ?= slow typ fast
 CLOCK_NAMES   ?= core_clk fabric_clk
 EM_DB         ?= $(SIGNOFF_RUN)/layout/final.odb
 EM_IR         ?= $(SIGNOFF_RUN)/ir
 TECH_LEF      ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# Parasitics of the sign-off run, one file a corner. Empty, the wires are
+# estimated from placement (for a database before routing).
+CLOCK_SPEF_DIR ?= $(SIGNOFF_RUN)/parasitics
 
 # The specification's clock-tree limits, at every corner
 CLOCK_MAX_INSERTION_NS := 2.7
@@ -41,8 +44,15 @@ check-clock:
 	@status=0; \
 	for corner in $(CLOCK_CORNERS); do \
 	    log=$(CHECKS_WORK)/clock/$$corner.log; \
+	    spef=""; \
+	    case $$corner in \
+	        slow) name=slow_1p08V_125C ;; \
+	        typ)  name=typ_1p20V_25C ;; \
+	        fast) name=fast_1p32V_m40C ;; \
+	    esac; \
+	    [ -z "$(CLOCK_SPEF_DIR)" ] || spef=$(CLOCK_SPEF_DIR)/$$name.spef; \
 	    env PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
-	        CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	        CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=$(CLOCK_SDC) CLOCK_SPEF=$$spef \
 	        CLOCK_CORNER=$$corner CLOCK_NAMES="$(CLOCK_NAMES)" \
 	        CLOCK_MAX_INSERTION_NS=$(CLOCK_MAX_INSERTION_NS) CLOCK_MAX_SKEW_NS=$(CLOCK_MAX_SKEW_NS) \
 	        openroad -exit -no_init -threads 2 scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
@@ -76,7 +86,7 @@ check-own-bad:
 	grep -q 'check-scan FAIL: chain [0-9]* gave' $(BAD_WORK)/scan.log
 
 	# the placed database, which has no clock tree yet
-	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock CLOCK_DB=$(SCAN_DB) CLOCK_CORNERS=slow \
+	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock CLOCK_DB=$(PLACED) CLOCK_SPEF_DIR= CLOCK_CORNERS=slow \
 	    CHECKS_WORK=$(BAD_WORK) > $(BAD_WORK)/clock.log 2>&1
 	grep -q 'check-clock FAIL: core_clk' $(BAD_WORK)/clock.log
 

@@ -8,8 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/aru/base/1_synth.v"
-odb   = "build/flow/results/ihp-sg13g2/aru/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/aru/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/aru/eco/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/aru/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

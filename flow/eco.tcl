@@ -1,0 +1,98 @@
+# ============================================================================
+# eco.tcl : timing and electrical repair on the routed database
+# ============================================================================
+
+# Run by 'make eco' through the flow's 'run' target in the variant eco, on a
+# copy of the routed database of the base variant. The placement and
+# global-route estimates missed the detours of long nets around the SRAM
+# rows, so the routed database still breaks slew, capacitance and setup
+# limits. Its parasitics are extracted here as the sign-off command does:
+# the platform's rules, with capacitance times 1.12 at the slow corner and
+# times 0.88 at the fast one.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $::env(RESULTS_DIR)/eco_in_slow.spef
+adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $::env(RESULTS_DIR)/eco_in_fast.spef
+read_spef -corner slow $::env(RESULTS_DIR)/eco_in_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/eco_in_fast.spef
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Nets are compared by their pins, cell types and places before and after,
+# and the routes of every changed net are removed, so that the router
+# rebuilds them and leaves the rest as they are
+proc net_signatures {} {
+    set signatures [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+        }
+        dict set signatures [$net getName] $pins
+    }
+    return $signatures
+}
+
+remove_fillers
+set before [net_signatures]
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+
+set changed 0
+dict for {name pins} [net_signatures] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+        continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+}
+utl::report "ECO: $changed nets changed"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 31 "The ECO left unrouted nets."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

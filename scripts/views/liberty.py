@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+# ============================================================================
+# liberty.py : Liberty view from the tool's model and measured arcs
+# ============================================================================
+
+import re
+import sys
+
+REPLACED_TYPES = ("setup_rising", "hold_rising", "rising_edge")
+
+
+def read_arcs(path):
+    clocks = {}
+    checks = {}
+    for line in open(path):
+        fields = line.rstrip("\n").split("\t")
+        if fields[0] == "clock":
+            clocks[fields[1]] = fields[2]
+            continue
+        kind, port, clock, edge, value = fields[:5]
+        if kind in ("setup", "hold"):
+            checks.setdefault(port, {}).setdefault((clock, f"{kind}_rising"), {})[edge] = float(value)
+    return clocks, checks
+
+
+def read_sweep(path):
+    loads = []
+    tables = {}
+    for line in open(path):
+        kind, port, clock, edge, load, delay, slew = line.rstrip("\n").split("\t")
+        if load not in loads:
+            loads.append(load)
+        table = tables.setdefault(port, {}).setdefault((clock, "rising_edge"), {})
+        table.setdefault(edge, []).append((float(delay), float(slew)))
+    return loads, tables
+
+
+def timing_groups(port, clocks, indent):
+    lines = []
+    for (clock, timing_type), edges in sorted(checks.get(port, {}).items()):
+        lines.append(f"{indent}timing() {{")
+        lines.append(f'{indent}  related_pin : "{clocks[clock]}";')
+        lines.append(f"{indent}  timing_type : {timing_type};")
+        for edge in ("rise", "fall"):
+            if edge in edges:
+                lines.append(f"{indent}  {edge}_constraint(scalar) {{")
+                lines.append(f'{indent}    values("{edges[edge]:.5f}");')
+                lines.append(f"{indent}  }}")
+        lines.append(f"{indent}}}")
+    index = ", ".join(loads)
+    for (clock, timing_type), edges in sorted(tables.get(port, {}).items()):
+        lines.append(f"{indent}timing() {{")
+        lines.append(f'{indent}  related_pin : "{clocks[clock]}";')
+        lines.append(f"{indent}  timing_type : {timing_type};")
+        for edge in ("rise", "fall"):
+            points = edges.get(edge, [])
+            if len(points) != len(loads):
+                sys.exit(f"liberty.py: {port} has {len(points)} {edge} points for {len(loads)} loads")
+            for group, column in ((f"cell_{edge}", 0), (f"{edge}_transition", 1)):
+                values = ", ".join(f"{point[column]:.5f}" for point in points)
+                lines.append(f"{indent}  {group}(views_load) {{")
+                lines.append(f'{indent}    index_1("{index}");')
+                lines.append(f'{indent}    values("{values}");')
+                lines.append(f"{indent}  }}")
+        lines.append(f"{indent}}}")
+    return lines
+
+
+# ----------------------------------------------------------------------------
+# Model from write_timing_model, arcs from boundary.tcl
+# ----------------------------------------------------------------------------
+
+model_path, arcs_path, sweep_path, out_path, comment = sys.argv[1:6]
+clocks, checks = read_arcs(arcs_path)
+loads, tables = read_sweep(sweep_path)
+lines = open(model_path).read().splitlines()
+
+out = []
+pin = None
+pin_depth = 0
+depth = 0
+written = set()
+index = 0
+while index < len(lines):
+    line = lines[index]
+    stripped = line.strip()
+
+    if stripped.startswith("comment") and depth == 1:
+        out.append(f'  comment                        : "{comment}";')
+        index += 1
+        continue
+
+    if depth == 1 and stripped.startswith("nom_voltage"):
+        out.append(line)
+        voltage = re.search(r":\s*([0-9.]+)", stripped).group(1)
+        out.append(f"  voltage_map (VDD, {voltage});")
+        out.append("  voltage_map (VSS, 0.0);")
+        index += 1
+        continue
+
+    # Supply pins become pg_pins, so that the cell's signal pins are the RTL's ports
+    match = re.match(r'\s*pin\("(VDD|VSS)"\)\s*\{', line)
+    if match:
+        name = match.group(1)
+        kind = "primary_power" if name == "VDD" else "primary_ground"
+        indent = line[: len(line) - len(line.lstrip())]
+        out.append(f'{indent}pg_pin("{name}") {{')
+        out.append(f'{indent}  voltage_name : "{name}";')
+        out.append(f"{indent}  pg_type : {kind};")
+        out.append(f"{indent}}}")
+        while lines[index].strip() != "}":
+            index += 1
+        index += 1
+        continue
+
+    if re.match(r"\s*area\s*:", line) and not stripped.endswith(";"):
+        line = line.rstrip() + ";"
+
+    # One template for the measured tables in place of the tool's
+    if depth == 1 and stripped.startswith("lu_table_template"):
+        if "views_load" not in "".join(out):
+            out.append("  lu_table_template(views_load) {")
+            out.append("    variable_1 : total_output_net_capacitance;")
+            out.append(f'    index_1("{", ".join(loads)}");')
+            out.append("  }")
+        while lines[index].strip() != "}":
+            index += 1
+        index += 1
+        continue
+
+    # The tables count from the external load alone, so the timer must not
+    # add the port's own net a second time as pin capacitance
+    if pin in tables and stripped.startswith("capacitance"):
+        line = line[: len(line) - len(line.lstrip())] + "capacitance : 0.0000;"
+
+    match = re.match(r'(\s*)pin\("([^"]+)"\)\s*\{', line)
+    if match:
+        pin = match.group(2)
+        pin_depth = depth
+        pin_indent = match.group(1) + "  "
+
+    # Drop the tool's check and clock-to-output groups
+    if stripped == "timing() {" and pin is not None:
+        group = [line]
+        level = 1
+        while level:
+            index += 1
+            group.append(lines[index])
+            level += lines[index].count("{") - lines[index].count("}")
+        if any(f"timing_type : {name};" in text for text in group for name in REPLACED_TYPES):
+            index += 1
+            continue
+        out.extend(group)
+        index += 1
+        continue
+
+    depth += line.count("{") - line.count("}")
+    if pin is not None and depth == pin_depth:
+        out.extend(timing_groups(pin, clocks, pin_indent))
+        written.add(pin)
+        pin = None
+    out.append(line)
+    index += 1
+
+missing = sorted((set(checks) | set(tables)) - written)
+if missing:
+    sys.exit(f"liberty.py: arcs for ports that the model lacks: {' '.join(missing)}")
+with open(out_path, "w") as handle:
+    handle.write("\n".join(out) + "\n")
+print(f"liberty.py: {out_path} with check arcs on {len(checks)} inputs and clock-to-output tables on {len(tables)} outputs")

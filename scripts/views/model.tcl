@@ -1,0 +1,18 @@
+# ============================================================================
+# model.tcl : port arcs of the Liberty model, in sta
+# ============================================================================
+
+foreach name {VIEWS_LIB VIEWS_WRAPPER VIEWS_SDC VIEWS_ARCS} {
+    if {![info exists env($name)] || $env($name) eq ""} {
+        puts "ERROR: $name is not set"
+        exit 1
+    }
+}
+
+read_liberty $env(VIEWS_LIB)
+read_verilog $env(VIEWS_WRAPPER)
+link_design aru_model
+
+source [file dirname [info script]]/boundary.tcl
+read_view_constraints $env(VIEWS_SDC)
+write_boundary $env(VIEWS_ARCS)

@@ -43,6 +43,12 @@ ARU_RTL ?= $(ARU_ROOT)/rtl/aru_pkg.sv $(filter-out %/aru_pkg.sv,$(wildcard $(ARU
 # MAX_STARS is set in rtl/aru_pkg.sv, so the RTL and its bench see one size
 export VERILOG_FILES      = $(ARU_RTL)
 export SYNTH_HDL_FRONTEND = slang
+
+# Register arrays stay registers. As inferred memories, Yosys widened the
+# sorted list, the fit matrix and the scan tables into fewer, wider words,
+# whose flops no longer carry the RTL's names, and the proof against the
+# RTL could not pair 2,000 of them.
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export SDC_FILE           = $(ARU_ROOT)/constraints/aru_flow.sdc
 
 # ABC's area script maps to faster logic on this kit than its delay script

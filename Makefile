@@ -55,6 +55,7 @@ eco: gds
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_in.sdc
+	$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_eco_extract
 	$(ORFS_BACKEND) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	$(ORFS_BACKEND) FLOW_VARIANT=eco do-6_report do-gds
 

@@ -59,5 +59,11 @@ Hand-off views
 
 The hand-off consists of the GDS, the LEF abstract with the notch, Liberty views at the
 slow, typical and fast corners, the netlist, SPEF, the SDC of both modes and the pin order.
-The Makefile builds them from the routed database. At the time of writing the flow reaches
-global placement, and the routed database and these views have not been built.
+``make views`` writes them from the routed database after the repair ECO into
+``build/views/``, and the section below describes each file, the check of the models
+against the routed macro and the check of two abutted instances.
+
+The hold slack of the west-east hop at the fast corner, timed from the models alone, is
+the whole allowance for clock skew that the chip may add between neighbouring instances.
+
+.. include:: views.rst

@@ -275,6 +275,34 @@ kit's fanout limit. Insertion delay must stay under 2.7 ns and skew under 0.6 ns
 sinks, SRAM clock pins included, at every corner, so the hop between abutted instances times
 as it is. SRAM clock pins may be given up to 0.4 ns of early skew to widen the read window.
 
+The tree is built by the flow's own hooks in the following order.
+
+===================  ========================================================================
+Step                 Structure
+===================  ========================================================================
+Gate copies          Each unit gate is copied into every region that holds at least 64 of its
+                     registers. Regions are 500 um columns cut at the centre lines of the
+                     SRAM rows, so no tree below a copy crosses a row. Every SRAM has a copy of
+                     its own beside its clock pins. The copies share the enable and test
+                     enable of their gate.
+Trunk                A root buffer at the pin and a riser to the corridor, then a spine of
+                     taps every 600 um along the corridor. Each tap drives the next tap and one
+                     branch buffer, which fans out to the gates and register regions nearest
+                     to it, eight loads a buffer.
+Ungated registers    Registers straight on the clock (chain input and output, pixel input,
+                     reset synchronizer) get a region buffer for each group, with eight loads a
+                     buffer below it.
+Below the gates      The tree builder, with clusters of 8 and 100 um.
+Balancing            Buffers ahead of early branches, first to a 0.4 ns window on placement
+                     estimates, then to 0.25 ns on the global routes, with SRAM pins aimed
+                     0.1 ns early. Setup and hold are repaired after each.
+===================  ========================================================================
+
+The tree is estimated with 0.75 ohm and 0.26 fF a micron of clock wire, which the extracted
+nets of the first routed pass gave, in place of the platform's 2.49 ohm and 0.145 fF.
+``fabric_clk`` gets the same region buffers from its north pin and the builder below its
+gates.
+
 Every core unit has a clock gate enabled while it has work, with ``scan_en`` on its test
 enable. Every flop is scanned. The flow replaces flops before the power grid and stitches
 eight chains by location after global placement. Each chain stays inside one clock domain

@@ -1,5 +1,5 @@
-Hand-off views
-==============
+Views and their checks
+======================
 
 The macro is handed to chip integration as its GDS together with a LEF abstract, Liberty
 models at three corners, the routed netlist, the extracted parasitics, the constraints of

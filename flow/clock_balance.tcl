@@ -101,13 +101,16 @@ proc delay_early_branches {net earliest latest} {
 }
 
 # Delays early branches until every sink of each clock lies within the
-# window below the latest one, with the wires estimated as given
-proc balance_clock_tree {window parasitics prefix} {
+# window below the latest one, with the wires estimated as given, or with
+# the parasitics already read when none is given
+proc balance_clock_tree {window parasitics prefix passes} {
     set ::delay_prefix $prefix
     set block [ord::get_db_block]
     set incremental [expr {$parasitics eq "-global_routing"}]
-    for {set pass 0} {$pass < 16} {incr pass} {
-        estimate_parasitics $parasitics
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        if {$parasitics ne ""} {
+            estimate_parasitics $parasitics
+        }
         array unset ::sink_arrival
         array unset ::sink_window
         foreach pin [get_pins [all_registers -clock_pins]] {

@@ -3,24 +3,16 @@
 # ============================================================================
 
 # Run by 'make eco' through the flow's 'run' target in the variant eco, on a
-# copy of the routed database of the base variant. The placement and
-# global-route estimates missed the detours of long nets around the SRAM
-# rows, so the routed database still breaks slew, capacitance and setup
-# limits. Its parasitics are extracted here as the sign-off command does:
-# the platform's rules, with capacitance times 1.12 at the slow corner and
-# times 0.88 at the fast one.
+# copy of the routed database of the base variant, after eco_extract.tcl
+# has written its parasitics. The placement and global-route estimates
+# missed the detours of long nets around the SRAM rows, so the routed
+# database still breaks slew, capacitance and setup limits.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $::env(RESULTS_DIR)/eco_in_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $::env(RESULTS_DIR)/eco_in_fast.spef
-read_spef -corner slow $::env(RESULTS_DIR)/eco_in_slow.spef
-read_spef -corner fast $::env(RESULTS_DIR)/eco_in_fast.spef
+remove_fillers
+read_spef -corner slow $::env(RESULTS_DIR)/6_eco_in_slow.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in_fast.spef
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -49,9 +41,14 @@ proc net_signatures {} {
     return $signatures
 }
 
-remove_fillers
 set before [net_signatures]
 global_route -start_incremental
+
+# One round of clock balancing on the extracted parasitics. Only the nets
+# around the inserted buffers are routed again, so the other clock routes
+# keep the delays that were balanced against.
+source $::env(ARU_FLOW)/clock_balance.tcl
+balance_clock_tree 0.25 "" clock_eco_delay 1
 
 repair_design_helper
 repair_timing_helper -setup

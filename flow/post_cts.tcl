@@ -32,10 +32,9 @@ foreach net [$block getNets] {
 # Delay balancing
 # ----------------------------------------------------------------------------
 
-# Placement estimates and the routes differ by a few tenths of a
-# nanosecond, so this pass balances coarsely and the one after global
-# routing (post_global_route.tcl) brings the sinks into the final window
-balance_clock_tree 0.40 -placement clock_delay
+# The repair ECO on the routed database balances once more on the
+# extracted parasitics (eco.tcl)
+balance_clock_tree 0.25 -placement clock_delay 16
 detailed_placement
 
 # ----------------------------------------------------------------------------

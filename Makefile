@@ -51,7 +51,12 @@ gds: route
 	$(ORFS_BACKEND) finish
 
 # Repair on the routed database, with its own extraction, in the variant eco
+ECO_SCRIPTS = flow/eco_extract.tcl flow/eco.tcl flow/clock_balance.tcl
+
 eco: gds
+	$(MAKE) --no-print-directory $(FINAL)/6_final.gds
+
+$(FINAL)/6_final.gds: $(RESULTS)/6_final.odb $(ECO_SCRIPTS)
 	mkdir -p $(FINAL)
 	cp $(RESULTS)/6_final.odb $(FINAL)/6_eco_in.odb
 	cp $(RESULTS)/6_final.sdc $(FINAL)/6_eco_in.sdc

@@ -79,8 +79,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [repair_antennas]} {incr round} {
+set round 0
+while {$round < 3 && [check_antennas]} {
+    repair_antennas
     detailed_route {*}$route_args
+    incr round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {

@@ -50,6 +50,11 @@ global_route -start_incremental
 source $::env(ARU_FLOW)/clock_balance.tcl
 balance_clock_tree 0.25 "" clock_eco_delay 1
 
+# Rerouting the changed nets cost the first trial 0.6 ns of its setup
+# repair (-0.23 ns estimated, -0.84 ns extracted), so setup is repaired
+# with a margin and over every failing endpoint
+set ::env(SETUP_SLACK_MARGIN) 0.2
+set ::env(TNS_END_PERCENT)    100
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold

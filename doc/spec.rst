@@ -228,18 +228,19 @@ The outline is an L. Its bounding box is 1.6 times as wide as it is high, and a 
 of the width by 40% of the height is cut from the south-west corner for the sensor receiver.
 The die is drawn as one polygon. Its size follows from the synthesized netlist at 53%
 utilization, counted at the floorplan on the scan-replaced netlist as cell area plus macro
-area over the core L (``flow/outline.tcl``). The figures of the current netlist (run 09) are
+area over the core L (``flow/outline.tcl``). The figures of the frozen netlist (run 15) are
 given below.
 
 =========================================  =====================
 Quantity                                   Value
 =========================================  =====================
-Cell area after synthesis                  0.955 mm2
+Cell area after synthesis                  0.946 mm2
 Added by scan replacement                  0.152 mm2
 SRAM area                                  0.772 mm2
-Core L at 52.9%                            3.553 mm2
-Bounding box                               2564.64 x 1602.72 um
-Notch                                      769.44 x 642.60 um
+Core L at 52.9%                            3.535 mm2
+Bounding box                               2558.40 x 1598.94 um
+Notch                                      767.52 x 642.60 um
+Die, the L                                 3.598 mm2
 =========================================  =====================
 
 The floorplan follows the data flow in three bands, listed below from south to north.

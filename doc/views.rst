@@ -5,9 +5,9 @@ The macro is handed to chip integration as its GDS together with a LEF abstract,
 models at three corners, the routed netlist, the extracted parasitics, the constraints of
 both modes and the pin order. ``make views`` writes all of them from the routed database
 ``6_final.odb`` and the parasitics of the sign-off run into ``build/views/``. Every
-figure below comes from run 12's database (the first pass to GDS, on the RTL from before the
-timing rework) and the parasitics that its sign-off run extracted. The views will be written
-again from the current layout, and the figures will change with it.
+figure below comes from run 15's database (after the repair ECO) and the parasitics that
+its sign-off run extracted, unless it names run 12, the first pass to GDS, where the
+scripts were first tried.
 
 Files
 -----
@@ -40,11 +40,11 @@ RTL's ports.
 Abstract and notch
 ------------------
 
-LEF gives a macro a rectangular size, so ``SIZE`` is the bounding box (2546.4 um by
-1591.38 um) and the L is drawn in the obstructions. On Metal1 to Metal5 and TopMetal1 the
+LEF gives a macro a rectangular size, so ``SIZE`` is the bounding box (2558.4 um by
+1598.94 um) and the L is drawn in the obstructions. On Metal1 to Metal5 and TopMetal1 the
 abstract covers two rectangles: the full width above the notch, and the part east of the
 notch below it. The outline itself is the polygon on the ``OVERLAP`` layer. The notch
-(764.16 um by 638.82 um at the south-west corner) is free on every layer, so the chip can
+(767.52 um by 642.60 um at the south-west corner) is free on every layer, so the chip can
 place the sensor receiver there and route to the pixel pins. TopMetal2 is free over the
 whole macro for the chip's straps, which feed the TopMetal1 supply stripes ``VDD`` and
 ``VSS``.
@@ -100,18 +100,18 @@ net in the layout. The models hold the functional mode only (``scan_en`` and
 the timer subtracts the insertion arcs from the clock-to-output arcs but not from the
 checks.
 
-One path has no arc: ``core_rst_n`` reaches an input of a gate (``_160224_/A_N`` in run
-12's netlist) that ends no clocked check. It stays bounded by the macro's own
+One path has no arc: ``core_rst_n`` reaches an input of a gate (``_157955_/A_N`` in run
+15's netlist) that ends no clocked check. It stays bounded by the macro's own
 ``set_max_delay`` on ``core_rst_n``.
 
-The clock insertion arcs of run 12's database are given below, in ns, without derates.
+The clock insertion arcs of run 15's database are given below, in ns, without derates.
 
 ==============  ==============  ==============  ==============  ==============
 Corner          core_clk min    core_clk max    fabric_clk min  fabric_clk max
 ==============  ==============  ==============  ==============  ==============
-slow            2.056           3.178           0.939           1.191
-typ             1.348           2.130           0.611           0.812
-fast            0.943           1.525           0.420           0.588
+slow            2.290           3.004           0.914           1.138
+typ             1.433           1.928           0.595           0.740
+fast            0.975           1.361           0.409           0.506
 ==============  ==============  ==============  ==============  ==============
 
 Constraints as handed over
@@ -120,9 +120,9 @@ Constraints as handed over
 ``aru_func.sdc`` and ``aru_shift.sdc`` are the timer's own reading of the project's
 constraints (``write_sdc``) on the routed database at the slow corner. Each port delay
 then names the register that the project's SDC picked near the mean clock arrival, and no
-helper script is needed to read the file. It was read back once by hand in ``sta`` with
-``aru.v`` and ``aru_slow.spef``, and gave a setup WNS of -16.70 ns and a hold WNS of
--0.44 ns, the sign-off figures of run 12.
+helper script is needed to read the file. On run 12's database it was read back once by hand
+in ``sta`` with ``aru.v`` and ``aru_slow.spef``, and gave a setup WNS of -16.70 ns and a
+hold WNS of -0.44 ns, the sign-off figures of that run. This was not repeated on run 15.
 
 Model check
 -----------
@@ -140,19 +140,25 @@ loads. An arc passes when
 where m is the model's figure and r the routed macro's. An arc under 0.1 ns is thereby
 held to 3 ps. Every arc of one side must exist on the other, clock-to-output is compared
 both late and early, and the eight worst arcs of each corner are printed. The results on
-run 12's database are given below.
+run 15's database are given below.
 
 =======  ===============  ===========  =====================================================
 Corner   Arcs compared    Worst error  Worst arc
 =======  ===============  ===========  =====================================================
-slow     1,093            0.01%        ``hresp`` clock-to-output, early, fall
-typ      1,093            0.01%        ``chain_out_record[19]`` clock-to-output, early, rise
-fast     1,093            0.01%        ``hrdata[9]`` clock-to-output, early, fall
+slow     1,093            10.65%       ``hrdata[6]`` clock-to-output, rise
+typ      1,093            10.62%       ``hrdata[6]`` clock-to-output, rise
+fast     1,093            9.93%        ``hrdata[6]`` clock-to-output, rise
 =======  ===============  ===========  =====================================================
 
+Only the four arcs of ``hrdata[6]`` fail, at every corner. The model is slower than the
+routed macro (2.406 ns against 2.175 ns at the slow corner), and every other arc agrees
+within 0.01%. The register ``u_ahb.hrdata[6]`` ends scan chain 7 and also drives
+``scan_out[7]`` with no port buffer between, which is the likely cause and was not
+examined further. On run 12's database every arc agreed within 0.01%.
+
 The loads of the SDC (10 fF on the chain, 50 fF on the AHB outputs) are points of the
-table axis. A load of 6.5 fF on every output, between two points, was compared once by
-hand at the fast corner, with a worst error of 0.07% (``scan_out[7]``).
+table axis. On run 12's database a load of 6.5 fF on every output, between two points, was
+compared once by hand at the fast corner, with a worst error of 0.07% (``scan_out[7]``).
 
 Abutted pair
 ------------
@@ -169,19 +175,20 @@ model's clock-to-output, and the check arcs hold the macro's own, so the two ins
 trees are timed with OCV between them. The target fails on a negative slack or on a hop
 pin that is not timed both ways.
 
-The worst hop slacks of run 12's database over all 74 hop pins are given below. The pair
-was also timed once by hand in ``sta`` from two copies of the routed netlist, each with
-its own SPEF, under the same constraints with the net derates and case analysis of the
-macro added. Those flat slacks are given beside the model's, and the models come out
-between 1 and 119 ps more pessimistic.
+The worst hop slacks of run 15's database over all 74 hop pins are given below.
 
-=======  ==========  ================  ==========  ==========  ================  ==========
-Corner   Setup (ns)  Worst bit         Flat (ns)   Hold (ns)   Worst bit         Flat (ns)
-=======  ==========  ================  ==========  ==========  ================  ==========
-slow     4.561       ``record[39]``    4.646       0.512       ``record[17]``    0.534
-typ      5.982       ``record[39]``    6.101       0.261       ``time[17]``      0.269
-fast     6.772       ``record[39]``    6.832       0.117       ``time[17]``      0.118
-=======  ==========  ================  ==========  ==========  ================  ==========
+=======  ==========  ========================  ==========  ========================
+Corner   Setup (ns)  Worst bit                 Hold (ns)   Worst bit
+=======  ==========  ========================  ==========  ========================
+slow     4.461       ``chain_out_valid``       0.934       ``chain_out_time[16]``
+typ      5.894       ``chain_out_valid``       0.541       ``chain_out_time[16]``
+fast     6.694       ``chain_out_valid``       0.299       ``chain_out_time[26]``
+=======  ==========  ========================  ==========  ========================
+
+On run 12's database the pair was also timed once by hand in ``sta`` from two copies of
+the routed netlist, each with its own SPEF, under the same constraints with the net
+derates and case analysis of the macro added, and the models came out between 1 and 119 ps
+more pessimistic than that flat timing. This was not repeated on run 15.
 
 A skew between the two instances' clock pins at the chip is not in these figures and
 reduces both slacks one for one, so the chip's skew between neighbours must stay under the
@@ -193,12 +200,12 @@ Checks of the checks
 ``make check-views-bad`` runs each check once on a bad input. A copy of the slow model
 with the setup arc of ``chain_in_valid`` (rising data) scaled by 1.1 fails the model check
 with an error of 10.00%, and the pair constraints with a period of 1 ns fail the pair check
-with a setup slack of -2.772 ns.
+with a setup slack of -2.872 ns (run 15).
 
 Not covered
 -----------
 
-The flat timing of the pair is a single run by hand and not a target. No views of the scan
-shift mode were written. The figures above are those of run 12's database,
-whose clock tree misses the specification's insertion and skew limits (3.26 ns and
-1.13 ns at the slow corner).
+The flat timing of the pair is a single run by hand on run 12's database and not a target.
+No views of the scan shift mode were written. The model check fails on ``hrdata[6]`` as
+described above, and the macro's own clock tree misses the specification's insertion and
+skew limits at the slow corner (3.209 ns and 0.758 ns in run 15).

@@ -28,9 +28,8 @@ Changes
   crosses a row. Each SRAM gets a gate copy of its own beside its clock pins (27 copies).
 * The trunk is a spine of taps every 600 um, each driving the next tap and one branch
   buffer that fans out to the tap's loads.
-* The tree is built and balanced against 0.75 ohm and 0.26 fF a micron, with a window of
-  0.4 ns, and balanced again to 0.25 ns on the global routes, followed by setup and hold
-  repair there.
+* The tree is built and balanced against 0.75 ohm and 0.26 fF a micron, to a window of
+  0.25 ns, and balanced once more in the repair ECO on the extracted parasitics.
 
 Results
 -------
@@ -52,8 +51,21 @@ Same, global routes, unbalanced                        1.91 to 3.17   3.17
 
 Own trees below the gates (eight loads a buffer from the leaves up, one root buffer after
 the gate) were slower than the builder's at global route and put ``fabric_clk`` 0.5 ns
-later, so the builder stays. Balancing on the global routes raised the latest sink from
-2.93 to 3.08 ns, because each inserted buffer moves its net's route.
+later, so the builder stays.
+
+Balancing on the global routes, with setup and hold repair after it, was tried twice and
+dropped. Each round of delay buffers moved the incremental routes of the clock nets. In the
+first trial the latest sink rose from 2.93 to 3.08 ns, and on the netlist of run 15 it ran
+away over ten rounds:
+
+::
+
+    Clock balance pass 0 (-global_routing): core_clk sinks 1.906 to 2.816 ns, 47 delay buffers
+    Clock balance pass 3 (-global_routing): core_clk sinks 2.616 to 3.794 ns, 34 delay buffers
+    Clock balance pass 10 (-global_routing): core_clk sinks 3.756 to 4.367 ns, 15 delay buffers
+
+The repair ECO balances instead, once, on the extracted parasitics of the routed database,
+where only the nets around the inserted buffers are routed again.
 
 Open
 ----

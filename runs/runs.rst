@@ -21,8 +21,17 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 10     own clock tree (older RTL)             clock tree      -3.11       -952         +0.08       n/a        n/a    n/a
 11     global route layers (older RTL)        global route    -9.40       -13,240      -0.63       0          n/a    n/a
 12     first pass to GDS (older RTL)          sign-off        -16.70      -19,790      -0.44       0          0      1.33 cells
+13     first pass of the current RTL          sign-off        -2.905      -118.6       -0.059      0          0      1.37 cells
+14     clock tree rework (trials)             global route    n/a         n/a          n/a         0          n/a    n/a
+15     routed pass, ECO, full sign-off        sign-off        -0.865      -8.05        -0.030      0          0      1.37 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
-"Design" area is the flow's cell and macro area. DRC in run 12 is the router's count, and the
-kit's deck was stopped before its main rules finished. Runs 10 to 12 used the RTL and floorplan
-from before runs 05 and 09.
+"Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
+layout with taps and diodes. DRC is the router's count. In run 12 the kit's deck was stopped
+before its main rules finished, and in run 13 before its extra rules finished. Runs 10 to 12
+used the RTL and floorplan from before runs 05 and 09. Timing from run 13 on is the sign-off
+run's, on extracted parasitics.
+
+RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
+commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline
+with a bounding box of 2558.40 x 1598.94 um (4.091 mm2) and a die area of 3.598 mm2.

@@ -7,43 +7,60 @@ macros, and the chip places three instances side by side. Results leave on a rec
 that runs from the west edge to the east edge through every instance, and software
 configures the unit over an AHB-Lite slave.
 
-![Placed ARU macro](runs/layout_placed.png)
+![Routed ARU macro](runs/layout_routed.png)
 
-The L-shaped outline, the notch for the sensor receiver in the south-west corner, the two
-SRAM rows of the cluster band east of the notch, the chain corridor, and the SP/UV and HT/CC
-rows of the upper band are visible in the picture (run 09).
+The picture shows the routed macro of run 15: the L-shaped outline with the notch for the
+sensor receiver in the south-west corner, the CM0/RL0 and CM1/RL1 rows of the cluster band
+east of the notch, the SP/UV row above the chain corridor, and the HT and CC macros on the
+north edge. Fill cells cover the rest.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes its testbench
-and the mutant and coverage bars. The flow runs through global placement on the designed
-floorplan, where the placed setup WNS at the slow corner is -0.185 ns, within 5% of the
-period (run 09). A first pass to GDS and a sign-off run were made on the RTL from before the
-timing rework (run 12): routing, antennas, LVS, grid, macros and equivalence passed there, and
-timing, electrical limits, the clock tree and DRC are open. The open items are listed in
-`signoff/pending`. There is one hardened level, `aru`, so no flat timing across a hierarchy
-is needed.
+The design is **not signed off**. Run 15 took the frozen RTL through the whole flow to a
+routed, streamed macro, a repair ECO on the routed database, and a full `signoff run` in
+modes `func` and `shift` at the slow, typical and fast corners. The open items are listed
+in `signoff/pending` with their figures: setup (-0.865 ns), recovery (-0.464 ns) and hold
+(-0.030 ns), 40 slew and 17 capacitance pins, 7 scan ports without a port buffer, the clock
+pin slew at the typical corner, and the `core_clk` insertion delay and skew at the slow
+corner (3.209 ns and 0.758 ns against 2.7 ns and 0.6 ns), and one model arc of the views
+(`hrdata[6]`, about 10% off). The worst case of registration at N = 24, which the `STARS`
+register allows, exceeds its scaled bound by 378 cycles (specification, registration
+schedule). There is one hardened level, `aru`, so no flat timing across a hierarchy is
+needed.
+
+## RTL freeze
+
+The RTL is frozen at commit 9cbc16f (the files under `rtl/`), synthesized with the settings
+of commit 76e73ec, with `MAX_STARS` = 32. Synthesis gives 59,927 standard cells, of them
+10,493 flip-flops, and eight SRAMs. At 53% utilization the outline is an L with a bounding
+box of 2558.40 x 1598.94 um (4.091 mm2), a notch of 767.52 x 642.60 um, and a die area of
+3.598 mm2 (run 15). Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ## Targets and measured results
 
 The targets of the specification are listed below with the latest measured figure and the
-run that gave it. Runs are recorded in `runs/`.
+run that gave it. Runs are recorded in `runs/`. Sign-off figures come from run 15, made
+with the flow of commit ffbcd92.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at slow corner, 5% OCV, 250 ps setup uncertainty | placed setup WNS -0.185 ns, TNS -0.245 ns | run 09 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met at placement | run 09 |
-| Scan shift | 25 MHz on both clocks | setup met, hold -0.44 ns after routing (older RTL) | run 12 |
+| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | setup WNS -0.865 ns (41 endpoints), recovery -0.464 ns, after routing | run 15 |
+| Hold | 50 ps uncertainty, also at the fast corner | -0.030 ns at the fast corner (5 endpoints) | run 15 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met after routing | run 15 |
+| Scan shift | 25 MHz on both clocks | setup met, hold -0.030 ns (same paths as `func`) | run 15 |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
-| Registration | within 40,000 cycles at N = 32 | 17,906 in the workload, 37,226 worst case | bench `workload`, specification |
-| Results | bit-exact to the reference model | 9 of 9 runs pass | bench |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 61,254 after synthesis (10,493 flops), without ABC's buffers | run 09 |
-| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2564.64 x 1602.72 um box, 52.9% at the floorplan, 56.9% placed | run 09 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns | 3.26 ns insertion, 1.13 ns skew after routing, own tree | run 12 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` | run 09 |
-| Static IR drop | under 2% per rail | not computed: no workload on run 12's older netlist | run 12 |
-| DRC, LVS, antennas | clean | LVS and antennas pass, router DRC 0, kit DRC not finished | run 12 |
-| Liberty and LEF views, 3% model match, abutted pair | | not built | |
+| Registration | within 40,000 cycles at N = 32, scaled by N squared | 17,906 in the workload, 37,226 worst case at N = 32; 22,878 worst case at N = 24 against 22,500 | bench `workload`, specification |
+| Results | bit-exact to the reference model | 9 of 9 runs pass on RTL and both netlists | run 15 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 59,927 after synthesis (10,493 flops), 82,383 after routing | run 15 |
+| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, 52.9% at the floorplan | run 15 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 3.209 ns and 0.758 ns; typical and fast met | run 15 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 15 |
+| Static IR drop | under 2% per rail | 0.04% worst, with feed points on the TopMetal1 pins | run 15 |
+| DRC, LVS, antennas | clean | see below | run 15 |
+| Liberty and LEF views | three corners, abstract with the notch | written by `make views`, ports equal to the RTL top's | run 15 |
+| Models within 3% | boundary timing at each corner | 1,089 of 1,093 arcs within 0.01%, the 4 arcs of `hrdata[6]` 9.4% to 10.7% off | run 15 |
+| Abutted pair | west-east hop closes from the models | setup 4.461 ns, hold 0.299 ns worst (fast corner) | run 15 |
 
 ## Layout of the repository
 
@@ -81,8 +98,12 @@ database, and `scripts/check_floorplan.py`. Other targets:
 | `make unit` | the unit testbenches |
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
 | `make place-report` | placed timing at the slow corner |
-| `make cts`, `route`, `gds` | the flow on to those stages |
-| `make signoff` | the flow to GDS, `signoff run signoff/aru.toml` and the own checks |
+| `make cts`, `route`, `gds` | the flow on to those stages, with eight threads |
+| `make eco` | the repair ECO on the routed database, in `build/flow/results/ihp-sg13g2/aru/eco` |
+| `make signoff` | the flow to the ECO, `signoff run signoff/aru.toml`, the own checks and the views |
+| `make views` | the hand-off views in `build/views` (LEF, Liberty at three corners, netlist, SPEF, SDC, pin order) |
+| `make check-views`, `check-pair` | the models against the routed macro, and two abutted instances from the models |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |
-| `make check-xprop`, `check-scan`, `check-clock`, `check-em`, `check-own-bad` | the own checks |
+| `make check-xprop`, `check-scan`, `check-clock`, `check-em`, `check-floorplan-final` | the own checks on the final database |
+| `make check-own-bad`, `check-views-bad` | shows each own check failing once on a bad input |
 | `python3 -m model.cases` | rewrites `tests/cases/*.mem` from the model |

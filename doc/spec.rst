@@ -294,9 +294,10 @@ Ungated registers    Registers straight on the clock (chain input and output, pi
                      reset synchronizer) get a region buffer for each group, with eight loads a
                      buffer below it.
 Below the gates      The tree builder, with clusters of 8 and 100 um.
-Balancing            Buffers ahead of early branches, first to a 0.4 ns window on placement
-                     estimates, then to 0.25 ns on the global routes, with SRAM pins aimed
-                     0.1 ns early. Setup and hold are repaired after each.
+Balancing            Buffers ahead of early branches to a 0.25 ns window on placement
+                     estimates, and once more in the repair ECO on the extracted parasitics
+                     of the routed database, with SRAM pins aimed 0.1 ns early. Setup and
+                     hold are repaired after each.
 ===================  ========================================================================
 
 The tree is estimated with 0.75 ohm and 0.26 fF a micron of clock wire, which the extracted
@@ -319,3 +320,14 @@ Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) to the TopMetal1 strip
 is left to the chip. The static IR drop of the macro must stay under 2% of 1.08 V on each
 rail (21.6 mV), taken with feed points where the chip's TopMetal2 straps cross the TopMetal1
 pins. The chip's own drop adds to this, so the chip's budget must leave the macro its 2%.
+
+Routing and repair
+==================
+
+Signals are routed on Metal2 to Metal5. Global routing keeps most of Metal2 and all of
+Metal4 for the vertical routes, which cross an SRAM row only in its gaps, and antennas are
+repaired on the global routes with a 30% margin on the ratio. The placement and global-route
+estimates miss the detours of long nets around the SRAM rows, so the routed database gets a
+repair ECO (``make eco``). It extracts the layout as the sign-off command does, balances the
+clock tree once, repairs slew, capacitance, setup and hold, and routes again only the nets
+that changed. Sign-off reads the database and GDS of the ECO.

@@ -82,6 +82,16 @@ The own checks on the final database:
     check-scan PASS: 8 chains, 10493 of 10493 scan flops, 10493 bits shifted through
     check-xprop PASS: 0 unknown samples on 6 control outputs over 1000 core cycles after reset
     check_floorplan.py: 0 failed checks on the placed and on the routed database
+    check-em PASS: worst 0.177 of the limit on Metal1 (grid), 969083 segments and vias on 2 supply nets
+    check-views FAIL slow: clock_to_output_max hrdata[6] fabric_clk rise: model 2.4061 ns, routed 2.1745 ns, 10.65%
+    check-pair PASS fast: hold slack 0.299 ns, u_west/chain_out_time[26] to u_east/chain_in_time[26], 74 hop pins
+    check-own-bad PASS: each own check failed on its bad input
+    check-views-bad PASS: check-views and check-pair failed on their bad inputs
+
+The model check fails only on the four arcs of ``hrdata[6]`` at each corner, and the other
+1,089 arcs agree within 0.01%. In the final netlist the register ``u_ahb.hrdata[6]`` drives
+the port buffer of ``hrdata[6]`` and, with no buffer, the port ``scan_out[7]``, so the arc
+depends on another port's load, which a Liberty arc cannot hold.
 
 Against run 13, the clock tree went from 3.306 ns insertion and 1.042 ns skew to 3.209 ns
 and 0.758 ns at the slow corner, and setup from -2.905 ns to -0.865 ns.

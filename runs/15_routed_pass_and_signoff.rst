@@ -52,10 +52,14 @@ antenna diodes and 0.772 mm2 of SRAM.
 Sign-off
 --------
 
-The sign-off run passed lock, design, size, bench, structure, coverage, placement,
-crossings, grid, parasitics, antenna, corners, constrained, exceptions, sdc, gatesim,
-power, macros, routing, equiv, mutants and ir. The misses are listed below, and stand in
-``signoff/pending``.
+The sign-off run took 103 minutes, 87 of them in the kit's DRC deck. It passed lock,
+design, size, bench, structure, coverage, placement, crossings, grid, parasitics, antenna,
+corners, constrained, exceptions, sdc, gatesim, power (26.3 mW in the workload), macros,
+routing, equiv, rtl, mutants, ir (0.04% worst drop), lvs and goals. The misses are listed
+below, and stand in ``signoff/pending``. The rows of gatesim, rtl, power and ir were
+removed from that file, since nothing fails under them now, and the run's figures were
+recorded in ``runs/signoff.csv`` by a second run with ``--record`` over the checks that give
+them.
 
 ::
 
@@ -70,6 +74,8 @@ power, macros, routing, equiv, mutants and ir. The misses are listed below, and 
     fail port_buffers: 7 ports meet logic with no buffer or pad between: scan_in[4], scan_in[5], ...
     fail slew/func/typ_1p20V_25C (clocks): 206.72 ps (at most 150),
          u_sequencer.registration_config[86]$_DFF_PN1_/CLK; 48 of 10493 pins over
+    fail rule/TV1.a: 3 of '5.21. TV1.a : Min. and max. TopVia1 width: 0.42 um' at (1304.40, 559.42) ...
+    fail rule/TV1.b: 15 of '5.21. TV1.b : Min. TopVia1 space: 0.42 um' at (1304.40, 22.91) ...
 
 The own checks on the final database:
 

@@ -23,12 +23,13 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 12     first pass to GDS (older RTL)          sign-off        -16.70      -19,790      -0.44       0          0      1.33 cells
 13     first pass of the current RTL          sign-off        -2.905      -118.6       -0.059      0          0      1.37 cells
 14     clock tree rework (trials)             global route    n/a         n/a          n/a         0          n/a    n/a
-15     routed pass, ECO, full sign-off        sign-off        -0.865      -8.05        -0.030      0          0      1.37 cells
+15     routed pass, ECO, full sign-off        sign-off        -0.865      -8.05        -0.030      0          18     1.37 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
-layout with taps and diodes. DRC is the router's count. In run 12 the kit's deck was stopped
-before its main rules finished, and in run 13 before its extra rules finished. Runs 10 to 12
+layout with taps and diodes. DRC is the router's count up to run 13 and the kit's deck in run 15. In run 12 the kit's
+deck was stopped before its main rules finished, and in run 13 before its extra rules
+finished. Runs 10 to 12
 used the RTL and floorplan from before runs 05 and 09. Timing from run 13 on is the sign-off
 run's, on extracted parasitics.
 

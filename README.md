@@ -19,7 +19,8 @@ north edge. Fill cells cover the rest.
 The design is **not signed off**. Run 15 took the frozen RTL through the whole flow to a
 routed, streamed macro, a repair ECO on the routed database, and a full `signoff run` in
 modes `func` and `shift` at the slow, typical and fast corners. The open items are listed
-in `signoff/pending` with their figures: setup (-0.865 ns), recovery (-0.464 ns) and hold
+in `signoff/pending` with their figures: 18 TopVia1 markers of the kit's DRC deck where
+the SRAM grid meets the core grid, setup (-0.865 ns), recovery (-0.464 ns) and hold
 (-0.030 ns), 40 slew and 17 capacitance pins, 7 scan ports without a port buffer, the clock
 pin slew at the typical corner, and the `core_clk` insertion delay and skew at the slow
 corner (3.209 ns and 0.758 ns against 2.7 ns and 0.6 ns), and one model arc of the views
@@ -57,7 +58,7 @@ with the flow of commit ffbcd92.
 | Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 3.209 ns and 0.758 ns; typical and fast met | run 15 |
 | Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 15 |
 | Static IR drop | under 2% per rail | 0.04% worst, with feed points on the TopMetal1 pins | run 15 |
-| DRC, LVS, antennas | clean | see below | run 15 |
+| DRC, LVS, antennas | clean | LVS and antennas pass; 18 TopVia1 markers (TV1.a, TV1.b) of the kit's deck on one stripe, every other rule clean | run 15 |
 | Liberty and LEF views | three corners, abstract with the notch | written by `make views`, ports equal to the RTL top's | run 15 |
 | Models within 3% | boundary timing at each corner | 1,089 of 1,093 arcs within 0.01%, the 4 arcs of `hrdata[6]` 9.4% to 10.7% off | run 15 |
 | Abutted pair | west-east hop closes from the models | setup 4.461 ns, hold 0.299 ns worst (fast corner) | run 15 |

@@ -555,13 +555,26 @@ module attitude_fit
     logic [20:0]        middle_delayed;
     logic signed [63:0] accumulator;
 
+    // The start value's kind is decoded a cycle ahead from the product's
+    // tag, because the decode sat ahead of the low carry chain. Each flag
+    // is the decode of tag_addend in every cycle.
+    logic start_preset;
+    logic start_cosine;
+    logic start_round;
+
+    always_ff @(posedge clk) begin
+        start_preset <= tag_product.preload;
+        start_cosine <= !tag_product.preload && (tag_product.kind == KIND_COSINE_CURRENT ||
+                                                 tag_product.kind == KIND_COSINE_PREVIOUS);
+        start_round  <= !tag_product.preload && tag_product.kind == KIND_NORMALIZE;
+    end
+
     always_comb begin
-        if (tag_addend.preload) begin
+        if (start_preset) begin
             start = 64'(preset);
-        end else if (tag_addend.kind == KIND_COSINE_CURRENT ||
-                     tag_addend.kind == KIND_COSINE_PREVIOUS) begin
+        end else if (start_cosine) begin
             start = 64'sd65536;
-        end else if (tag_addend.kind == KIND_NORMALIZE) begin
+        end else if (start_round) begin
             start = 64'(round_constant);
         end else begin
             start = '0;

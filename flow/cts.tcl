@@ -127,12 +127,13 @@ proc build_trunk {net_name loads pin_x trunk_y} {
     return $root_loads
 }
 
-# The platform's clock wire estimate (2.49 ohm and 0.145 fF a micron) put the
-# first routed tree 0.5 ns early. Its extracted nets held about twice the
-# estimated capacitance (0.668 pF for 0.360 pF on the riser) from detours
-# through the row gaps, while Metal2 to Metal5 have 0.52 ohm a micron at
-# minimum width. The tree is built and balanced with the routed figures.
-set_wire_rc -clock -resistance 7.5e-4 -capacitance 2.6e-4
+# Clock wires are estimated with figures fitted to the extracted arrivals of
+# a routed tree (run 24), whose trunk runs at double width. The platform's
+# 2.49 ohm and 0.145 fF a micron put the first routed tree 0.5 ns early, and
+# 0.75 ohm, set from trees without the wide trunk, put the far branches
+# 0.3 ns late, so that the balancing delayed the near branches too much.
+# With 0.25 ohm, 90% of the sinks were within 0.1 ns of the extraction.
+set_wire_rc -clock -resistance 2.5e-4 -capacitance 2.6e-4
 
 # The corridor's centre line above the notch
 source $::env(ARU_FLOW)/geometry.tcl

@@ -415,8 +415,13 @@ Balancing            Buffers ahead of early branches to a 0.25 ns window on plac
                      hold are repaired after each.
 ===================  ========================================================================
 
-The tree is estimated with 0.75 ohm and 0.26 fF a micron of clock wire, which the extracted
-nets of the first routed pass gave, in place of the platform's 2.49 ohm and 0.145 fF.
+The tree is estimated with 0.25 ohm and 0.26 fF a micron of clock wire, in place of the
+platform's 2.49 ohm and 0.145 fF. The figures were fitted to the extracted arrivals of run
+24's routed tree, where they leave no mean error and 90% of the sinks within 0.1 ns. The
+resistance is that of Metal4 and Metal5 at the trunk's double width, because the trunk
+holds most of the tree's wire resistance. The earlier 0.75 ohm, taken from trees without
+the wide trunk, put the far branches 0.3 ns late, so that the balancing delayed the
+branches next to the pin too much.
 ``fabric_clk`` gets the same gate copies and leaves and a tree of 8 loads a buffer from its
 north pin.
 
@@ -427,18 +432,19 @@ the platform's wire estimate. Each buffer stage takes 0.2 to 0.3 ns at this corn
 sinks of run 15 the latest arrival moved 0.23 to 0.30 ns from the placement estimate to
 the extraction, and the budget keeps that much for routing.
 
-==================================  ==========  ==========  ==========
-Stage                               Budget      Trial (ns)  Run 20 (ns)
-==================================  ==========  ==========  ==========
-Latest sink, placement estimate     2.40        2.49        2.43
-Routing and ECO                     0.30                    +0.35
-Latest sink, extracted              2.70                    2.78
-==================================  ==========  ==========  ==========
+==================================  ==========  ==========  ==========  ==========
+Stage                               Budget      Trial (ns)  Run 20 (ns) Run 25 (ns)
+==================================  ==========  ==========  ==========  ==========
+Latest sink, placement estimate     2.40        2.49        2.43        1.98
+Routing and ECO                     0.30                    +0.35       +0.21
+Latest sink, extracted              2.70                    2.78        2.18
+==================================  ==========  ==========  ==========  ==========
 
-Run 20 missed the limit by 0.08 ns at the slow corner and met it at the typical and fast
-corners (1.84 ns and 1.31 ns). Its latest sink sits next to the pin, behind eight delay
-buffers (1.0 ns) that the balancing at the clock tree and in each of three ECO rounds
-stacked on one path. The ECO now balances in its first round only.
+Run 20 missed the limit by 0.08 ns at the slow corner. Its latest sink sat next to the pin,
+behind eight delay buffers (1.0 ns) that the balancing at the clock tree and in each of
+three ECO rounds stacked on one path, because the wire estimate of the time made the far
+branches look late. The ECO now balances in its first round only, and run 25, with the
+fitted estimate, met the limit with 0.52 ns to spare and a skew of 0.30 ns.
 
 Every core unit has a clock gate enabled while it has work, with ``scan_en`` on its test
 enable. Every flop is scanned. The flow replaces flops before the power grid and stitches

@@ -67,16 +67,20 @@ Setup WNS at the slow corner (ns)      -0.041          met
 Failing setup endpoints                1               0
 Hold at the fast corner                met             met
 Slew and capacitance pins              0, 1            0, 0
-core_clk insertion, slow (ns)          {{R24_INS}}     2.184
-core_clk skew, slow (ns)               {{R24_SKEW}}    0.298
-core_clk insertion and skew, typ (ns)  {{R24_TYP}}     1.444, 0.203
-core_clk insertion and skew, fast (ns) {{R24_FAST}}    1.031, 0.157
-fabric_clk insertion and skew, slow    {{R24_FAB}}     1.028, 0.249
+core_clk insertion, slow (ns)          2.510           2.184
+core_clk skew, slow (ns)               0.395           0.298
+core_clk insertion and skew, typ (ns)  1.701, 0.318   1.444, 0.203
+core_clk insertion and skew, fast (ns) 1.221, 0.260   1.031, 0.157
+fabric_clk insertion and skew, slow    1.033, 0.239   1.028, 0.249
 =====================================  ==============  ==============
 
 ``slack`` and ``electrical`` failed only because the pending rows of run 24's misses had
 nothing under them. The other checks of sign-off except the kit's DRC deck ran on the same
-database: {{NODRC}}
+database. size, structure, antenna, crossings, placement, grid, parasitics, corners,
+constrained, exceptions, clocks, sdc, power (32.9 mW), equiv, routing, ir, macros, lvs, rtl
+and gatesim passed, with a setup slack of +0.077 ns and a hold slack of +0.075 ns. ``goals``
+could not judge its figures because ``bench`` was left out of that selection, and the DRC
+deck, the bench runs, coverage and mutants were not run on this database.
 
 This run is not a clean build, because its stages up to placement were taken from run 24
 and its routing ran at four threads instead of eight, so a ``make signoff`` of the commit

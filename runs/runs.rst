@@ -31,6 +31,10 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 20     third ECO round, buf_8 drivers         sign-off        -0.548      -1.431       -0.011      0          0      1.38 cells
 21     fourth ECO round (timing only)         sign-off        -0.195      -1.891       met         0          n/a    n/a
 22     fifth ECO round (timing only)          sign-off        -0.333      -0.408       met         0          n/a    n/a
+23     clean build (stopped in ECO)           ECO             -3.133      n/a          -0.025      0          n/a    n/a
+24     release run, clean make signoff        sign-off        -0.041      -0.041       met         0          0      1.38 cells
+25     clock wire estimate refitted           sign-off        met         0            met         0          n/a    1.38 cells
+26     extra ECO rounds on run 24             sign-off        -0.035      -0.035       met         0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -38,7 +42,10 @@ layout with taps and diodes. DRC is the router's count up to run 13 and the kit'
 deck was stopped before its main rules finished, and in run 13 before its extra rules
 finished. Runs 10 to 12
 used the RTL and floorplan from before runs 05 and 09. Timing from run 13 on is the sign-off
-run's, on extracted parasitics.
+run's, on extracted parasitics, except run 23, whose figures are the ECO's own extraction
+at the start of its first round. Run 24 is the release run of version 1.0, and its DRC is
+the kit's deck. Runs 25 and 26 ran sign-off's timing checks (and, for run 25, every other
+check but the DRC deck and the RTL-level ones).
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

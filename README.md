@@ -9,35 +9,37 @@ configures the unit over an AHB-Lite slave.
 
 ![Routed ARU macro, clock nets](runs/layout_routed.png)
 
-The picture shows the clock nets of run 20 over its clock buffers, gate copies and
-registers, without fill: the L-shaped outline with the notch for the sensor receiver in the
-south-west corner, the CM0/RL0 and CM1/RL1 rows of the cluster band east of the notch, the
-SP/UV row above the chain corridor, and the HT and CC macros on the north edge. The clock
-enters at the notch's inner corner. `runs/layout_placed.png` shows the placement with the
-cells coloured by unit.
+The picture shows the clock nets of run 24, the release run, over its clock buffers, gate
+copies and registers, without fill: the L-shaped outline with the notch for the sensor
+receiver in the south-west corner, the CM0/RL0 and CM1/RL1 rows of the cluster band east
+of the notch, the SP/UV row above the chain corridor, and the HT and CC macros on the
+north edge. The clock enters at the notch's inner corner. `runs/layout_placed.png` shows
+run 24's placement with the cells coloured by unit.
 
 ## Status
 
-The design is **not signed off**. Run 20 is the best database so far: the frozen RTL with
-one change (release stages of the core reset), the fourth clock structure (unit gates
-copied down to leaf clusters, with a trunk from the notch's inner corner), scan port
-buffers, the SRAM grids clear of the core grid's via stacks, and three rounds of the repair
-ECO, with a full `signoff run` in modes `func` and `shift` and every own check. Its figures
-are in the table below and in `signoff/pending`. What is closed since run 15: recovery, the
-gating checks, the clock-pin slew, the scan port buffers, the TopVia1 markers (the kit's DRC
-deck finds none), the `hrdata[6]` model arc (every model arc of both modes now within
-0.01%), and the core clock skew. With the current `signoff/pending`, every failing check of
-run 20 is on the pending list. What is open: setup
-(-0.548 ns on 7 endpoints), hold at the fast corner (-0.011 ns on one SRAM data input), 10
-slew and 6 capacitance pins at the slow corner, and the `core_clk` insertion delay at the
-slow corner (2.782 ns against 2.7 ns). Two further ECO rounds on run 20's database (runs 21
-and 22, timing checks only) reached -0.195 ns on 17 endpoints and -0.333 ns on 3 endpoints,
-with hold met, one capacitance pin, and 2.710 ns of insertion. Placement regions by unit
-could not be used, because the placer moved no cell with them (run 16). The registration
-bound applies to the built size, `MAX_STARS` = 32, and every `STARS` value from 3 to 32
-meets it, with a worst case of 37,293 cycles against 40,000 at 32 (specification,
-registration schedule). There is one hardened level, `aru`, so no flat timing across a
-hierarchy is needed.
+Release 1.0 is commit 44bf8fd, tagged `v1.0`, and `doc/release.rst` lists what it hands
+over. Run 24 built it with `make signoff` from a clean checkout. The design is **not signed
+off**: run 24's sign-off run ended in SIGNOFF FAIL on `record` alone, whose file still held
+run 20's figures and was renewed from run 24 with `--record`, with `slack` and `electrical`
+open on their pending rows. Two items miss, and both stand in `signoff/pending`. Setup
+misses by 0.041 ns on one endpoint at the slow corner, a path of the fit from the square
+root into the divider, and one output of the HT SRAM drives 64.98 fF against its limit of 64
+fF. Hold, recovery, the gating checks, the shift mode, the typical and fast corners, slew
+and fanout are met. Every own check passes, among them `check-clock` with 2.510 ns of
+insertion and 0.395 ns of skew at the slow corner, and the model checks of both modes at
+three corners. The kit's DRC deck found no marker (135 minutes), and LVS, antennas, IR drop,
+equivalence and the gate-level bench runs passed.
+
+After the release, the clock tree's wire estimate was fitted to run 24's routed tree
+(commit 67ac40c). Rebuilt from run 24's placement with it (run 25), the tree has 2.184 ns
+of insertion and 0.298 ns of skew at the slow corner, and sign-off's timing checks find
+no setup, hold, slew or capacitance miss. Run 25 is not a clean build, so its figures do
+not replace run 24's below. A clean `make signoff` of the current commit is the next run.
+The registration bound applies to the built size, `MAX_STARS` = 32, and every `STARS`
+value from 3 to 32 meets it, with a worst case of 37,293 cycles against 40,000 at 32
+(specification, registration schedule). There is one hardened level, `aru`, so no flat
+timing across a hierarchy is needed.
 
 ## RTL freeze
 
@@ -49,36 +51,37 @@ on. One change followed, with a reason from a report: commit 28ea1b1 gives every
 release stage behind the core reset synchronizer, because run 15 missed recovery by
 0.464 ns on the single synchronizer output that fanned out over the die. Synthesis of the
 changed RTL gives 59,694 standard cells, of them 10,502 flip-flops, and eight SRAMs, and the
-outline is unchanged (run 17). Later RTL changes need a reason from a report, a review or a
-failing test.
+outline is unchanged (run 17). A second change, commit 44bf8fd, registers the decode of
+the fit's start value one stage earlier, because run 22's worst setup path ran through it,
+and synthesis then gives 60,177 standard cells with 10,504 flip-flops (run 24). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
-The targets of the specification are listed below with the latest measured figure and the
-run that gave it. Runs are recorded in `runs/`. Sign-off figures come from run 20, whose
-database was built by the flow of commit c538a51, the ECO rounds of commit 3c82e9b and a
-third round of commit e9c1173 (run 20's record gives the history).
+The targets of the specification are listed below with the measured figure and the run
+that gave it. Runs are recorded in `runs/`. Every figure marked run 24 comes from the
+release run, `make signoff` from a clean checkout of commit 44bf8fd (tag `v1.0`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | setup WNS -0.548 ns (7 endpoints, -1.431 ns in all); recovery and gating checks met | run 20 |
-| Hold | 50 ps uncertainty, also at the fast corner | -0.011 ns at the fast corner (1 endpoint) | run 20 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met after routing | run 20 |
-| Scan shift | 25 MHz on both clocks | setup met, hold -0.011 ns (same path as `func`) | run 20 |
-| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload` |
+| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | setup WNS -0.041 ns on 1 of 23,673 endpoints; recovery and gating checks met | run 24 |
+| Hold | 50 ps uncertainty, also at the fast corner | met at every corner (+0.075 ns) | run 24 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 24 |
+| Scan shift | 25 MHz on both clocks | setup and hold met | run 24 |
+| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 24 |
 | Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,906 in the workload; worst case 37,293 at `STARS` = 32 and 22,945 at `STARS` = 24, every `STARS` value within 40,000 | bench `workload`, model run `python3 -m model.aru` |
-| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 20 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 59,694 after synthesis (10,502 flops) | run 18 |
+| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 24 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 24 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, 52.9% at the floorplan | run 18 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.782 ns and 0.405 ns; typical 1.841 ns and 0.255 ns; fast 1.306 ns and 0.184 ns | run 20 |
-| Electrical | slew, capacitance and fanout within limits, port buffers | 10 slew and 6 capacitance pins at the slow corner; typical and fast clean; every port buffered | run 20 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 20 |
-| Static IR drop | under 2% per rail | passes (`ir`) | run 20 |
-| Power | no target; workload activity at the signed-off period | 32.5 mW (26.3 mW in run 15; the increase was not broken down by cell group) | run 20 |
-| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (84 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 20 |
-| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 20 |
-| Models within 3% | boundary timing at each corner | 1,093 arcs in each mode and corner, worst 0.01% | run 20 |
-| Abutted pair | west-east hop closes from the models | setup 3.990 ns (slow), hold 0.836 ns (fast) | run 20 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.510 ns and 0.395 ns; typical 1.701 ns and 0.318 ns; fast 1.221 ns and 0.260 ns | run 24 |
+| Electrical | slew, capacitance and fanout within limits, port buffers | one capacitance pin at the slow corner (HT SRAM output, 64.98 fF against 64 fF); typical and fast clean; every port buffered | run 24 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 24 |
+| Static IR drop | under 2% per rail | 0.13% on VDD, 0.11% on VSS | run 24 |
+| Power | no target; workload activity at the signed-off period | 33.0 mW | run 24 |
+| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (135 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 24 |
+| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 24 |
+| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.01% | run 24 |
+| Abutted pair | west-east hop closes from the models | setup 3.930 ns (slow), hold 0.601 ns (fast) | run 24 |
 
 ## Density
 

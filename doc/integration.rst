@@ -19,7 +19,9 @@ Figures in these notes come from run 15 (the full pass of the frozen RTL, its re
 its sign-off run) unless they name another run. Run 20 (the pass with the reset release
 stages, the fourth clock tree, ``core_clk`` and the pixel pins at the notch's inner corner,
 and a port buffer on every scan port) replaces run 15 where a figure names it, and its
-views were written by ``make views`` from its database and sign-off parasitics. A figure that rests on the Liberty models or
+views were written by ``make views`` from its database and sign-off parasitics. Run 24,
+the release run of version 1.0, replaces both where a figure names it, and its views are
+the ones handed over. A figure that rests on the Liberty models or
 the LEF abstract instead of the routed layout, or on power drawn at the typical corner
 only, is marked as an estimate.
 
@@ -34,7 +36,7 @@ Clocks, functional mode            ``core_clk`` 120 MHz (8.333 ns), ``fabric_clk
 Clocks, scan shift mode            both 25 MHz (40 ns)
 Supply                             one domain, ``VDD`` and ``VSS`` on TopMetal1
 Signal pins                        283, on Metal3 (west, east, notch) and Metal4 (north)
-Power, workload at typical         26.3 mW (estimate)
+Power, workload                    33.0 mW (run 24, sign-off's power check)
 =================================  ==============================================================
 
 Placement on the chip
@@ -132,14 +134,14 @@ The chain is registered right behind the west pins and right before the east pin
 instances share ``core_clk``. The hop between two abutted instances is timed from the
 functional models alone in ``make check-pair`` (section 8.6), with the specification's
 uncertainties and 5% OCV between the two instances' trees. The worst slacks over the 74 hop
-pins are given below (estimate from the models), for run 20 and run 15.
+pins are given below (estimate from the models), for run 24 and run 20.
 
 =======  =================  =================  =================  =================
-Corner   Setup, run 20 (ns) Hold, run 20 (ns)  Setup, run 15 (ns) Hold, run 15 (ns)
+Corner   Setup, run 24 (ns) Hold, run 24 (ns)  Setup, run 20 (ns) Hold, run 20 (ns)
 =======  =================  =================  =================  =================
-slow     3.990              2.058              4.461              0.934
-typ      5.643              1.265              5.894              0.541
-fast     6.554              0.836              6.694              0.299
+slow     3.930              1.554              3.990              2.058
+typ      5.567              0.935              5.643              1.265
+fast     6.467              0.601              6.554              0.836
 =======  =================  =================  =================  =================
 
 Clocks and resets
@@ -166,22 +168,21 @@ Insertion delay and skew
 The chain hop times as in section 3.3 only while each instance's own tree stays inside its
 model and the chip brings ``core_clk`` to neighbouring instances with little skew. The
 specification limits the macro's insertion delay to 2.7 ns and its skew to 0.6 ns over all
-``core_clk`` sinks at every corner. The measured trees of run 20 and run 15 (late arrivals
-with the 5% derate, SRAM clock pins included) are given below, in ns. Run 20 meets the skew
-limit at every corner and misses the insertion limit by 0.082 ns at the slow corner, and
-this item is open. The clock insertion arcs of run 15's models (without derates) lay
-between 2.290 and 3.004 ns at the slow corner.
+``core_clk`` sinks at every corner. The measured trees of run 24 and run 20 (late arrivals
+with the 5% derate, SRAM clock pins included, from ``check-clock``) are given below, in ns.
+Run 24 meets both limits at every corner, with 0.19 ns of insertion to spare at the slow
+corner, where run 20 missed by 0.082 ns.
 
 =======  =====================  =================  =====================  =================
-Corner   Insertion, run 20      Skew, run 20       Insertion, run 15      Skew, run 15
+Corner   Insertion, run 24      Skew, run 24       Insertion, run 20      Skew, run 20
 =======  =====================  =================  =====================  =================
-slow     2.782                  0.405              3.209                  0.758
-typ      1.841                  0.255              2.065                  0.531
-fast     1.306                  0.184              1.458                  0.414
+slow     2.510                  0.395              2.782                  0.405
+typ      1.701                  0.318              1.841                  0.255
+fast     1.221                  0.260              1.306                  0.184
 =======  =====================  =================  =====================  =================
 
 A skew between the clock pins of two neighbouring instances adds to the hop one for one.
-It must stay under the fast corner's hold slack of the hop, 0.836 ns in run 20 (estimate),
+It must stay under the fast corner's hold slack of the hop, 0.601 ns in run 24 (estimate),
 with the clock of the east instance late. The chip's clock tree should take each
 instance's clock pin as a sink with the insertion of the models.
 
@@ -229,16 +230,16 @@ Static IR-drop budget
 In a hierarchy the IR-drop limit is shared out between the levels, since their drops add.
 The macro's share is 2% of the supply on each rail (21.6 mV at 1.08 V), taken from the
 TopMetal1 pins to the cells. The chip's grid, from its pads to the TopMetal1 pins, must
-stay within the chip's own limit less this share. The macro's static drop in run 15 is
-given below. It was taken at the typical corner with the workload's power (26.3 mW), and
-with ideal supplies on every TopMetal1 pin shape in place of the chip's straps, so it is an
+stay within the chip's own limit less this share. The macro's static drop in run 24 is
+given below, from sign-off's ``ir`` check with the workload's power (33.0 mW) and with
+ideal supplies on every TopMetal1 pin shape in place of the chip's straps, so it is an
 estimate.
 
 ======  ==============  ======================  ======================  =========================
-Rail    Share (mV)      Drop of run 15 (mV)     Used of the share       Left of the share
+Rail    Share (mV)      Drop of run 24 (mV)     Used of the share       Left of the share
 ======  ==============  ======================  ======================  =========================
-VDD     21.6            0.47                    2.2%                    21.1 mV
-VSS     21.6            0.44                    2.0%                    21.2 mV
+VDD     21.6            1.55                    7.2%                    20.0 mV
+VSS     21.6            1.36                    6.3%                    20.2 mV
 ======  ==============  ======================  ======================  =========================
 
 The macro keeps its full share, so the chip must not count the unused part for its own

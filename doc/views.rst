@@ -5,7 +5,8 @@ The macro is handed to chip integration as its GDS together with a LEF abstract,
 models of the functional and the scan shift mode at three corners, the routed netlist, the
 extracted parasitics, the constraints of both modes and the pin order. ``make views``
 writes all of them from the routed database ``6_final.odb`` and the parasitics of the
-sign-off run into ``build/views/``. Every figure below comes from run 15's database (after
+sign-off run into ``build/views/``. The views of release 1.0 are those of run 24. Every
+figure below comes from run 15's database (after
 the repair ECO) and the parasitics that its sign-off run extracted, written and checked
 with the models by mode, unless it names run 12, the first pass to GDS, where the scripts
 were first tried.
@@ -195,8 +196,9 @@ every corner, and every other arc agrees within 0.01%. The model is slower than 
 macro (2.406 ns against 2.175 ns at the slow corner). In run 15's netlist the register
 ``u_ahb.hrdata[6]`` drives the port buffer of ``hrdata[6]`` and, with no buffer, the port
 ``scan_out[7]``, so the arc depends on another port's load, which a Liberty arc cannot
-hold. The next pass gives every scan port a buffer of its own, and the check on its
-database will show whether that removes the error.
+hold. Since run 20 every scan port has a buffer of its own. On run 24's database, whose
+views are those of release 1.0, every arc of both modes at all three corners is within
+3%, with a worst error of 0.01%.
 
 Until this revision each side kept the last of the ends that one input reached, so an
 input with a recovery check and a gating check carried whichever came last. The removal arc

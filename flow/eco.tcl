@@ -11,6 +11,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
 remove_fillers
+
+# Placement estimates first, so that nets which the repair creates or
+# changes are timed with wire. The extracted parasitics then replace the
+# estimates of every routed net. Without the estimates, run 26 timed such
+# nets with no wire at all (EST-0027) and left setup misses behind.
+estimate_parasitics -placement
 read_spef -corner slow $::env(RESULTS_DIR)/6_eco_in_slow.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in_fast.spef
 
@@ -71,16 +77,26 @@ repair_design -verbose -max_wire_length 1471
 # on 176 fF with 2.3 ns of slew, and SRAM outputs on 70 fF. Each such signal
 # net gets buf_8 drivers beside its driving pin, one for every eight of its
 # loads, split by place.
+#
+# The pins are read from the listing of the worst pins, not from the
+# violator report, because the violator report leaves out capacitance misses
+# of under 1 fF: run 24 signed off with an SRAM output 0.98 fF over its
+# 64 fF that no round had listed. A pin within 2% of its limit is taken as
+# well, as a margin for the nets that the last round routes again.
 proc electrical_violators {file} {
-    report_check_types -max_slew -max_capacitance -violators > $file
+    report_check_types -max_slew -max_capacitance -max_count 5000 -digits 6 > $file
     set stream [open $file]
     set names {}
     foreach line [split [read $stream] "\n"] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        if {[regexp {^\s*(\S+)\s+(\S+)\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name limit slack]
+                && $slack < 0.02 * $limit} {
             lappend names $name
         }
     }
     close $stream
+    if {[llength $names] == 0} {
+        utl::report "ECO: no pin within 2% of its slew or capacitance limit"
+    }
     set nets {}
     foreach name [lsort -unique $names] {
         set pins [get_pins -quiet $name]

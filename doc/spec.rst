@@ -494,7 +494,10 @@ estimates miss the detours of long nets around the SRAM rows, so the routed data
 repair ECO (``make eco``) in five rounds, each on the result of the one before. A round
 extracts the layout as the sign-off command does, balances the clock tree (first round
 only), repairs slew, capacitance, setup and hold with repeaters every 1471 um at most,
-gives each net still over its slew or capacitance limit buf_8 drivers beside its driving
-pin, and routes again only the nets that changed. After the last round, nets that share
+gives each net within 2% of its slew or capacitance limit buf_8 drivers beside its driving
+pin, and routes again only the nets that changed. Nets that the repair creates or changes
+are timed with placement estimates, and every other net with the extracted parasitics. The
+nets near their limits are read from the timer's listing of the worst pins, because its
+violator report leaves out capacitance misses of less than 1 fF. After the last round, nets that share
 their names with buffers are renamed, so that the timer reads their parasitics. Sign-off
 reads the database and GDS of the ECO.

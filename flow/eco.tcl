@@ -107,8 +107,31 @@ proc electrical_violators {file} {
     return [lsort -unique $nets]
 }
 
+# The repair times a net that it changes with placement estimates, which
+# miss a route around an SRAM. In run 27 a nor4_2 drove 168 fF of such a
+# route with 2.3 ns of slew, and each round resized it, read the path as
+# met, and found it 0.9 ns short again once routed. The extracted
+# parasitics show these nets, so each net on a path within the setup margin
+# whose driver slew exceeds 1 ns gets buf_8 drivers as well.
+proc slow_path_nets {margin} {
+    set nets {}
+    foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > 1.0} {
+                lappend nets [get_full_name [get_nets -of_objects $pin]]
+            }
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+set electrical_nets [electrical_violators $::env(REPORTS_DIR)/eco_electrical_$::env(ARU_ECO_ROUND).rpt]
+set slow_nets [slow_path_nets $::env(SETUP_SLACK_MARGIN)]
+utl::report "ECO: [llength $electrical_nets] nets near a slew or capacitance limit, [llength $slow_nets] slow nets on paths within the setup margin"
+
 set split_count 0
-foreach net_name [electrical_violators $::env(REPORTS_DIR)/eco_electrical_$::env(ARU_ECO_ROUND).rpt] {
+foreach net_name [lsort -unique [concat $electrical_nets $slow_nets]] {
     set net [get_nets $net_name]
     set driver ""
     set loads {}
@@ -137,7 +160,7 @@ foreach net_name [electrical_violators $::env(REPORTS_DIR)/eco_electrical_$::env
         incr split_count
     }
 }
-utl::report "ECO: $split_count buf_8 drivers on nets over their slew or capacitance limit"
+utl::report "ECO: $split_count buf_8 drivers on those nets"
 
 repair_timing_helper -setup
 repair_timing_helper -hold

@@ -489,15 +489,17 @@ Routing and repair
 
 Signals are routed on Metal2 to Metal5. Global routing keeps most of Metal2 and all of
 Metal4 for the vertical routes, which cross an SRAM row only in its gaps, and antennas are
-repaired on the global routes with a 30% margin on the ratio. The placement and global-route
-estimates miss the detours of long nets around the SRAM rows, so the routed database gets a
-repair ECO (``make eco``) in five rounds, each on the result of the one before. A round
-extracts the layout as the sign-off command does, balances the clock tree (first round
-only), repairs slew, capacitance, setup and hold with repeaters every 1471 um at most,
-gives each net within 2% of its slew or capacitance limit buf_8 drivers beside its driving
-pin, and routes again only the nets that changed. Nets that the repair creates or changes
-are timed with placement estimates, and every other net with the extracted parasitics. The
-nets near their limits are read from the timer's listing of the worst pins, because its
-violator report leaves out capacitance misses of less than 1 fF. After the last round, nets that share
-their names with buffers are renamed, so that the timer reads their parasitics. Sign-off
-reads the database and GDS of the ECO.
+repaired on the global routes with a 30% margin on the ratio. The placement and
+global-route estimates miss the detours of long nets around the SRAM rows, so the routed database
+gets a repair ECO (``make eco``) in five rounds, each on the result of the one before. A
+round extracts the layout as the sign-off command does, balances the clock tree (first
+round only), repairs slew, capacitance, setup and hold with repeaters every 1471 um at
+most, gives buf_8 drivers beside the driving pin to each net within 2% of its slew or
+capacitance limit and to each net with a driver slew over 1 ns on a path within the setup
+margin, and routes again only the nets that changed. Nets that the repair creates or
+changes are timed with placement estimates, and every other net with the extracted
+parasitics. The nets near their limits are read from the timer's listing of the worst pins,
+because its violator report leaves out capacitance misses of less than 1 fF. The slow nets
+get drivers because their estimates miss routes around an SRAM, which a resized driver
+keeps. After the last round, nets that share their names with buffers are renamed, so that
+the timer reads their parasitics. Sign-off reads the database and GDS of the ECO.

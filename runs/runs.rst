@@ -35,6 +35,8 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 24     release run, clean make signoff        sign-off        -0.041      -0.041       met         0          0      1.38 cells
 25     clock wire estimate refitted           sign-off        met         0            met         0          n/a    1.38 cells
 26     extra ECO rounds on run 24             sign-off        -0.035      -0.035       met         0          n/a    n/a
+27     clean make signoff of d739d34          sign-off        -0.947      -0.960       +0.074      0          0      1.38 cells
+28     slow-net drivers in the ECO, on 27     sign-off        +0.203      0            +0.071      0          n/a    1.38 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -45,7 +47,9 @@ used the RTL and floorplan from before runs 05 and 09. Timing from run 13 on is 
 run's, on extracted parasitics, except run 23, whose figures are the ECO's own extraction
 at the start of its first round. Run 24 is the release run of version 1.0, and its DRC is
 the kit's deck. Runs 25 and 26 ran sign-off's timing checks (and, for run 25, every other
-check but the DRC deck and the RTL-level ones).
+check but the DRC deck and the RTL-level ones). Run 27 is a clean ``make signoff`` with the kit's deck. Run 28 ran
+the ECO of commit 3a45e43 on run 27's routed database and every sign-off check but the DRC
+deck, coverage and mutants.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

@@ -18,28 +18,31 @@ run 24's placement with the cells coloured by unit.
 
 ## Status
 
-Release 1.0 is commit 44bf8fd, tagged `v1.0`, and `doc/release.rst` lists what it hands
-over. Run 24 built it with `make signoff` from a clean checkout. The design is **not signed
-off**: run 24's sign-off run ended in SIGNOFF FAIL on `record` alone, whose file still held
-run 20's figures and was renewed from run 24 with `--record`, with `slack` and `electrical`
-open on their pending rows. Two items miss, and both stand in `signoff/pending`. Setup
-misses by 0.041 ns on one endpoint at the slow corner, a path of the fit from the square
-root into the divider, and one output of the HT SRAM drives 64.98 fF against its limit of 64
-fF. Hold, recovery, the gating checks, the shift mode, the typical and fast corners, slew
-and fanout are met. Every own check passes, among them `check-clock` with 2.510 ns of
-insertion and 0.395 ns of skew at the slow corner, and the model checks of both modes at
-three corners. The kit's DRC deck found no marker (135 minutes), and LVS, antennas, IR drop,
-equivalence and the gate-level bench runs passed.
+The design is **not signed off**. Release 1.0 is commit 44bf8fd, tagged `v1.0`, and
+`doc/release.rst` lists what it hands over; its release run (run 24) missed setup by
+0.041 ns on one endpoint and had one SRAM output 0.98 fF over its capacitance limit.
 
-After the release, the clock tree's wire estimate was fitted to run 24's routed tree
-(commit 67ac40c). Rebuilt from run 24's placement with it (run 25), the tree has 2.184 ns
-of insertion and 0.298 ns of skew at the slow corner, and sign-off's timing checks find
-no setup, hold, slew or capacitance miss. Run 25 is not a clean build, so its figures do
-not replace run 24's below. A clean `make signoff` of the current commit is the next run.
-The registration bound applies to the built size, `MAX_STARS` = 32, and every `STARS`
-value from 3 to 32 meets it, with a worst case of 37,293 cycles against 40,000 at 32
-(specification, registration schedule). There is one hardened level, `aru`, so no flat
-timing across a hierarchy is needed.
+Run 27 is the latest clean `make signoff`, of commit d739d34, with the clock wire estimate
+fitted to run 24's routed tree and an ECO that reads every pin within 2% of its slew or
+capacitance limit. It ended in SIGNOFF FAIL on `slack` and `record`. Electrical limits,
+hold at every corner, the shift mode and every other check passed, the kit's DRC deck found
+no marker (122 minutes), and the capacitance miss of run 24 was gone. Setup missed by
+0.947 ns on two endpoints of the centroid unit, because two of their nets route around the
+SP macro and the ECO timed them with placement estimates once it had resized their drivers. The
+miss stands in `signoff/pending`, and `record` failed because `runs/signoff.csv` held run
+24's figures.
+
+Commit 3a45e43 gives such nets buf_8 drivers in the ECO. Its five ECO rounds on run 27's
+routed database (run 28) met setup at +0.203 ns and hold at +0.071 ns, and every sign-off
+check that was run on it passed (all but `drc`, `coverage` and `mutants`), so
+`runs/signoff.csv` now holds run 28's figures. Run 28 is not a clean build. A clean
+`make signoff` of the current commit is the next run, and the pending row is removed before
+it. Every own check passed in run 27, among them `check-clock` with 2.379 ns of insertion
+and 0.382 ns of skew at the slow corner, and the model checks of both modes at three
+corners. The registration bound applies to the built size, `MAX_STARS` = 32,
+and every `STARS` value from 3 to 32 meets it, with a worst case of 37,293 cycles against
+40,000 at 32 (specification, registration schedule). There is one hardened level, `aru`, so
+no flat timing across a hierarchy is needed.
 
 ## RTL freeze
 
@@ -59,29 +62,30 @@ changes need a reason from a report, a review or a failing test.
 ## Targets and measured results
 
 The targets of the specification are listed below with the measured figure and the run
-that gave it. Runs are recorded in `runs/`. Every figure marked run 24 comes from the
-release run, `make signoff` from a clean checkout of commit 44bf8fd (tag `v1.0`).
+that gave it. Runs are recorded in `runs/`. Run 27 is `make signoff` from a clean checkout
+of commit d739d34. Run 28 is the ECO of commit 3a45e43 on run 27's routed database, with
+every sign-off check but `drc`, `coverage` and `mutants`, and is not a clean build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | setup WNS -0.041 ns on 1 of 23,673 endpoints; recovery and gating checks met | run 24 |
-| Hold | 50 ps uncertainty, also at the fast corner | met at every corner (+0.075 ns) | run 24 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 24 |
-| Scan shift | 25 MHz on both clocks | setup and hold met | run 24 |
-| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 24 |
+| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | setup WNS -0.947 ns on 2 of 23,673 endpoints (run 27); met at +0.203 ns, with recovery and gating checks (run 28) | runs 27, 28 |
+| Hold | 50 ps uncertainty, also at the fast corner | met at every corner (+0.074 ns in run 27, +0.071 ns in run 28) | runs 27, 28 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | runs 27, 28 |
+| Scan shift | 25 MHz on both clocks | setup and hold met | runs 27, 28 |
+| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 27 |
 | Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,906 in the workload; worst case 37,293 at `STARS` = 32 and 22,945 at `STARS` = 24, every `STARS` value within 40,000 | bench `workload`, model run `python3 -m model.aru` |
-| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 24 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 24 |
+| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 27 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 27 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, 52.9% at the floorplan | run 18 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.510 ns and 0.395 ns; typical 1.701 ns and 0.318 ns; fast 1.221 ns and 0.260 ns | run 24 |
-| Electrical | slew, capacitance and fanout within limits, port buffers | one capacitance pin at the slow corner (HT SRAM output, 64.98 fF against 64 fF); typical and fast clean; every port buffered | run 24 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 24 |
-| Static IR drop | under 2% per rail | 0.13% on VDD, 0.11% on VSS | run 24 |
-| Power | no target; workload activity at the signed-off period | 33.0 mW | run 24 |
-| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (135 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 24 |
-| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 24 |
-| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.01% | run 24 |
-| Abutted pair | west-east hop closes from the models | setup 3.930 ns (slow), hold 0.601 ns (fast) | run 24 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.379 ns and 0.382 ns; typical 1.639 ns and 0.285 ns; fast 1.185 ns and 0.214 ns | run 27 |
+| Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 60.1 fF against 64 fF (run 28) | runs 27, 28 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 27 |
+| Static IR drop | under 2% per rail | 0.13% on VDD, 0.11% on VSS | run 27 |
+| Power | no target; workload activity at the signed-off period | 32.9 mW | run 27 |
+| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (122 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 27 |
+| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 27 |
+| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.01% | run 27 |
+| Abutted pair | west-east hop closes from the models | setup 4.846 ns (slow), hold 0.291 ns (fast) | run 27 |
 
 ## Density
 

@@ -28,16 +28,14 @@ capacitance limit. It ended in SIGNOFF FAIL on `slack` and `record`. Electrical 
 hold at every corner, the shift mode and every other check passed, the kit's DRC deck found
 no marker (122 minutes), and the capacitance miss of run 24 was gone. Setup missed by
 0.947 ns on two endpoints of the centroid unit, because two of their nets route around the
-SP macro and the ECO timed them with placement estimates once it had resized their drivers. The
-miss stands in `signoff/pending`, and `record` failed because `runs/signoff.csv` held run
-24's figures.
+SP macro and the ECO timed them with placement estimates once it had resized their drivers.
+`record` failed because `runs/signoff.csv` held run 24's figures.
 
 Commit 3a45e43 gives such nets buf_8 drivers in the ECO. Its five ECO rounds on run 27's
 routed database (run 28) met setup at +0.203 ns and hold at +0.071 ns, and every sign-off
 check that was run on it passed (all but `drc`, `coverage` and `mutants`), so
 `runs/signoff.csv` now holds run 28's figures. Run 28 is not a clean build. A clean
-`make signoff` of the current commit is the next run, and the pending row is removed before
-it. Every own check passed in run 27, among them `check-clock` with 2.379 ns of insertion
+`make signoff` of the current commit is the next run, so `signoff/pending` is empty for it. Every own check passed in run 27, among them `check-clock` with 2.379 ns of insertion
 and 0.382 ns of skew at the slow corner, and the model checks of both modes at three
 corners. The registration bound applies to the built size, `MAX_STARS` = 32,
 and every `STARS` value from 3 to 32 meets it, with a worst case of 37,293 cycles against

@@ -194,7 +194,13 @@ proc build_fanout_tree {net leaf_cell upper_cell size row_cuts} {
 
 # Reset nets are found by their loads, since each release stage reaches its
 # unit through the test-mode bypass after it
-set tree_nets [lsort -unique $enables]
+# Sorted by name: a sort of the net handles follows their addresses, which
+# change from run to run, and the order of the trees sets the order of the
+# new instances and with it the placement
+set tree_nets {}
+foreach name [lsort -unique [lmap net $enables {$net getName}]] {
+    lappend tree_nets [$block findNet $name]
+}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} {
         continue

@@ -10,7 +10,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
-remove_fillers
 
 # Placement estimates first, so that nets which the repair creates or
 # changes are timed with wire. The extracted parasitics then replace the
@@ -23,6 +22,46 @@ read_spef -corner fast $::env(RESULTS_DIR)/6_eco_in_fast.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
+
+# ----------------------------------------------------------------------------
+# A round repairs only a database that fails
+# ----------------------------------------------------------------------------
+
+# A round that repairs a database which already meets its limits can lose
+# what it had: in run 30, round 3 began at +0.110 ns of setup and +0.060 ns
+# of hold, gave one slow net a buf_8 driver and resized cells for the setup
+# margin, and round 4 began at -0.141 ns once the changed nets were routed.
+# So a round that begins with setup and hold above these margins and with no
+# pin over its slew or capacitance limit writes the database unchanged. The
+# margins cover the difference to the sign-off run's timing, 1 ps of setup
+# and 8 ps of hold in run 29, where the ECO's extraction read +0.204 ns and
+# +0.081 ns and sign-off +0.204 ns and +0.073 ns.
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+report_check_types -max_slew -max_capacitance -max_count 5000 -digits 6 \
+    > $::env(REPORTS_DIR)/eco_limits_$::env(ARU_ECO_ROUND).rpt
+set over_limit 0
+set stream [open $::env(REPORTS_DIR)/eco_limits_$::env(ARU_ECO_ROUND).rpt]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {\((VIOLATED|MET)\)} $line]} {
+        if {![regexp {^\s*\S+\s+\S+\s+\S+\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> slack]} {
+            utl::error FLW 32 "Cannot read the limit line '$line'."
+        }
+        if {$slack < 0} {
+            incr over_limit
+        }
+    }
+}
+close $stream
+if {$setup_slack >= 0.05 && $hold_slack >= 0.03 && $over_limit == 0} {
+    utl::report [format "ECO: setup %.3f ns, hold %.3f ns and no pin over a limit, so the round leaves the database unchanged" \
+        $setup_slack $hold_slack]
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+utl::report [format "ECO: setup %.3f ns, hold %.3f ns, %d pins over a limit" $setup_slack $hold_slack $over_limit]
+remove_fillers
 
 # ----------------------------------------------------------------------------
 # Repair

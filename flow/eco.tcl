@@ -10,6 +10,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set_propagated_clock [all_clocks]
+remove_fillers
 
 # Placement estimates first, so that nets which the repair creates or
 # changes are timed with wire. The extracted parasitics then replace the
@@ -56,12 +57,11 @@ close $stream
 if {$setup_slack >= 0.05 && $hold_slack >= 0.03 && $over_limit == 0} {
     utl::report [format "ECO: setup %.3f ns, hold %.3f ns and no pin over a limit, so the round leaves the database unchanged" \
         $setup_slack $hold_slack]
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    file copy -force $::env(RESULTS_DIR)/6_eco_in.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
     exit
 }
 utl::report [format "ECO: setup %.3f ns, hold %.3f ns, %d pins over a limit" $setup_slack $hold_slack $over_limit]
-remove_fillers
 
 # ----------------------------------------------------------------------------
 # Repair

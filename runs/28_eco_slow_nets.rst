@@ -6,8 +6,8 @@ This run applied the five ECO rounds of commit 3a45e43 to a copy of run 27's rou
 database (``6_final.odb`` of the base variant), with the commands of the Makefile's ECO
 recipe at eight threads, and then ran ``signoff run signoff/aru.toml --record`` with every
 check but ``drc``, ``coverage`` and ``mutants``. The two RTL-level checks are unchanged
-from run 27, whose RTL is the same. The kit's DRC deck was not run on this layout, and
-the own checks were not run on it.
+from run 27, whose RTL is the same. The kit's DRC deck and the own checks were run on
+this layout afterwards (section "DRC and own checks").
 
 ECO rounds
 ----------
@@ -49,7 +49,29 @@ the worst static IR drop 0.13%. Hold at the fast corner is +0.071 ns,
 and mode ``shift`` holds +0.071 ns there as well. The largest SRAM output load is 60.1 fF
 against 64 fF (``u_centroid.u_uv.u_macro/A_DOUT[16]``).
 
-This is not a sign-off: the database was not built by one clean ``make signoff``, and DRC
-was not run on it. The next clean build of commit 3a45e43 or later is expected to give the
-same database, since runs repeat at a fixed thread count, and is the run that can sign
-the macro off.
+This is not a sign-off: the database was not built by one clean ``make signoff``. The
+next clean build was expected to give the same database at the pinned thread counts. Run
+29 showed that it does not, since the placement stage's order of fanout trees followed
+the addresses of the net handles (run 29's record).
+
+DRC and own checks
+------------------
+
+Afterwards, ``signoff run signoff/aru.toml --only drc -j 4`` ran the kit's deck on this
+layout: it passed, 3 of 3 items, in 6,574 s, with density not checked and the SRAMs as
+the kit's black boxes. The own checks of ``make signoff`` then ran on this layout against
+the sign-off run above (``SIGNOFF_RUN`` and ``VIEWS_SPEF_DIR`` set to its folder), and
+every one passed, each check's bad input included:
+
+::
+
+    check-clock PASS: core_clk   slow  9846 sinks (9 SRAM)  insertion 2.320 ns (limit 2.7)  skew 0.379 ns (limit 0.6)
+    check-clock PASS: core_clk   typ   9846 sinks (9 SRAM)  insertion 1.586 ns (limit 2.7)  skew 0.281 ns (limit 0.6)
+    check-clock PASS: core_clk   fast  9846 sinks (9 SRAM)  insertion 1.141 ns (limit 2.7)  skew 0.209 ns (limit 0.6)
+    check-em PASS: worst 0.226 of the limit on Metal1 (pins), 965404 segments and vias on 2 supply nets
+    check-pair PASS slow: setup slack 4.592 ns, u_west/chain_out_valid to u_east/chain_in_valid, 74 hop pins
+    check-pair PASS fast: hold slack 0.398 ns, u_west/chain_out_time[23] to u_east/chain_in_time[23], 74 hop pins
+
+``check-views`` matched every arc of both modes at three corners within 0.01%, and
+``check-scan``, ``check-xprop``, ``check-reset`` and the floorplan check on the placed and
+routed databases passed.

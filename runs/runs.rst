@@ -36,7 +36,10 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 25     clock wire estimate refitted           sign-off        met         0            met         0          n/a    1.38 cells
 26     extra ECO rounds on run 24             sign-off        -0.035      -0.035       met         0          n/a    n/a
 27     clean make signoff of d739d34          sign-off        -0.947      -0.960       +0.074      0          0      1.38 cells
-28     slow-net drivers in the ECO, on 27     sign-off        +0.203      0            +0.071      0          n/a    1.38 cells
+28     slow-net drivers in the ECO, on 27     sign-off        +0.203      0            +0.071      0          0      1.38 cells
+29     clean make signoff of 7d1b484          sign-off        +0.204      0            +0.073      0          0      1.38 cells
+30     placement order by name (trial)        ECO round 4     -0.141      n/a          +0.081      0          n/a    n/a
+31     ECO round gate, on run 30              sign-off        +0.111      0            +0.072      0          n/a    1.38 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -49,7 +52,10 @@ at the start of its first round. Run 24 is the release run of version 1.0, and i
 the kit's deck. Runs 25 and 26 ran sign-off's timing checks (and, for run 25, every other
 check but the DRC deck and the RTL-level ones). Run 27 is a clean ``make signoff`` with the kit's deck. Run 28 ran
 the ECO of commit 3a45e43 on run 27's routed database and every sign-off check but the DRC
-deck, coverage and mutants.
+deck, coverage and mutants; the kit's deck ran on its layout afterwards. Run 29 is a clean
+``make signoff`` with the kit's deck. Run 30's figures are the ECO's own extraction at the
+start of round 4, where it was stopped. Run 31 ran the ECO of commit 164f933 on run 30's
+routed database and every sign-off check but the DRC deck, coverage and mutants.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

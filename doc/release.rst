@@ -75,5 +75,13 @@ Commit 67ac40c fits the clock tree's wire estimate to run 24's routed tree (0.25
 0.26 fF a micron in place of 0.75 ohm). Run 25 rebuilt the tree from run 24's placement with
 it and met setup, hold, slew and capacitance in sign-off's timing checks, with 2.184 ns
 insertion and 0.298 ns skew at the slow corner. That run reused run 24's placement and
-routed at four threads, so it is not a release run, and no clean ``make signoff`` of the
-changed flow has been made yet.
+routed at four threads, so it is not a release run.
+
+Later commits change the ECO and the placement hook. Commit 0a4627c reads the 5,000 worst
+slew and capacitance pins instead of the violator report, and commit 3a45e43 gives slow
+nets on paths within the setup margin buf_8 drivers. Run 29, a clean ``make signoff`` of
+commit 7d1b484, passed every check of the sign-off command but ``record`` and every own
+check (``runs/29_clean_build_signoff.rst``). Commit 7de1edf builds the fanout trees of the
+placement hook in the order of their net names, so that clean builds repeat, and commits
+164f933 and 8f6f1c4 leave a database that meets its limits unchanged in an ECO round. No
+release has been made from these commits.

@@ -432,13 +432,13 @@ the platform's wire estimate. Each buffer stage takes 0.2 to 0.3 ns at this corn
 sinks of run 15 the latest arrival moved 0.23 to 0.30 ns from the placement estimate to
 the extraction, and the budget keeps that much for routing.
 
-==================================  ==========  ==========  ==========  ==========
-Stage                               Budget      Trial (ns)  Run 20 (ns) Run 25 (ns)
-==================================  ==========  ==========  ==========  ==========
-Latest sink, placement estimate     2.40        2.49        2.43        1.98
-Routing and ECO                     0.30                    +0.35       +0.21
-Latest sink, extracted              2.70                    2.78        2.18
-==================================  ==========  ==========  ==========  ==========
+==================================  ===========  ===========  ===========  ===========
+Stage                               Budget       Trial (ns)   Run 20 (ns)  Run 25 (ns)
+==================================  ===========  ===========  ===========  ===========
+Latest sink, placement estimate     2.40         2.49         2.43         1.98
+Routing and ECO                     0.30                      +0.35        +0.21
+Latest sink, extracted              2.70                      2.78         2.18
+==================================  ===========  ===========  ===========  ===========
 
 Run 20 missed the limit by 0.08 ns at the slow corner. Its latest sink sat next to the pin,
 behind eight delay buffers (1.0 ns) that the balancing at the clock tree and in each of
@@ -501,5 +501,8 @@ changes are timed with placement estimates, and every other net with the extract
 parasitics. The nets near their limits are read from the timer's listing of the worst pins,
 because its violator report leaves out capacitance misses of less than 1 fF. The slow nets
 get drivers because their estimates miss routes around an SRAM, which a resized driver
-keeps. After the last round, nets that share their names with buffers are renamed, so that
+keeps. A round that begins with setup of at least 0.05 ns, hold of at least 0.03 ns and no
+pin over a slew or capacitance limit leaves its database unchanged, because a repair toward
+the setup margin can lose a met database once the changed nets are routed again (run 30).
+After the last round, nets that share their names with buffers are renamed, so that
 the timer reads their parasitics. Sign-off reads the database and GDS of the ECO.

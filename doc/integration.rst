@@ -19,9 +19,9 @@ Figures in these notes come from run 15 (the full pass of the frozen RTL, its re
 its sign-off run) unless they name another run. Run 20 (the pass with the reset release
 stages, the fourth clock tree, ``core_clk`` and the pixel pins at the notch's inner corner,
 and a port buffer on every scan port) replaces run 15 where a figure names it, and its
-views were written by ``make views`` from its database and sign-off parasitics. Run 24,
-the release run of version 1.0, replaces both where a figure names it, and its views are
-the ones handed over. A figure that rests on the Liberty models or
+views were written by ``make views`` from its database and sign-off parasitics. Run 32,
+the signed-off build of release 1.1, replaces them where a figure names it, and its views
+are the ones handed over. Run 24 was the release run of version 1.0. A figure that rests on the Liberty models or
 the LEF abstract instead of the routed layout, or on power drawn at the typical corner
 only, is marked as an estimate.
 
@@ -36,7 +36,7 @@ Clocks, functional mode            ``core_clk`` 120 MHz (8.333 ns), ``fabric_clk
 Clocks, scan shift mode            both 25 MHz (40 ns)
 Supply                             one domain, ``VDD`` and ``VSS`` on TopMetal1
 Signal pins                        283, on Metal3 (west, east, notch) and Metal4 (north)
-Power, workload                    33.0 mW (run 24, sign-off's power check)
+Power, workload                    32.96 mW (run 32, sign-off's power check)
 =================================  ==============================================================
 
 Placement on the chip
@@ -68,7 +68,7 @@ its west side is the east edge of the neighbouring instance, so their receivers 
 from the south only. The westmost notch is open to the west as well.
 
 The receiver drives the pixel pins on the notch's inner east-facing edge (x = 767.52 um), on
-Metal3 at a pitch of 2.88 um, and ``core_clk`` arrives on the same edge. In run 20
+Metal3 at a pitch of 2.88 um, and ``core_clk`` arrives on the same edge. Since run 20
 ``core_clk`` sits at the north end of that edge, at y = 632.60 um, 10 um below the inner
 corner, where the macro's clock trunk starts, and the pixel pins follow it southward from
 ``pix_valid`` at 629.72 um to ``pix_data[23]`` at 554.84 um. The receiver's clock and pixel
@@ -134,15 +134,15 @@ The chain is registered right behind the west pins and right before the east pin
 instances share ``core_clk``. The hop between two abutted instances is timed from the
 functional models alone in ``make check-pair`` (section 8.6), with the specification's
 uncertainties and 5% OCV between the two instances' trees. The worst slacks over the 74 hop
-pins are given below (estimate from the models), for run 24 and run 20.
+pins are given below (estimate from the models), for run 32 and run 24.
 
-=======  =================  =================  =================  =================
-Corner   Setup, run 24 (ns) Hold, run 24 (ns)  Setup, run 20 (ns) Hold, run 20 (ns)
-=======  =================  =================  =================  =================
-slow     3.930              1.554              3.990              2.058
-typ      5.567              0.935              5.643              1.265
-fast     6.467              0.601              6.554              0.836
-=======  =================  =================  =================  =================
+=======  ===================  ===================  ===================  ===================
+Corner   Setup, run 32 (ns)   Hold, run 32 (ns)    Setup, run 24 (ns)   Hold, run 24 (ns)
+=======  ===================  ===================  ===================  ===================
+slow     4.692                0.987                3.930                1.554
+typ      6.032                0.534                5.567                0.935
+fast     6.774                0.293                6.467                0.601
+=======  ===================  ===================  ===================  ===================
 
 Clocks and resets
 =================
@@ -168,21 +168,21 @@ Insertion delay and skew
 The chain hop times as in section 3.3 only while each instance's own tree stays inside its
 model and the chip brings ``core_clk`` to neighbouring instances with little skew. The
 specification limits the macro's insertion delay to 2.7 ns and its skew to 0.6 ns over all
-``core_clk`` sinks at every corner. The measured trees of run 24 and run 20 (late arrivals
+``core_clk`` sinks at every corner. The measured trees of run 32 and run 24 (late arrivals
 with the 5% derate, SRAM clock pins included, from ``check-clock``) are given below, in ns.
-Run 24 meets both limits at every corner, with 0.19 ns of insertion to spare at the slow
-corner, where run 20 missed by 0.082 ns.
+Both meet the limits at every corner, and run 32 has 0.47 ns of insertion to spare at the
+slow corner.
 
 =======  =====================  =================  =====================  =================
-Corner   Insertion, run 24      Skew, run 24       Insertion, run 20      Skew, run 20
+Corner   Insertion, run 32      Skew, run 32       Insertion, run 24      Skew, run 24
 =======  =====================  =================  =====================  =================
-slow     2.510                  0.395              2.782                  0.405
-typ      1.701                  0.318              1.841                  0.255
-fast     1.221                  0.260              1.306                  0.184
+slow     2.228                  0.311              2.510                  0.395
+typ      1.490                  0.222              1.701                  0.318
+fast     1.069                  0.177              1.221                  0.260
 =======  =====================  =================  =====================  =================
 
 A skew between the clock pins of two neighbouring instances adds to the hop one for one.
-It must stay under the fast corner's hold slack of the hop, 0.601 ns in run 24 (estimate),
+It must stay under the fast corner's hold slack of the hop, 0.293 ns in run 32 (estimate),
 with the clock of the east instance late. The chip's clock tree should take each
 instance's clock pin as a sink with the insertion of the models.
 
@@ -198,15 +198,16 @@ description, section Configuration).
 ``fabric_rst_n`` is used directly by the AHB slave, so the chip must assert it
 asynchronously and release it synchronously to ``fabric_clk``. Its release is timed by
 recovery and removal checks, which the models carry as setup and hold arcs against
-``fabric_clk``. The arcs for a rising ``fabric_rst_n`` in the functional models are given
-below (run 15, estimate from the models).
+``fabric_clk``. The pin also reaches the enable of a register clock gate as data, and its
+arcs hold the larger of the two kinds of check. The arcs for a rising ``fabric_rst_n`` in
+the functional models are given below (run 32, estimate from the models).
 
 =======  ==============  ==============
-Corner   Recovery (ns)   Removal (ns)
+Corner   Setup (ns)      Hold (ns)
 =======  ==============  ==============
-slow     2.735           -0.296
-typ      1.596           -0.108
-fast     0.950           -0.005
+slow     1.980           0.098
+typ      1.130           0.084
+fast     0.706           0.074
 =======  ==============  ==============
 
 With ``test_mode`` high, ``core_rst_n`` bypasses the synchronizer and reaches every flop's
@@ -230,16 +231,16 @@ Static IR-drop budget
 In a hierarchy the IR-drop limit is shared out between the levels, since their drops add.
 The macro's share is 2% of the supply on each rail (21.6 mV at 1.08 V), taken from the
 TopMetal1 pins to the cells. The chip's grid, from its pads to the TopMetal1 pins, must
-stay within the chip's own limit less this share. The macro's static drop in run 24 is
-given below, from sign-off's ``ir`` check with the workload's power (33.0 mW) and with
+stay within the chip's own limit less this share. The macro's static drop in run 32 is
+given below, from sign-off's ``ir`` check with the workload's power (32.96 mW) and with
 ideal supplies on every TopMetal1 pin shape in place of the chip's straps, so it is an
 estimate.
 
 ======  ==============  ======================  ======================  =========================
-Rail    Share (mV)      Drop of run 24 (mV)     Used of the share       Left of the share
+Rail    Share (mV)      Drop of run 32 (mV)     Used of the share       Left of the share
 ======  ==============  ======================  ======================  =========================
-VDD     21.6            1.55                    7.2%                    20.0 mV
-VSS     21.6            1.36                    6.3%                    20.2 mV
+VDD     21.6            1.54                    7.1%                    20.1 mV
+VSS     21.6            1.27                    5.9%                    20.3 mV
 ======  ==============  ======================  ======================  =========================
 
 The macro keeps its full share, so the chip must not count the unused part for its own
@@ -253,19 +254,19 @@ Chains
 ------
 
 Every flop is scanned. Eight chains are stitched by location after global placement, each
-inside one clock domain, and none ends on the first stage of a synchronizer. In the next
-pass each of the 16 scan ports has its own port buffer at the pin. The chains of run 15 are
-listed below.
+inside one clock domain, and none ends on the first stage of a synchronizer. Each of the
+16 scan ports has its own port buffer at the pin. The chains of run 32 are listed below.
+Run 15 had 1,404 flops on each of chains 0 to 5 and 1,402 on chain 6.
 
 ========  ===================================  ============  ============
 Chain     Ports                                Clock         Length
 ========  ===================================  ============  ============
-0 to 5    ``scan_in[k]``, ``scan_out[k]``      core_clk      1,404 each
-6         ``scan_in[6]``, ``scan_out[6]``      core_clk      1,402
+0 to 5    ``scan_in[k]``, ``scan_out[k]``      core_clk      1,406 each
+6         ``scan_in[6]``, ``scan_out[6]``      core_clk      1,401
 7         ``scan_in[7]``, ``scan_out[7]``      fabric_clk    667
 ========  ===================================  ============  ============
 
-The 10,493 flops of run 15 shifted through all eight chains in the project's flush test.
+The 10,504 flops of run 32 shifted through all eight chains in the project's flush test.
 
 Modes and constraints
 ---------------------

@@ -1,5 +1,5 @@
 ==========================
-ARU macro, release 1.0
+ARU macro, release 1.1
 ==========================
 
 .. sectnum::
@@ -7,15 +7,11 @@ ARU macro, release 1.0
 Release
 =======
 
-Release 1.0 of the ARU macro is commit 44bf8fd, tagged ``v1.0``. Its views and figures come
-from run 24, which was ``make signoff`` from a clean checkout of that commit on 2026-12-22:
-the flow from synthesis to GDS with five rounds of the repair ECO, the sign-off run of both
-modes and every own check. ``runs/24_release_run.rst`` records it. The release is not
-signed off, and section 4 lists what stands open.
-
-The commits after the tag add the run records and the documents that quote them, renew
-``runs/signoff.csv`` and ``signoff/pending`` from run 24, and change one flow setting
-(section 5).
+Release 1.1 of the ARU macro is commit f403b09, tagged ``v1.1``. It is signed off. Its
+views and figures come from run 32, which was ``make signoff`` from a clean checkout of
+that commit on 2026-12-23: the flow from synthesis to GDS with five rounds of the repair
+ECO, the sign-off run of both modes and every own check. ``runs/32_signed_off_build.rst``
+records it. The commits after the tag add the run record and the documents that quote it.
 
 Handed over
 ===========
@@ -40,48 +36,59 @@ Pin order                   ``views/aru_pins.csv``                           ``m
 Results
 =======
 
-The sign-off run of run 24 passed lock, design, size, bench, coverage, structure,
-crossings, placement, parasitics, corners, antenna, grid, exceptions, constrained, clocks,
-sdc, routing, power, macros, ir, equiv, gatesim, lvs, mutants, rtl, drc and goals. The
-kit's DRC deck found no marker, with density not checked and the SRAMs as the kit's black
-boxes. ``record`` failed only because ``runs/signoff.csv`` held run 20's figures, and the
-file was renewed from run 24's database with ``--record``. Every own check passed:
-``check-clock`` (2.510 ns insertion and 0.395 ns skew at the slow corner), ``check-scan``,
-``check-xprop``, ``check-reset``, ``check-em``, the floorplan check, ``check-views`` (every
-arc of both modes within 0.01% at three corners), ``check-pair`` (setup 3.930 ns at the
-slow corner, hold 0.601 ns at the fast corner) and the checks that each of them fails on a
-bad input.
+The sign-off run of run 32 gave SIGNOFF PASS at level ``aru``, with every check passed:
+lock, design, size, bench, coverage, structure, antenna, crossings, placement, parasitics,
+electrical, slack, corners, grid, exceptions, constrained, clocks, sdc, power, routing,
+macros, equiv, ir, gatesim, lvs, mutants, rtl, drc, goals and record. The main figures are
+given below.
 
-Open items
-==========
+===================================  ===========================================================
+Figure                               Run 32
+===================================  ===========================================================
+Setup, slow corner, mode ``func``    +0.111 ns (``u_fit.compare_side[0]`` to ``u_fit.cosine_change[16]``)
+Hold, fast corner, both modes        +0.072 ns
+Recovery, slow corner                +4.701 ns
+Largest SRAM output load             58.49 fF against 64 fF (slow corner)
+Static IR drop                       0.128% on VDD, 0.106% on VSS
+Power, workload                      32.96 mW
+Standard cells after synthesis       60,177, of them 10,504 flip-flops
+DRC                                  no marker in the kit's deck (862 rules, 6,232 s)
+===================================  ===========================================================
 
-The two items below stand in ``signoff/pending`` with run 24's figures, so the release is
-not signed off.
+The kit's DRC deck did not check density, and the SRAMs are the kit's black boxes in DRC
+and LVS. The equivalence and register checks compare with ``scan_en`` and ``test_mode``
+low, and one of 33,462 compare points of ``rtl`` rests on 20,000 random cycles
+(``u_fit.round_constant[15]``) instead of a proof. The four mutants that survive are listed
+with their reasons in the specification, section Verification.
 
-==================  =========================================================================
-Item                Figure and cause
-==================  =========================================================================
-``aru:slack``       Setup -0.041 ns on 1 of 23,673 endpoints at the slow corner, a 7.8 ns
-                    path of the fit from the square root into the divider. Hold, recovery,
-                    the gating checks and mode ``shift`` are met.
-``aru:electrical``  One capacitance pin at the slow corner, the HT SRAM output ``A_DOUT[42]``
-                    at 64.98 fF against 64 fF, with one load 260 um away.
-==================  =========================================================================
+Every own check passed: ``check-clock`` (2.228 ns insertion and 0.311 ns skew at the slow
+corner, 1.069 ns and 0.177 ns at the fast corner), ``check-scan`` (10,504 flops through
+eight chains), ``check-xprop``, ``check-reset``, ``check-em`` (0.224 of the limit),
+the floorplan check on the placed and routed databases, ``check-views`` (every arc of both
+modes at three corners, worst error 0.00%), ``check-pair`` (setup 4.692 ns at the slow
+corner, hold 0.293 ns at the fast corner) and the checks that each of them fails on a bad
+input.
 
-Changes after the release commit
-================================
+Changes since release 1.0
+=========================
 
-Commit 67ac40c fits the clock tree's wire estimate to run 24's routed tree (0.25 ohm and
-0.26 fF a micron in place of 0.75 ohm). Run 25 rebuilt the tree from run 24's placement with
-it and met setup, hold, slew and capacitance in sign-off's timing checks, with 2.184 ns
-insertion and 0.298 ns skew at the slow corner. That run reused run 24's placement and
-routed at four threads, so it is not a release run.
+Release 1.0 (commit 44bf8fd, tag ``v1.0``, run 24) was not signed off. It missed setup by
+0.041 ns on one endpoint of the fit and had one SRAM output, ``A_DOUT[42]`` of HT, at
+64.98 fF against 64 fF. The RTL is unchanged since then. The changes are in the flow.
 
-Later commits change the ECO and the placement hook. Commit 0a4627c reads the 5,000 worst
-slew and capacitance pins instead of the violator report, and commit 3a45e43 gives slow
-nets on paths within the setup margin buf_8 drivers. Run 29, a clean ``make signoff`` of
-commit 7d1b484, passed every check of the sign-off command but ``record`` and every own
-check (``runs/29_clean_build_signoff.rst``). Commit 7de1edf builds the fanout trees of the
-placement hook in the order of their net names, so that clean builds repeat, and commits
-164f933 and 8f6f1c4 leave a database that meets its limits unchanged in an ECO round. No
-release has been made from these commits.
+==========  ===================================================================================
+Commit      Change
+==========  ===================================================================================
+67ac40c     The clock tree's wire estimate is fitted to run 24's routed tree (0.25 ohm and
+            0.26 fF a micron in place of 0.75 ohm), so the tree is balanced on realistic wires.
+0a4627c     The ECO reads the 5,000 worst slew and capacitance pins instead of the violator
+            report.
+3a45e43     The ECO gives slow nets on paths within the setup margin buf_8 drivers.
+7de1edf     The placement hook builds its fanout trees in the order of the net names, so that
+            a clean build repeats.
+164f933,    An ECO round that begins with setup of at least 0.05 ns, hold of at least 0.03 ns
+8f6f1c4     and no pin over a limit leaves the database unchanged.
+==========  ===================================================================================
+
+Runs 29 and 30 showed that without commit 7de1edf two clean builds of the same commit
+placed differently, and run 32 repeated run 31's database file for file.

@@ -5,8 +5,8 @@ The macro is handed to chip integration as its GDS together with a LEF abstract,
 models of the functional and the scan shift mode at three corners, the routed netlist, the
 extracted parasitics, the constraints of both modes and the pin order. ``make views``
 writes all of them from the routed database ``6_final.odb`` and the parasitics of the
-sign-off run into ``build/views/``. The views of release 1.0 are those of run 24. Every
-figure below comes from run 15's database (after
+sign-off run into ``build/views/``. The views of release 1.1 are those of run 32, and
+those of release 1.0 were run 24's. Every figure below comes from run 15's database (after
 the repair ECO) and the parasitics that its sign-off run extracted, written and checked
 with the models by mode, unless it names run 12, the first pass to GDS, where the scripts
 were first tried.
@@ -198,7 +198,8 @@ macro (2.406 ns against 2.175 ns at the slow corner). In run 15's netlist the re
 ``scan_out[7]``, so the arc depends on another port's load, which a Liberty arc cannot
 hold. Since run 20 every scan port has a buffer of its own. On run 24's database, whose
 views are those of release 1.0, every arc of both modes at all three corners is within
-3%, with a worst error of 0.01%.
+3%, with a worst error of 0.01%. On run 32's database, whose views are those of release
+1.1, the worst error is 0.00% at two decimals.
 
 Until this revision each side kept the last of the ends that one input reached, so an
 input with a recovery check and a gating check carried whichever came last. The removal arc
@@ -278,6 +279,6 @@ Not covered
 
 The flat timing of the pair is a single run by hand on run 12's database and not a target.
 The switch of ``scan_en`` between shift and capture is not timed, because no capture mode
-is signed off. The model check fails on ``hrdata[6]`` as described above, and the macro's
-own clock tree misses the specification's insertion and skew limits at the slow corner
-(3.209 ns and 0.758 ns in run 15).
+is signed off. In run 15 the model check failed on ``hrdata[6]`` as described above, and
+the macro's own clock tree missed the specification's insertion and skew limits at the
+slow corner (3.209 ns and 0.758 ns). Both pass in runs 24 and 32.

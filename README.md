@@ -9,37 +9,25 @@ configures the unit over an AHB-Lite slave.
 
 ![Routed ARU macro, clock nets](runs/layout_routed.png)
 
-The picture shows the clock nets of run 29, the latest clean build, over its clock buffers, gate
-copies and registers, without fill: the L-shaped outline with the notch for the sensor
+The picture shows the clock nets of run 32, the signed-off build, over its clock buffers,
+gate copies and registers, without fill: the L-shaped outline with the notch for the sensor
 receiver in the south-west corner, the CM0/RL0 and CM1/RL1 rows of the cluster band east
 of the notch, the SP/UV row above the chain corridor, and the HT and CC macros on the
 north edge. The clock enters at the notch's inner corner. `runs/layout_placed.png` shows
-run 29's placement with the cells coloured by unit.
+run 32's placement with the cells coloured by unit.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit 44bf8fd, tagged `v1.0`, and
-`doc/release.rst` lists what it hands over; its release run (run 24) missed setup by
-0.041 ns on one endpoint and had one SRAM output 0.98 fF over its capacitance limit.
+The design is **signed off**. Run 32, `make signoff` from a clean checkout of commit
+f403b09, gave SIGNOFF PASS at level `aru`, and every own check passed
+(`runs/32_signed_off_build.rst`). Release 1.1 is that commit, tagged `v1.1`, with run 32's
+views, and `doc/release.rst` lists what it hands over. Release 1.0 (commit 44bf8fd, tag
+`v1.0`, run 24) was not signed off.
 
-Run 29 is the latest clean `make signoff`, of commit 7d1b484, which holds the ECO of
-commit 3a45e43 (buf_8 drivers on slow nets). Every check of the sign-off command passed
-but `record`: setup +0.204 ns at the slow corner and hold +0.073 ns at the fast corner,
-slew, capacitance and fanout at every corner in both modes, the kit's DRC deck with no
-marker (127 minutes), LVS, equivalence, gate-level simulation, static IR drop of 0.13% and
-a workload power of 32.9 mW. Every own check passed as well. `record` failed because it
-compares the count of excepted endpoints exactly, and run 29 gave 8,390 where
-`runs/signoff.csv` held run 28's 8,392. Run 29's placement was not run 27's although
-every input of placement was the same: a hook sorted nets by their handles, whose text is
-an address. Commit 7de1edf sorts them by name, and two placements and clock trees of it
-from scratch were identical (run 30). In a trial of that commit an ECO round that began
-with every limit met lost 0.25 ns of setup (run 30), so commit 164f933 leaves such a
-database unchanged. Run 31 applied the ECO of commit 8f6f1c4 to run 30's routed database:
-its first two rounds repeated run 30's exactly, the last three left the database as it
-was, and every sign-off check that was run passed (all but `drc`, `coverage` and
-`mutants`), with setup +0.111 ns and hold +0.072 ns. `runs/signoff.csv` holds run 31's
-figures. Run 31 is not a clean build. A clean `make signoff` of the current commit is the
-next run, and it is expected to give run 31's database.
+Run 32 rebuilt the databases of runs 30 and 31 exactly: placement, clock tree, detailed
+routing and the final ECO database are the same files. The kit's DRC deck found no marker;
+density was not checked, and the SRAMs are the kit's black boxes in DRC and LVS (see
+Density below).
 
 The registration bound applies to the built size, `MAX_STARS` = 32,
 and every `STARS` value from 3 to 32 meets it, with a worst case of 37,293 cycles against
@@ -64,29 +52,29 @@ changes need a reason from a report, a review or a failing test.
 ## Targets and measured results
 
 The targets of the specification are listed below with the measured figure and the run
-that gave it. Runs are recorded in `runs/`. Run 29 is `make signoff` from a clean checkout
-of commit 7d1b484.
+that gave it. Runs are recorded in `runs/`. Run 32 is `make signoff` from a clean checkout
+of commit f403b09.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | met at +0.204 ns, with recovery (+4.689 ns) and the gating checks | run 29 |
-| Hold | 50 ps uncertainty, also at the fast corner | met at every corner, +0.073 ns at the fast corner | run 29 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 29 |
-| Scan shift | 25 MHz on both clocks | setup and hold met (+26.464 ns and +0.073 ns) | run 29 |
-| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 29 |
+| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | met at +0.111 ns, with recovery (+4.701 ns) and the gating checks | run 32 |
+| Hold | 50 ps uncertainty, also at the fast corner | met at every corner, +0.072 ns at the fast corner | run 32 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 32 |
+| Scan shift | 25 MHz on both clocks | setup and hold met (+26.470 ns and +0.072 ns) | run 32 |
+| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 32 |
 | Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,906 in the workload; worst case 37,293 at `STARS` = 32 and 22,945 at `STARS` = 24, every `STARS` value within 40,000 | bench `workload`, model run `python3 -m model.aru` |
-| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 29 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 29 |
+| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 32 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 32 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, 52.9% at the floorplan | run 18 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.278 ns and 0.334 ns; typical 1.518 ns and 0.227 ns; fast 1.087 ns and 0.177 ns | run 29 |
-| Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 61.17 fF against 64 fF | run 29 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 29 |
-| Static IR drop | under 2% per rail | 0.128% on VDD, 0.106% on VSS | run 29 |
-| Power | no target; workload activity at the signed-off period | 32.9 mW | run 29 |
-| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (127 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 29 |
-| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 29 |
-| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.01% | run 29 |
-| Abutted pair | west-east hop closes from the models | setup 4.766 ns (slow), hold 0.327 ns (fast) | run 29 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.228 ns and 0.311 ns; typical 1.490 ns and 0.222 ns; fast 1.069 ns and 0.177 ns | run 32 |
+| Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 58.49 fF against 64 fF | run 32 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 32 |
+| Static IR drop | under 2% per rail | 0.128% on VDD, 0.106% on VSS | run 32 |
+| Power | no target; workload activity at the signed-off period | 32.96 mW | run 32 |
+| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (104 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 32 |
+| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 32 |
+| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.00% | run 32 |
+| Abutted pair | west-east hop closes from the models | setup 4.692 ns (slow), hold 0.293 ns (fast) | run 32 |
 
 ## Density
 

@@ -348,6 +348,8 @@ Notch                                      767.52 x 642.60 um
 Die, the L                                 3.598 mm2
 =========================================  =====================
 
+The netlist of release 1.1 (run 32) fills the same core L to 53.0%.
+
 The floorplan follows the data flow in three bands, listed below from south to north.
 
 ==================  ===========================================================================
@@ -432,19 +434,20 @@ the platform's wire estimate. Each buffer stage takes 0.2 to 0.3 ns at this corn
 sinks of run 15 the latest arrival moved 0.23 to 0.30 ns from the placement estimate to
 the extraction, and the budget keeps that much for routing.
 
-==================================  ===========  ===========  ===========  ===========
-Stage                               Budget       Trial (ns)   Run 20 (ns)  Run 25 (ns)
-==================================  ===========  ===========  ===========  ===========
-Latest sink, placement estimate     2.40         2.49         2.43         1.98
-Routing and ECO                     0.30                      +0.35        +0.21
-Latest sink, extracted              2.70                      2.78         2.18
-==================================  ===========  ===========  ===========  ===========
+==================================  ===========  ===========  ===========  ===========  ===========
+Stage                               Budget       Trial (ns)   Run 20 (ns)  Run 25 (ns)  Run 32 (ns)
+==================================  ===========  ===========  ===========  ===========  ===========
+Latest sink, placement estimate     2.40         2.49         2.43         1.98         1.98
+Routing and ECO                     0.30                      +0.35        +0.21        +0.25
+Latest sink, extracted              2.70                      2.78         2.18         2.23
+==================================  ===========  ===========  ===========  ===========  ===========
 
 Run 20 missed the limit by 0.08 ns at the slow corner. Its latest sink sat next to the pin,
 behind eight delay buffers (1.0 ns) that the balancing at the clock tree and in each of
 three ECO rounds stacked on one path, because the wire estimate of the time made the far
 branches look late. The ECO now balances in its first round only, and run 25, with the
-fitted estimate, met the limit with 0.52 ns to spare and a skew of 0.30 ns.
+fitted estimate, met the limit with 0.52 ns to spare and a skew of 0.30 ns. Run 32, the
+signed-off build, met it with 0.47 ns to spare and a skew of 0.31 ns.
 
 Every core unit has a clock gate enabled while it has work, with ``scan_en`` on its test
 enable. Every flop is scanned. The flow replaces flops before the power grid and stitches

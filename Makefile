@@ -101,10 +101,18 @@ clean-flow:
 OWN_CHECKS = check-floorplan-final check-xprop check-reset check-scan check-clock check-em check-own-bad \
              views check-views check-pair check-views-bad
 
-signoff: eco
+# Release 1.1 and the ECO of release 1.2 are signed off side by side, each
+# with its own checks on its own database
+signoff: eco eco-layout
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/aru.toml -j 8 --out build/signoff/aru || status=1; \
+	signoff run signoff/aru.toml -j 7 --out build/signoff/aru > $(BUILD)/signoff/aru.log 2>&1 & release_11=$$!; \
+	signoff run signoff/aru_eco.toml -j 7 --out build/signoff/aru-eco > $(BUILD)/signoff/aru-eco.log 2>&1 & release_12=$$!; \
+	wait $$release_11 || status=1; \
+	wait $$release_12 || status=1; \
+	cat $(BUILD)/signoff/aru.log $(BUILD)/signoff/aru-eco.log; \
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS) || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -133,13 +141,16 @@ assertions-bad:
 
 include scripts/checks.mk
 include scripts/views.mk
+include eco/eco.mk
 
 check-floorplan: place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
 
+FLOORPLAN_FINAL_DB ?= $(FINAL)/6_final.odb
+
 check-floorplan-final:
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
-	openroad -exit -no_init -python scripts/check_floorplan.py $(FINAL)/6_final.odb flow/config.mk routed
+	openroad -exit -no_init -python scripts/check_floorplan.py $(FLOORPLAN_FINAL_DB) flow/config.mk routed
 
 # A copy of the placed database with HT turned pins up, chain_out_sync moved
 # one track off its west partner and a flop dropped into the notch must fail
@@ -179,9 +190,18 @@ ci-flow: place
 	        RUN_LOG_NAME_STEM=check_$$mode ARU_CHECK_SDC=constraints/aru_$$mode.sdc || exit 1; \
 	done
 
-ci:
-	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-function
+ci: eco-src
+	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-function \
+	    > $(BUILD)/signoff-ci-function.log 2>&1 & release_11=$$!; \
+	signoff run signoff/aru_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-eco \
+	    > $(BUILD)/signoff-ci-eco.log 2>&1 & release_12=$$!; \
+	status=0; \
+	wait $$release_11 || status=1; \
+	wait $$release_12 || status=1; \
+	cat $(BUILD)/signoff-ci-function.log $(BUILD)/signoff-ci-eco.log; \
+	exit $$status
 	$(MAKE) unit
+	$(MAKE) eco-unit
 	$(MAKE) assertions
 	$(MAKE) ci-flow
 	$(MAKE) check-reset check-reset-bad

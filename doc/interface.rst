@@ -167,7 +167,8 @@ Access                                 Wait states
 =====================================  ===================================================
 register read or write                 2
 COMMIT with bit 0 set                  3, plus the rest of an open configuration fetch
-spot-list read                         until the core returns the word (note 1)
+spot-list read below the spot count     until the core returns the word (note 1)
+spot-list read at or above the count   2
 size or alignment error                1, then the two-cycle ERROR
 other errors                           2, then the two-cycle ERROR
 =====================================  ===================================================
@@ -291,10 +292,15 @@ Spot-list reads
 
 The spot list of the last registration is read in a window of 128 entries of 16 bytes. Entry i
 returns the spot with number i: x at +0 (unsigned 11.9 in [19:0]), y at +4 (same format) and the
-brightness at +8 (the cluster sum in [23:0]). Offset +12 reads 0 without a core access. Entries
-at or above the spot count return undefined values. A read is a request and acknowledge pair
-to the core for the spot-table half of the last registration, and the slave holds
-``hreadyout`` low until the word is back.
+brightness at +8 (the cluster sum in [23:0]). Offset +12 reads 0 without a core access. A read of
+an entry below the spot count is a request and acknowledge pair to the core for the spot-table
+half of the last registration, and the slave holds ``hreadyout`` low until the word is back.
+
+Every word of an entry at or above the spot count reads 0 with OKAY, and the read makes no core
+access. The slave compares the entry number with the spot count of its status copy, the count
+that COUNTS would give after a QUAT0 read, in the cycle in which it issues the read. This is
+the last wait state of such a read. The half that a read below the count asks the core for
+comes from the same status copy.
 
 The centroid unit writes the spots of the frames that follow a registration into the other
 half, and swaps halves when the next registration starts. Spots outside the registered stars
@@ -303,7 +309,10 @@ the status snapshot, once every spot of the half has its centroid, until the nex
 registration starts, and STATUS bit 17 shows it. A spot read is answered with ERROR when the
 core is in reset, when no status snapshot has arrived since ``fabric_rst_n``, when the list is
 not valid in the cycle in which the core takes the word, or when the fabric's status snapshot
-still names the previous half because the new one is on its way.
+still names the previous half because the new one is on its way. The first two are decided by
+the slave for every entry. The last two are decided by the core, so they apply only to entries
+below the spot count, and an entry at or above the count reads 0 with OKAY while the list is
+not valid.
 
 Concurrent requests
 -------------------
@@ -311,22 +320,29 @@ Concurrent requests
 The table below gives the outcome wherever two requests meet on one register, memory or
 record slot.
 
-=============================================  ===============================================================
-Requests                                       Outcome
-=============================================  ===============================================================
-COMMIT during a configuration fetch            the fetch gets the complete old set, COMMIT waits and copies after
-Register write during a fetch                  no effect on the fetch, which reads only the snapshot
-Two COMMITs within one frame                   the snapshot of the last COMMIT before the fetch is used
-New snapshot and ``pix_frame_start``           a snapshot staged before the frame start's cycle is activated
-Status snapshot and a register read            the read returns the old or the new value of that register
-Status snapshot and a QUAT0 read               QUAT0 and the shadow both come from the old or both from the new
-Spot read and registration start               ERROR if the start precedes the core's taking of the word
-Spot read and status snapshot                  OKAY with the old list, or ERROR while the fabric's copy is old
-Spot read and the centroid unit's own access   the centroid unit orders them, the read waits
-Own packet and upstream records                the own packet starts only at a boundary, upstream waits in FIFO
-Own packet and ``chain_in_sync``               sync keeps its three-cycle latency
-Result and an unfinished previous result       the frame is skipped (see Configuration)
-=============================================  ===============================================================
+===================================================  ==================================================================
+Requests                                             Outcome
+===================================================  ==================================================================
+COMMIT during a configuration fetch                  the fetch gets the complete old set, COMMIT waits and copies after
+Register write during a fetch                        no effect on the fetch, which reads only the snapshot
+Two COMMITs within one frame                         the snapshot of the last COMMIT before the fetch is used
+New snapshot and ``pix_frame_start``                 a snapshot staged before the frame start's cycle is activated
+Status snapshot and a register read                  the read returns the old or the new value of that register
+Status snapshot and a QUAT0 read                     QUAT0 and the shadow both come from the old or both from the new
+Spot read and registration start                     ERROR if the start precedes the core's taking of the word
+Spot read and status snapshot                        OKAY with the old list, or ERROR while the fabric's copy is old
+Spot read at or above the count and status snapshot  compared with the count of the status copy in the last wait
+                                                     state; a snapshot copied at the end of that cycle or later applies
+                                                     from the next read
+Spot read at or above the count, core in reset       ERROR, as below the count
+Spot read at or above the count, no snapshot yet     ERROR, as below the count
+Spot read at or above the count, list not valid      0 with OKAY, since the core is not asked
+Spot read at or above the count, old half            0 with OKAY, compared with the count of the fabric's copy
+Spot read and the centroid unit's own access         the centroid unit orders them, the read waits
+Own packet and upstream records                      the own packet starts only at a boundary, upstream waits in FIFO
+Own packet and ``chain_in_sync``                     sync keeps its three-cycle latency
+Result and an unfinished previous result             the frame is skipped (see Configuration)
+===================================================  ==================================================================
 
 Resets
 ------

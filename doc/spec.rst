@@ -226,9 +226,10 @@ Verification
 ============
 
 The self-checking testbench ``tb/aru_tb.sv`` drives the macro through its ports only. Every
-run reads a script from ``tests/cases/``, which ``model/cases.py`` writes from the reference
-model, and compares the spot list, the counts, the quaternion, the registration cycles and
-every chain record with the model's results. The runs are listed below by their plusargs.
+run reads a script from ``tests/cases/``, or from the folder given by ``+cases=DIR``, which
+``model/cases.py`` writes from the reference model. It compares the spot list, the counts,
+the quaternion, the registration cycles and every chain record with the model's results.
+The runs are listed below by their plusargs.
 
 ================  ==========================================================================
 Run               Contents
@@ -257,6 +258,10 @@ Run               Contents
 ``counters``      counters driven to 255, votes to one word at distances 1, 2 and 3, pairs
                   that wait for a busy vote table, a core reset during registration, and the
                   quaternion sign rule
+``spots``         release 1.2 only: spot-list reads at the spot count, one entry either side of it and at
+                  entry 127 for counts of 0, 1, 23, 42, 64, 85, 127 and 128, reads while the
+                  list is not valid, with the core in reset and before any status snapshot,
+                  and reads that race a snapshot which moves the count across the entry
 ================  ==========================================================================
 
 Each unit also has a testbench of its own under ``tb/unit/``, which compares the unit cycle

@@ -167,7 +167,8 @@ Model check
 the same arcs of the routed netlist and that corner's SPEF from the sign-off run. Both
 sides are timed by one procedure (``scripts/views/boundary.tcl``) with the mode's
 constraints: the routed side in openroad, the model in ``sta`` as the only instance of a
-wrapper netlist, with the SDC's own output loads. An arc passes when
+wrapper netlist. Each mode and corner is compared at four sets of port loads and input
+slews, described below. An arc passes when
 
 ::
 
@@ -207,9 +208,101 @@ of ``fabric_rst_n`` (rising) was thereby 1.060 ns optimistic at the slow corner 
 for -0.296 ns), 0.652 ns at the typical and 0.422 ns at the fast corner, and the check did
 not see it because both sides dropped the same end. No other arc changed.
 
-The loads of the SDC (10 fF on the chain, 50 fF on the AHB outputs) are points of the
-table axis. On run 12's database a load of 6.5 fF on every output, between two points, was
-compared once by hand at the fast corner, with a worst error of 0.07% (``scan_out[7]``).
+Loads and slews of the comparisons
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The loads of the SDC (10 fF on the chain and scan outputs, 50 fF on the AHB outputs) are
+points of the table axis, and both sides leave out the driving cells, so that every input
+has an ideal edge, as when the models were written. At those points the comparison mostly
+shows that the Liberty writer and the timer agree. Three more comparisons therefore read
+the models between their points. ``scripts/views/points.py`` writes the loads and slews of
+each from the model of that mode and corner, and fails on a load or slew that lies on a
+point of its axis or outside it. The routed session sets them on the ports before it reads
+the parasitics, and the model session sets the same on the wrapper's ports. The four
+comparisons are listed below.
+
+==========  ==========================================  ==========================================
+Comparison  Output loads                                Input slews
+==========  ==========================================  ==========================================
+``sdc``     the SDC's                                   ideal edges
+``twin``    ``chain_out_*`` at the capacitance of the   ideal edges
+            twin's ``chain_in_*`` pin, the SDC's on
+            the other outputs
+``load``    35 fF on every output, between the points   ideal edges
+            20 and 50 fF
+``slew``    the SDC's                                   50 ps on every input, clocks included
+==========  ==========================================  ==========================================
+
+An abutted instance's ``chain_out_*`` pins meet its twin's ``chain_in_*`` pins with no wire,
+so the ``twin`` load of each output is the ``capacitance`` of the pin of the same name with
+``chain_in_`` in the same model file. In run 32's models these are 2.9 to 12.7 fF at the
+slow corner and 2.7 to 10.7 fF at the fast corner, mostly between the points 1 and 5 fF and
+5 and 10 fF. One to three of them in each model are 5.0 fF and fall on a point. The models
+carry no input slew axis, because their check arcs and clock insertion arcs are scalars and their delay
+tables are over the load alone. The slew is therefore placed between the points 18.6 and
+96.6 ps of the kit's cell tables, on which the macro's own input cells are characterized,
+and close to the 47 ps that the SDC's ``sg13g2_buf_4`` gives on ``chain_in_valid`` at the
+slow corner. The load and the slew are ``VIEWS_MID_LOAD`` and ``VIEWS_MID_SLEW`` in
+``scripts/views.mk``.
+
+Each comparison writes its own files in ``VIEWS_CHECK`` (``func_slow_twin.points``,
+``func_slow_twin_routed.tsv``, ``func_slow_twin.log`` and so on, without the suffix for
+``sdc``), and ``check-views.log`` there holds the worst error of every mode, corner and
+comparison. The database, views, parasitics and output folders are ``VIEWS_DB``,
+``VIEWS_WORK``, ``VIEWS_SPEF_DIR``, ``VIEWS_CHECK`` and ``VIEWS_SCRATCH``, so the check can
+be run on another release's views. The check reads the models as they are and fails on a
+missing one. It does not depend on them, because make would otherwise write a released
+model again whenever a script is newer than it, and ``make views`` must be run first.
+
+Results on run 32
+~~~~~~~~~~~~~~~~~
+
+The worst errors of the check on run 32's database, parasitics and views (release 1.1)
+are given below. The check was run on those files after run 32 and took 31 minutes. Run
+32's own log holds only the ``sdc`` comparison.
+
+=======  =======  =======  =======  =======  =======  ==========================================
+Mode     Corner   sdc      twin     load     slew     Worst arc at the slew
+=======  =======  =======  =======  =======  =======  ==========================================
+func     slow     0.00%    0.00%    0.04%    6.30%    ``hready`` hold, falling
+func     typ      0.00%    0.02%    0.05%    6.82%    ``hready`` hold, rising
+func     fast     0.00%    0.01%    0.06%    6.58%    ``hwdata[10]`` setup, falling
+shift    slow     0.00%    0.00%    0.04%    6.30%    ``hready`` hold, falling
+shift    typ      0.00%    0.02%    0.05%    6.82%    ``hready`` hold, rising
+shift    fast     0.00%    0.01%    0.07%    6.58%    ``hwdata[10]`` setup, falling
+=======  =======  =======  =======  =======  =======  ==========================================
+
+Between the points of the load axis the models hold the routed macro within 0.07%, so the
+interpolation of the delay tables is not a source of error. The worst ``load`` arc is
+``scan_out[7]`` from ``fabric_clk`` in every mode and corner. The ``slew`` comparison fails
+in every mode and corner, on 23 arcs at the slow, 29 at the typical and 63 at the fast
+corner, all of them setup or hold arcs of 0.211 ns or less, whose limit is 3 to 6.3 ps.
+
+The cause is the models' lack of a slew axis. With 50 ps at the port, the first cells
+behind every input, the clock roots included, switch later than with an ideal edge, and the
+model keeps the figures of the ideal edge. To separate the two effects the functional mode
+at the slow corner of run 32 was also compared once by hand with the slew on the two clock
+ports only and on the other 165 inputs only. The shift of the routed arcs from the ``sdc``
+comparison is given below, in ps.
+
+================  ================  ================  ================  ===========
+Slew on           Setup             Hold              Clock-to-output   Worst error
+================  ================  ================  ================  ===========
+clocks only       -27.8 to -27.4    30.3 to 30.8      27.4 to 30.4      30.75%
+data inputs only  26.7 to 30.9      -28.0 to -24.2    0                 30.23%
+every input       -1.1 to 3.5       2.3 to 6.6        27.4 to 30.4      6.30%
+================  ================  ================  ================  ===========
+
+With one slew on every port the later clock and the later data cancel to within 8 ps at
+every corner, so the ``slew`` figures understate the error at a chip whose clock and data edges differ. A
+clock insertion arc and each check arc would need a table over the pin's transition to hold
+this, which ``liberty.py`` does not write. The chip can instead keep the slews at the
+macro's pins small, or take the error as margin: 30.4 ps at the slow, 26.4 ps at the
+typical and 20.4 ps at the fast corner for a slew of 50 ps, the shift of the clock-to-output arcs.
+
+The same check on run 24's database and views (release 1.0) gives the same picture, with a
+worst error of 0.03% (``twin``), 0.06% (``load``) and 7.79% (``slew``, ``scan_in[2]`` setup
+at the fast corner).
 
 Abutted pair
 ------------
@@ -268,6 +361,23 @@ the same model with the arc from                check-views fails on that arc, l
 ``aru_pair.sdc`` with a period of 1 ns          check-pair fails, setup slack -2.872 ns
 ==============================================  ============================================
 
+The bad inputs of the three comparisons between table points are listed below with the
+result on run 32's views. A table point is raised by 1 ns. Each changed model also passes
+the ``sdc`` comparison, because the SDC's loads lie on the points next to the changed one.
+
+==============================================  ============================================
+Bad input                                       Result
+==============================================  ============================================
+``aru_func_slow.lib``, ``chain_out_valid``      ``twin`` fails on that arc, late and early,
+rising at 20 fF changed (twin load 12.7 fF)     7.34%
+``aru_func_slow.lib``, ``hrdata[0]`` falling    ``load`` fails on that arc, late and early,
+at 20 fF changed                                28.08%
+``aru_func_slow.lib``, setup of                 ``slew`` fails on that arc, 21.70%, besides
+``chain_in_valid`` (rising data) changed        the 23 arcs that fail on the good model
+a load of 50 fF and a slew of 96.6 ps           ``points.py`` fails, each value lying on a
+                                                point
+==============================================  ============================================
+
 The sample netlist holds two registers and three port-to-port paths, two of them longer
 than the register paths at the same ports, so the comparison of combinational arcs and
 the search past an output port are exercised although the macro has no such arc. Its
@@ -282,3 +392,10 @@ The switch of ``scan_en`` between shift and capture is not timed, because no cap
 is signed off. In run 15 the model check failed on ``hrdata[6]`` as described above, and
 the macro's own clock tree missed the specification's insertion and skew limits at the
 slow corner (3.209 ns and 0.758 ns). Both pass in runs 24 and 32.
+
+The models fail the ``slew`` comparison on run 32's views, as described above, so
+``make check-views`` fails on release 1.1 until the models carry a slew axis or the limit is
+changed. The slews at the clock and at the data pins are not compared apart in the target,
+and the output slews of the delay tables are not compared at all. The ``twin`` comparison
+takes the pin capacitance from the model on both sides, so an error in that capacitance
+itself is not seen.

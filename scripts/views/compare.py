@@ -32,8 +32,8 @@ def read(path):
     return arcs, unclocked, repeated
 
 
-label = " ".join(sys.argv[1:3])
-routed_path, model_path = sys.argv[3:5]
+label = " ".join(sys.argv[1:-2])
+routed_path, model_path = sys.argv[-2:]
 routed, unclocked, routed_repeated = read(routed_path)
 model, _, model_repeated = read(model_path)
 
@@ -75,7 +75,11 @@ for error, (kind, port, reference, edge), value, modelled, inner in rows[:WORST_
 for kind, port, edge, inner, value in unclocked:
     print(f"    not in the model: {port} {edge} to {inner} ({value:.4f} ns, {kind}), no clock at the end")
 
-if not rows:
+if rows:
+    error, key, value, modelled, _ = rows[0]
+    print(f"check-views worst {label}: {100 * error:.2f}% {' '.join(key)}, routed {value:.4f} ns, "
+          f"model {modelled:.4f} ns")
+else:
     failures.append("no arcs")
 if failures:
     for failure in failures[:FAILURES_SHOWN]:

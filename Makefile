@@ -111,8 +111,11 @@ signoff: eco eco-layout
 	wait $$release_11 || status=1; \
 	wait $$release_12 || status=1; \
 	cat $(BUILD)/signoff/aru.log $(BUILD)/signoff/aru-eco.log; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(BUILD)/checks-1.1.log 2>&1 & release_11=$$!; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS) > $(BUILD)/checks-1.2.log 2>&1 & release_12=$$!; \
+	wait $$release_11 || status=1; \
+	wait $$release_12 || status=1; \
+	cat $(BUILD)/checks-1.1.log $(BUILD)/checks-1.2.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -492,6 +492,26 @@ def main():
                 loads[pins[pin]].discard((instance, pin))
                 work.append(pins[pin])
 
+    # Buffers that the kit's fanout limit of 8 will need on the nets that
+    # the new cells drive or read, by the loads of both netlists
+    new_loads = {}
+    for instance in new_cells:
+        master, pins = new.instances[instance]
+        for pin in cells[master]["inputs"]:
+            if pin in pins:
+                new_loads[pins[pin]] = new_loads.get(pins[pin], 0) + 1
+    for key in changed:
+        net = new_sinks[key][2]
+        new_loads[net] = new_loads.get(net, 0) + 1
+    buffers = 0
+    for net, count in new_loads.items():
+        if net in reused and reused[net][0] == "net":
+            count += len(loads.get(reused[net][1], ()))
+        while count > 8:
+            groups = (count + 7) // 8
+            buffers += groups
+            count = groups
+
     types = {}
     for instance in new_cells:
         master = new.instances[instance][0]
@@ -503,13 +523,14 @@ def main():
         "reused_nets": len([1 for kind, _ in reused.values() if kind == "net"]),
         "leaf_nets": len([1 for kind, _ in reused.values() if kind == "leaf"]),
         "removed_cells_estimate": len(swept),
+        "fanout_buffers_estimate": buffers,
         "touched_nets_estimate": len(touched),
         "patterns": PATTERN_BITS,
     }
     json.dump(summary, open(arguments.summary, "w"), indent=2)
     print(f"cone_patch.py: {len(changed)} changed sinks, {len(new_cells)} new cells, "
           f"{summary['reused_nets']} existing nets and {summary['leaf_nets']} register or port nets read, "
-          f"about {len(swept)} cells to remove and {len(touched)} nets to route")
+          f"about {len(swept)} cells to remove, {buffers} fanout buffers and {len(touched)} nets to route")
 
 
 if __name__ == "__main__":

@@ -245,6 +245,72 @@ foreach inst $new_cells {
     }
 }
 
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+# Synthesis leaves the fanout to the flow's repair, and the kit limits every
+# output to 8 loads. So each touched net with more loads gets buf_4 drivers,
+# one for every eight loads taken in order along the diagonal, placed at
+# their loads' centre. A driver left with more than 8 buffers is split again.
+proc signal_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc diagonal {iterm} {
+    lassign [$iterm getAvgXY] valid x y
+    return [expr {$x + $y}]
+}
+
+set buffer_master [$db findMaster sg13g2_buf_4]
+set buffer_count 0
+set split 1
+while {$split} {
+    set split 0
+    foreach name [lsort -unique $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set loads [signal_loads $net]
+        if {[llength $loads] <= 8} {
+            continue
+        }
+        set loads [lsort -command {apply {{a b} {expr {[diagonal $a] - [diagonal $b]}}}} $loads]
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            set buffer_name ${prefix}_buffer_$buffer_count
+            set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+            set buffer_net [odb::dbNet_create $block ${buffer_name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $buffer_net
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $group {
+                lassign [$iterm getAvgXY] valid x y
+                incr sum_x $x
+                incr sum_y $y
+                $iterm disconnect
+                $iterm connect $buffer_net
+            }
+            $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            lappend new_cells $buffer
+            set is_new($buffer_name) 1
+            lappend touched ${buffer_name}_net
+            incr buffer_count
+        }
+        set split 1
+    }
+}
+utl::report "ECO: $buffer_count buf_4 drivers on nets over 8 loads"
+
 # Only the new cells move: every other cell is locked while they are legalized
 set status {}
 foreach inst [$block getInsts] {

@@ -120,8 +120,7 @@ driver    = "sg13g2_buf_8"
 scheme = "synchroniser"
 from   = ["u_registers.u_config.config_acknowledge", "u_registers.u_spot.spot_request",
           "u_registers.u_status.status_acknowledge", "u_sequencer.config_request",
-          "u_sequencer.list_valid", "u_sequencer.result_matches", "u_sequencer.result_spots",
-          "u_sequencer.spot_acknowledge", "u_sequencer.status_request"]
+          "u_sequencer.list_valid", "u_sequencer.spot_acknowledge", "u_sequencer.status_request"]
 reason = "four-phase request and acknowledge levels and held status levels, each through sync_2ff"
 
 [[crossing]]
@@ -145,8 +144,8 @@ reason = "configuration snapshot, held while the core's request is open and take
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sequencer.clusters_dropped_held", "u_sequencer.list_parity", "u_sequencer.result_code_held",
-          "u_sequencer.result_cycles", "u_sequencer.result_frame", "u_sequencer.result_quaternion",
-          "u_sequencer.runs_dropped_held"]
+          "u_sequencer.result_cycles", "u_sequencer.result_frame", "u_sequencer.result_matches",
+          "u_sequencer.result_quaternion", "u_sequencer.result_spots", "u_sequencer.runs_dropped_held"]
 reason = "status snapshot, held until the fabric's synchronized acknowledge"
 
 [[crossing]]

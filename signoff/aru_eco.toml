@@ -79,13 +79,14 @@ except = [
 # ----------------------------------------------------------------------------
 
 # From eco/cone_patch.py on the two synthesized netlists, before any layout:
-# 312 cells in the patched cones of the 46 changed register inputs, 428 cells
-# of the released netlist that only those inputs used, and 1,450 nets that
-# the edit touches. The added cells get a tenth more for antenna diodes and
-# repair buffers.
+# 312 cells in the patched cones of the 46 changed register inputs and about
+# 38 buffers for the fanout limit, 428 cells of the released netlist that
+# only those inputs used, and 1,450 nets that the edit touches. The added
+# cells get a tenth more, since the fanout estimate does not see the loads
+# that register outputs already have in the database.
 [[goal]]
 figure = "cells_added"
-max    = 345
+max    = 385
 
 [[goal]]
 figure = "cells_removed"

@@ -514,3 +514,46 @@ pin over a slew or capacitance limit leaves its database unchanged, because a re
 the setup margin can lose a met database once the changed nets are routed again (run 30).
 After the last round, nets that share their names with buffers are renamed, so that
 the timer reads their parasitics. Sign-off reads the database and GDS of the ECO.
+
+Functional ECO of release 1.2
+=============================
+
+Release 1.2 changes the spot-list reads of release 1.1 (see the interface specification,
+spot-list reads) by an all-layer ECO on the signed-off routed database, because the RTL and
+scripts of release 1.1 are frozen. The base has no spare cells, so the new logic takes free
+sites and every routing layer can change. ``eco/spot_count.patch`` holds the RTL, model,
+testbench and case changes, and ``make eco-src`` applies it to a copy in
+``build/release-1.2/src``. The patched RTL is synthesized with the settings of release 1.1
+in the flow variant ``spot_count`` (``make eco-synth``), and ``make eco-layout`` builds the
+layout from a copy of release 1.1's final database in the steps below.
+
+1. ``eco/cone_patch.py`` simulates both synthesized netlists on the same 65,536 random
+   patterns, with register outputs, inputs and SRAM outputs as the shared leaves, and takes
+   every register, clock-gate or SRAM input whose patterns differ as changed. Flat synthesis
+   restructures the logic far from the change, so the netlists cannot be compared gate by
+   gate.
+2. The new fan-in cone of each changed input is copied from the patched netlist, down to
+   register, input and SRAM nets, or to a net of the released netlist with the same
+   patterns that the database still has. Such a net must have at least 1,024 ones and
+   1,024 zeros, so that a rare event cannot pair two different functions. Equivalence of
+   the result with the patched netlist is proved by the sign-off command.
+3. The changed inputs move to the new cones, and cells that no longer drive anything are
+   removed, with their antenna diodes.
+4. Each new cell is placed at the centre of the pins that it connects to, nets over 8
+   loads get buf_4 drivers, and the new cells are legalized with every other cell locked.
+5. The touched nets are routed again incrementally, antennas are repaired, and fill is
+   placed again.
+6. The repair rounds of release 1.1 run unchanged, named ``f1`` to ``f3`` so that the clock
+   balancing of its first round is left out. A round that finds the limits met ends them.
+
+The changed inputs of release 1.2 are 46: ``hrdata``, ``hreadyout`` and two state bits of
+the AHB slave, and ``waiting`` and ``spot_select`` of the spot-read handshake. The
+sign-off configuration ``signoff/aru_eco.toml`` keeps the ports, pins, pin order, outline,
+clock tree and placement of release 1.1, lists each removed cell by name, and bounds the
+cells added and removed and the nets routed again from the figures of step 2.
+
+A metal-only ECO of a later build would need spare cells placed before routing: a few
+dozen of each common gate, a flip-flop or two per region and tie cells, spread over the
+core at about one site group every 100 um, with their inputs tied and ``dont_touch`` set.
+The patch would then connect spares instead of creating cells, and the base layers would
+stay as they are.

@@ -17,12 +17,7 @@ gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Nets/Signal" visible true
-gui::set_display_controls "Shape Types/Routing/*" visible true
+gui::set_display_controls "Layers/*" visible false
 
 # New cells in one colour, the registers that they feed in another
 set x_min 1e12

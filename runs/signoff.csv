@@ -16,3 +16,20 @@ aru,setup_slack_ns,0.110526
 aru,synth_cells,60177
 aru,timed_endpoints,52076
 aru,wire_length_um,4.89055e+06
+aru-eco,bench_pixels_per_cycle,2
+aru-eco,bench_registration_cycles,17906
+aru-eco,bench_stars,32
+aru-eco,cell_area_um2,1.38514e+06
+aru-eco,core_area_um2,4.02772e+06
+aru-eco,die_area_um2,4.09073e+06
+aru-eco,excepted_endpoints,8392
+aru-eco,exceptions,10
+aru-eco,hold_slack_ns,0.071601
+aru-eco,max_delays_ns,48.333
+aru-eco,period_ns,8.333
+aru-eco,power_mw,32.9682
+aru-eco,registration_cycles_n32,17906
+aru-eco,setup_slack_ns,0.110524
+aru-eco,synth_cells,60129
+aru-eco,timed_endpoints,52076
+aru-eco,wire_length_um,4.91573e+06

@@ -1,11 +1,80 @@
-==========================
-ARU macro, release 1.1
-==========================
+===============================
+ARU macro, releases 1.2 and 1.1
+===============================
 
 .. sectnum::
 
-Release
-=======
+Release 1.2
+===========
+
+Release 1.2 changes one behaviour of release 1.1 at the AHB slave. Every word of a spot-list
+entry at or above the spot count of the slave's status copy reads 0 with OKAY, with two wait
+states and without a core access, where release 1.1 asks the core and returns undefined
+values. The core in reset and a missing status snapshot still give ERROR for every entry.
+The interface specification (spot-list reads and concurrent requests) gives the rules.
+
+The change is an all-layer ECO on release 1.1's signed-off database, because the base has no
+spare cells. The RTL and scripts of release 1.1 are unchanged, and ``make`` still builds it.
+The RTL, model, testbench and case changes are ``eco/spot_count.patch``, and the stage is
+``make eco-layout`` (specification, functional ECO of release 1.2). A metal-only ECO of a
+later build would need spare cells placed before routing, with their inputs tied, so that a
+patch connects them and the base layers stay as they are.
+
+Status
+------
+
+Release 1.2 is not yet signed off. Run 33 built it on run 32's database and passed every
+check of ``signoff/aru_eco.toml`` but the kit's DRC deck, which did not run on it. The clean
+``make signoff`` that rebuilds release 1.1, builds the ECO and signs off both with the DRC
+deck is the condition for the tag ``v1.2``, which is not set. ``check-views`` now also
+compares the models at an input slew between table points, and fails there on both releases
+(below).
+
+Views
+-----
+
+Release 1.2 is handed over in the same views as release 1.1, written by ``make
+release-1.2-checks`` into ``build/release-1.2/views`` from the ECO database
+``build/flow/results/ihp-sg13g2/aru/spot_count/6_final.gds`` (and ``.odb``). Its ports,
+pins, pin order, outline and clock tree are those of release 1.1, which ``frozen`` checks.
+
+Results
+-------
+
+The figures of run 33 are given below beside those of release 1.1 (run 32).
+
+===================================  ===================  ===================
+Figure                               Release 1.1, run 32  Release 1.2, run 33
+===================================  ===================  ===================
+Setup, slow corner, mode ``func``    +0.111 ns            +0.111 ns
+Hold, fast corner, both modes        +0.072 ns            +0.072 ns
+Cells after synthesis                60,177               60,129
+Cells added and removed by the ECO   none                 354 and 254
+Nets routed again by the ECO         none                 1,122
+Power, workload                      32.96 mW             32.97 mW
+Static IR drop, VDD and VSS          0.128%, 0.106%       0.128%, 0.106%
+DRC, the kit's deck                  no marker            not run
+===================================  ===================  ===================
+
+Open items
+----------
+
+The items below are open for release 1.2, and the last one for release 1.1 as well.
+
+* The kit's DRC deck has not run on the ECO layout.
+* The own checks of release 1.2 ran on run 33's database (``make release-1.2-checks``), with
+  the results given in ``runs/33_spot_count_eco.rst``.
+* ``check-views`` fails its slew comparison: at 0.05 ns on every input the models differ
+  from the routed macro by up to 6.82% (run 32's views, typical corner, ``hready`` hold),
+  because they are written from ideal input edges and have no input-slew axis. The twin's
+  pin capacitance and a load between table points stay within 0.07%. The item stands in
+  ``signoff/pending`` (``doc/views.rst`` has the figures).
+* The fabric copy of a status snapshot that still names the old half was not reached by
+  the testbench above the count, where it reads like a list that is not valid.
+
+
+Release 1.1
+===========
 
 Release 1.1 of the ARU macro is commit f403b09, tagged ``v1.1``. It is signed off. Its
 views and figures come from run 32, which was ``make signoff`` from a clean checkout of
@@ -14,7 +83,7 @@ ECO, the sign-off run of both modes and every own check. ``runs/32_signed_off_bu
 records it. The commits after the tag add the run record and the documents that quote it.
 
 Handed over
-===========
+-----------
 
 Every view is written from the final routed database into ``build/`` by the target given
 below, and ``make signoff`` runs all of them. ``doc/views.rst`` describes the views and
@@ -34,7 +103,7 @@ Pin order                   ``views/aru_pins.csv``                           ``m
 ==========================  ===============================================  ==============
 
 Results
-=======
+-------
 
 The sign-off run of run 32 gave SIGNOFF PASS at level ``aru``, with every check passed:
 lock, design, size, bench, coverage, structure, antenna, crossings, placement, parasitics,
@@ -70,7 +139,7 @@ corner, hold 0.293 ns at the fast corner) and the checks that each of them fails
 input.
 
 Changes since release 1.0
-=========================
+-------------------------
 
 Release 1.0 (commit 44bf8fd, tag ``v1.0``, run 24) was not signed off. It missed setup by
 0.041 ns on one endpoint of the fit and had one SRAM output, ``A_DOUT[42]`` of HT, at

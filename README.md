@@ -18,7 +18,19 @@ run 32's placement with the cells coloured by unit.
 
 ## Status
 
-The design is **signed off**. Run 32, `make signoff` from a clean checkout of commit
+Release 1.1 is **signed off**, and release 1.2 is **not yet signed off**.
+
+Release 1.2 is a functional ECO on release 1.1's routed database: every word of a spot-list
+entry at or above the spot count reads 0 with OKAY and makes no core access. Run 33 built it
+on run 32's database (`runs/33_spot_count_eco.rst`) and passed every check of
+`signoff/aru_eco.toml` but the kit's DRC deck, which has not run on it. A clean `make
+signoff` that rebuilds release 1.1, builds the ECO and signs off both is still to give its
+verdict, and tag `v1.2` is not set. `check-views` now also compares the models at an input
+slew between table points and fails there by up to 6.82% on run 32's views, because the
+models have no input-slew axis. The item stands in `signoff/pending`, so `make signoff` fails
+on it until the models carry slew tables.
+
+Release 1.1: run 32, `make signoff` from a clean checkout of commit
 f403b09, gave SIGNOFF PASS at level `aru`, and every own check passed
 (`runs/32_signed_off_build.rst`). Release 1.1 is that commit, tagged `v1.1`, with run 32's
 views, and `doc/release.rst` lists what it hands over. Release 1.0 (commit 44bf8fd, tag
@@ -73,7 +85,7 @@ of commit f403b09.
 | Power | no target; workload activity at the signed-off period | 32.96 mW | run 32 |
 | DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (104 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 32 |
 | Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 32 |
-| Models within 3% | boundary timing at each corner | every arc in both modes at three corners, worst 0.00% | run 32 |
+| Models within 3% | boundary timing at each corner | at the SDC's loads 0.00%, at the twin's pin capacitance and a load between table points at most 0.07%; **missed** at 0.05 ns input slew, 6.82% (no slew axis) | run 32's views |
 | Abutted pair | west-east hop closes from the models | setup 4.692 ns (slow), hold 0.293 ns (fast) | run 32 |
 
 ## Density
@@ -94,7 +106,8 @@ kit's density rules are therefore checked on the chip after its fill, not on the
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of both releases, their common settings, locked limits and open items |
+| `eco/` | release 1.2: the patch of the RTL, model and testbench, and the functional ECO stage |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and run records |
 
@@ -110,8 +123,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants`, the unit
-testbenches, the bench runs with the bound assertions, the flow through global placement
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `signoff/aru.toml` and on
+the ECO's `signoff/aru_eco.toml` side by side, the unit testbenches on the sources and on the
+patched copy of release 1.2, the bench runs with the bound assertions, the flow through global placement
 with the constraint checks, the release edges of the core reset stages with their bad input,
 `signoff run --early` on the placed database, and `scripts/check_floorplan.py`. Other
 targets:
@@ -126,7 +140,10 @@ targets:
 | `make cts`, `route`, `gds` | the flow on to those stages, with eight threads |
 | `make eco` | the repair ECO on the routed database in five rounds, in `build/flow/results/ihp-sg13g2/aru/eco` |
 | `make pictures` | the placement coloured by unit and the routed clock nets, reduced into `runs/` (needs ImageMagick) |
-| `make signoff` | the flow to the ECO, `signoff run signoff/aru.toml`, the own checks and the views |
+| `make signoff` | the flow to the repair ECO and the functional ECO of release 1.2, `signoff run` on `signoff/aru.toml` and `signoff/aru_eco.toml` side by side, and the own checks and views of both releases |
+| `make eco-src`, `eco-synth` | the copy of the sources with `eco/spot_count.patch` in `build/release-1.2/src`, and its synthesis with the settings of release 1.1 |
+| `make eco-layout` | the functional ECO of release 1.2 on a copy of release 1.1's final database, in `build/flow/results/ihp-sg13g2/aru/spot_count` |
+| `make eco-unit`, `release-1.2-checks`, `eco-picture` | the unit testbenches on the patched copy, the own checks and views on the ECO database, and the picture of the added cells |
 | `make views` | the hand-off views in `build/views` (LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, pin order) |
 | `make check-views`, `check-pair` | the models against the routed macro, and two abutted instances from the models |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |

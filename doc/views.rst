@@ -90,17 +90,46 @@ separate path groups, and both count.
 Arc                    Value
 =====================  ====================================================================
 Setup (input)          d - L + s: latest arrival d at the check, earliest clock latency L
-                       of that register, setup or recovery time s, with the 5% derates
+                       of that register, setup or recovery time s, with the 5% derates,
+                       as a table over the input's slew and the clock pin's slew
 Hold (input)           L - d + h: latest latency, earliest arrival, hold or removal time h,
-                       with the 5% derates
+                       with the 5% derates, as a table over the same two slews
 Clock-to-output        latest arrival at the port after the clock pin's edge, as a table
-                       over the external load (0.001 to 0.2 pF), without derates
-Combinational          delay from an input to an output, as a table over the external load
-                       for each pair of input and output edges, without derates, in a
-                       positive and a negative unate group
+                       over the clock pin's slew and the external load, without derates
+Combinational          delay from an input to an output, as a table over the input's slew
+                       and the external load for each pair of input and output edges,
+                       without derates, in a positive and a negative unate group
 Clock insertion        earliest and latest clock-tree path of each clock, from
-                       ``write_timing_model``
+                       ``write_timing_model``, as scalars
 =====================  ====================================================================
+
+The axes of the tables are given below. Each delay table has an output transition table
+of the same shape beside it.
+
+=======================  ================================  ==================================
+Table                    index_1                           index_2
+=======================  ================================  ==================================
+check (``views_check``)  slew at the data pin              slew at the clock pin
+                         (``constrained_pin_transition``)  (``related_pin_transition``)
+delay (``views_delay``)  slew at the input pin             external load
+                         (``input_net_transition``)        (``total_output_net_capacitance``)
+=======================  ================================  ==================================
+
+The slew points are 0, 0.0966, 0.174 and 0.3294 ns, the ideal edge and the kit's own
+cell-table points up to 0.33 ns, and the load points 0.001, 0.005, 0.010, 0.020, 0.050,
+0.100 and 0.200 pF. The timer extends the kit's first segment (18.6 to 96.6 ps) linearly
+down to 0, so the first cells behind an input are linear in the port's slew between the
+points and the tables interpolate them closely. Beyond 0.33 ns the tables are
+extrapolated.
+
+A check table is written from two sweeps of the routed macro, one with the data inputs at
+each slew and ideal clock edges, and one with the clocks at each slew and ideal data
+edges. The data slew acts on the data path and the clock slew on the clock tree, so each
+point of the table is the arc at ideal edges plus both shifts. The clock slew moves the
+launch at a register and not its output stage, so its shift of a clock-to-output arc is
+timed once at the SDC's loads and added at every load, and the output transitions are
+the same at every clock slew. A combinational table is timed at every point of both axes,
+because a short path through one cell shifts with both.
 
 The check arcs carry the macro's derates because a derate set at the chip does not reach
 a check arc. The delay tables carry none because the chip's derates act on them as on any
@@ -120,7 +149,8 @@ hold checks on both data pins (``D`` and ``SCD``) without a condition on ``SCE``
 timer checks both in either mode. The shift models therefore equal the functional ones to
 0.34 ps or better, except for the recovery of ``core_rst_n``. In the functional mode that
 input reaches only the reset synchronizer, and with ``test_mode`` at 1 it reaches the reset
-pin of every flop directly. Its setup arc is given below in both modes, in ns.
+pin of every flop directly. Its setup arc at ideal edges is given below in both modes, in
+ns.
 
 =======  ==========  ==========
 Corner   func        shift
@@ -230,20 +260,21 @@ Comparison  Output loads                                Input slews
             the other outputs
 ``load``    35 fF on every output, between the points   ideal edges
             20 and 50 fF
-``slew``    the SDC's                                   50 ps on every input, clocks included
+``slew``    the SDC's                                   50 ps on every input, clocks included,
+                                                        between the points 0 and 96.6 ps
 ==========  ==========================================  ==========================================
 
 An abutted instance's ``chain_out_*`` pins meet its twin's ``chain_in_*`` pins with no wire,
 so the ``twin`` load of each output is the ``capacitance`` of the pin of the same name with
 ``chain_in_`` in the same model file. In run 32's models these are 2.9 to 12.7 fF at the
 slow corner and 2.7 to 10.7 fF at the fast corner, mostly between the points 1 and 5 fF and
-5 and 10 fF. One to three of them in each model are 5.0 fF and fall on a point. The models
-carry no input slew axis, because their check arcs and clock insertion arcs are scalars and their delay
-tables are over the load alone. The slew is therefore placed between the points 18.6 and
-96.6 ps of the kit's cell tables, on which the macro's own input cells are characterized,
-and close to the 47 ps that the SDC's ``sg13g2_buf_4`` gives on ``chain_in_valid`` at the
-slow corner. The load and the slew are ``VIEWS_MID_LOAD`` and ``VIEWS_MID_SLEW`` in
-``scripts/views.mk``.
+5 and 10 fF. One to three of them in each model are 5.0 fF and fall on a point.
+
+The slew lies between the points 0 and 96.6 ps of the models' slew axes and between the
+points 18.6 and 96.6 ps of the kit's cell tables, and is close to the 47 ps that the SDC's
+``sg13g2_buf_4`` gives on ``chain_in_valid`` at the slow corner. ``points.py`` fails on a
+slew that lies on a point of either. The load and the slew are ``VIEWS_MID_LOAD`` and
+``VIEWS_MID_SLEW`` in ``scripts/views.mk``.
 
 Each comparison writes its own files in ``VIEWS_CHECK`` (``func_slow_twin.points``,
 ``func_slow_twin_routed.tsv``, ``func_slow_twin.log`` and so on, without the suffix for
@@ -273,36 +304,61 @@ shift    fast     0.00%    0.01%    0.07%    6.58%    ``hwdata[10]`` setup, fall
 =======  =======  =======  =======  =======  =======  ==========================================
 
 Between the points of the load axis the models hold the routed macro within 0.07%, so the
-interpolation of the delay tables is not a source of error. The worst ``load`` arc is
+interpolation over the load is not a source of error. The worst ``load`` arc is
 ``scan_out[7]`` from ``fabric_clk`` in every mode and corner. The ``slew`` comparison fails
 in every mode and corner, on 23 arcs at the slow, 29 at the typical and 63 at the fast
 corner, all of them setup or hold arcs of 0.211 ns or less, whose limit is 3 to 6.3 ps.
 
-The cause is the models' lack of a slew axis. With 50 ps at the port, the first cells
-behind every input, the clock roots included, switch later than with an ideal edge, and the
-model keeps the figures of the ideal edge. To separate the two effects the functional mode
-at the slow corner of run 32 was also compared once by hand with the slew on the two clock
-ports only and on the other 165 inputs only. The shift of the routed arcs from the ``sdc``
-comparison is given below, in ps.
+The cause is that the models of release 1.1 have no slew axis. Their check arcs are
+scalars and their delay tables are over the load alone, all taken with ideal input edges.
+With 50 ps at the port, the first cells behind every input, the clock roots included,
+switch 20 to 31 ps later than with an ideal edge, and the models keep the figures of the
+ideal edge. With one slew on every port the later clock and the later data mostly cancel,
+so the error at a chip whose clock and data edges differ is larger than the ``slew``
+comparison shows.
 
-================  ================  ================  ================  ===========
-Slew on           Setup             Hold              Clock-to-output   Worst error
-================  ================  ================  ================  ===========
-clocks only       -27.8 to -27.4    30.3 to 30.8      27.4 to 30.4      30.75%
-data inputs only  26.7 to 30.9      -28.0 to -24.2    0                 30.23%
-every input       -1.1 to 3.5       2.3 to 6.6        27.4 to 30.4      6.30%
-================  ================  ================  ================  ===========
+The models that ``liberty.py`` now writes carry the slew axis described under Liberty
+models. The check on run 32's database and parasitics with those models is given below.
+``make views`` wrote the first model in 7 minutes with two threads and the other five in
+17 minutes as three sessions of one thread each. ``make check-views check-pair
+check-views-bad`` took 45 minutes.
 
-With one slew on every port the later clock and the later data cancel to within 8 ps at
-every corner, so the ``slew`` figures understate the error at a chip whose clock and data edges differ. A
-clock insertion arc and each check arc would need a table over the pin's transition to hold
-this, which ``liberty.py`` does not write. The chip can instead keep the slews at the
-macro's pins small, or take the error as margin: 30.4 ps at the slow, 26.4 ps at the
-typical and 20.4 ps at the fast corner for a slew of 50 ps, the shift of the clock-to-output arcs.
+=======  =======  =======  =======  =======  =======  ==========================================
+Mode     Corner   sdc      twin     load     slew     Worst arc at the slew
+=======  =======  =======  =======  =======  =======  ==========================================
+func     slow     0.00%    0.00%    0.04%    0.35%    ``hwdata[12]`` setup, rising
+func     typ      0.00%    0.02%    0.05%    0.40%    ``hwdata[12]`` setup, rising
+func     fast     0.00%    0.01%    0.06%    0.38%    ``hwdata[13]`` setup, falling
+shift    slow     0.00%    0.00%    0.04%    0.35%    ``hwdata[12]`` setup, rising
+shift    typ      0.00%    0.02%    0.05%    0.40%    ``hwdata[12]`` setup, rising
+shift    fast     0.00%    0.01%    0.07%    0.38%    ``hwdata[13]`` setup, falling
+=======  =======  =======  =======  =======  =======  ==========================================
 
-The same check on run 24's database and views (release 1.0) gives the same picture, with a
-worst error of 0.03% (``twin``), 0.06% (``load``) and 7.79% (``slew``, ``scan_in[2]`` setup
-at the fast corner).
+Every comparison passes in both modes at all three corners. The ``sdc``, ``twin`` and
+``load`` figures are those of release 1.1, because the tables hold the same delays at the
+ideal edge. The worst ``slew`` arc is 0.8 ps from the routed macro (-0.2208 ns against
+-0.2200 ns for ``hwdata[12]`` at the slow corner).
+
+The functional mode at the slow corner of run 32 was also compared by hand with the slew
+on the two clock ports only, on the other 165 inputs only, and with 250 ps on every input
+(between the points 174 and 329.4 ps). The shift of the routed arcs from the ``sdc``
+comparison is given below in ps, with the worst error of the models of release 1.1 and of
+the models with the slew axis.
+
+================  ==============  ==============  ===============  =========  =========
+Slew on           Setup           Hold            Clock-to-output  1.1        Slew axis
+================  ==============  ==============  ===============  =========  =========
+clocks, 50 ps     -27.8 to -27.4  30.3 to 30.8    27.4 to 30.4     30.75%     0.11%
+data, 50 ps       26.7 to 30.9    -28.0 to -24.2  0                30.23%     0.44%
+every input,      -1.1 to 3.5     2.3 to 6.6      27.4 to 30.4     6.30%      0.35%
+50 ps
+every input,      -10.9 to 31.9   -6.7 to 30.1    110.4 to 125.6   not run    0.22%
+250 ps
+================  ==============  ==============  ===============  =========  =========
+
+The same check on run 24's database and views (release 1.0) gives the same picture as
+release 1.1, with a worst error of 0.03% (``twin``), 0.06% (``load``) and 7.79% (``slew``,
+``scan_in[2]`` setup at the fast corner).
 
 Abutted pair
 ------------
@@ -330,6 +386,22 @@ typ      5.894       ``chain_out_valid``       0.541       ``chain_out_time[16]`
 fast     6.694       ``chain_out_valid``       0.299       ``chain_out_time[26]``
 =======  ==========  ========================  ==========  ========================
 
+The slew axis lets the east instance's checks see the slew of the west instance's outputs.
+On run 32's database the worst hop slacks with the models of release 1.1 and with the models
+with the slew axis are given below, in ns.
+
+=======  ==========  ==========  ==========  ==========
+Corner   Setup 1.1   Setup       Hold 1.1    Hold
+=======  ==========  ==========  ==========  ==========
+slow     4.692       4.649       0.987       1.054
+typ      6.032       6.008       0.534       0.583
+fast     6.774       6.762       0.293       0.318
+=======  ==========  ==========  ==========  ==========
+
+The worst setup bit is ``chain_out_sync`` at every corner. The worst hold bit is
+``chain_out_record[0]``, except ``chain_out_time[23]`` at the slow corner with the slew
+axis.
+
 On run 12's database the pair was also timed once by hand in ``sta`` from two copies of
 the routed netlist, each with its own SPEF, under the same constraints with the net
 derates and case analysis of the macro added, and the models came out between 1 and 119 ps
@@ -343,7 +415,8 @@ Checks of the checks
 --------------------
 
 ``make check-views-bad`` runs each check once on bad inputs, listed below with the result
-on run 15's database. A changed arc is raised by a tenth of its size and 0.1 ns.
+on run 15's database. Every point of a changed arc is raised by a tenth of its size and
+0.1 ns.
 
 ==============================================  ============================================
 Bad input                                       Result
@@ -362,8 +435,9 @@ the same model with the arc from                check-views fails on that arc, l
 ==============================================  ============================================
 
 The bad inputs of the three comparisons between table points are listed below with the
-result on run 32's views. A table point is raised by 1 ns. Each changed model also passes
-the ``sdc`` comparison, because the SDC's loads lie on the points next to the changed one.
+result on run 32's database and the models with the slew axis. A table point is raised by
+1 ns at the ideal edge. Each changed model also passes the ``sdc`` comparison, because the
+SDC's loads lie on the points next to the changed one.
 
 ==============================================  ============================================
 Bad input                                       Result
@@ -372,8 +446,8 @@ Bad input                                       Result
 rising at 20 fF changed (twin load 12.7 fF)     7.34%
 ``aru_func_slow.lib``, ``hrdata[0]`` falling    ``load`` fails on that arc, late and early,
 at 20 fF changed                                28.08%
-``aru_func_slow.lib``, setup of                 ``slew`` fails on that arc, 21.70%, besides
-``chain_in_valid`` (rising data) changed        the 23 arcs that fail on the good model
+``aru_func_slow.lib``, setup of                 ``slew`` fails on that arc alone, 21.78%
+``chain_in_valid`` (rising data) changed
 a load of 50 fF and a slew of 96.6 ps           ``points.py`` fails, each value lying on a
                                                 point
 ==============================================  ============================================
@@ -393,9 +467,10 @@ is signed off. In run 15 the model check failed on ``hrdata[6]`` as described ab
 the macro's own clock tree missed the specification's insertion and skew limits at the
 slow corner (3.209 ns and 0.758 ns). Both pass in runs 24 and 32.
 
-The models fail the ``slew`` comparison on run 32's views, as described above, so
-``make check-views`` fails on release 1.1 until the models carry a slew axis or the limit is
-changed. The slews at the clock and at the data pins are not compared apart in the target,
-and the output slews of the delay tables are not compared at all. The ``twin`` comparison
-takes the pin capacitance from the model on both sides, so an error in that capacitance
-itself is not seen.
+The models of release 1.1 fail the ``slew`` comparison, as described above. The target
+sets one slew on every input, so the clock and the data axes of the check tables are
+compared apart only in the runs by hand on run 32's database, and the output slews of the
+delay tables are not compared at all. The clock insertion arcs stay scalars from
+``write_timing_model``. They act only with ideal clocks, which the chip must not use. The
+``twin`` comparison takes the pin capacitance from the model on both sides, so an error in
+that capacitance itself is not seen.

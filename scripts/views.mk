@@ -221,13 +221,16 @@ define views_sdc_model
 endef
 
 # The setup arc of the input port at the pin("...") line of a Liberty file,
-# for rising data, raised by a tenth of its size and 0.1 ns
+# for rising data, every point raised by a tenth of its size and 0.1 ns
 VIEWS_RAISE_SETUP = awk -v port='pin("$(1)")' \
     'index($$0, port) { state = 1 } \
      state == 1 && /timing_type : setup_rising/ { state = 2 } \
-     state == 2 && /values\(/ { match($$0, /"[^"]*"/); \
-         value = substr($$0, RSTART + 1, RLENGTH - 2); \
-         sub(/"[^"]*"/, sprintf("\"%.5f\"", value + 0.1 * (value < 0 ? -value : value) + 0.1)); state = 3 } \
+     state == 2 && /values\(/ { state = 3 } \
+     state == 3 && match($$0, /"[^"]*"/) { \
+         count = split(substr($$0, RSTART + 1, RLENGTH - 2), values, ", "); text = ""; \
+         for (i = 1; i <= count; i++) { value = values[i] + 0; \
+             text = text (i > 1 ? ", " : "") sprintf("%.5f", value + 0.1 * (value < 0 ? -value : value) + 0.1) } \
+         sub(/"[^"]*"/, "\"" text "\""); if (/\);/) state = 4 } \
      { print }'
 
 # The value at one point of the axis in a delay table of an output, raised

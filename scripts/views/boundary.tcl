@@ -254,15 +254,80 @@ proc write_boundary {path} {
     close $out
 }
 
-# Late delay and slew of every output at each external load: clock-to-output
-# from each clock, and each combinational arc that write_boundary found, for
-# every pair of input and output edges. The parasitics are read again after
+# Input ports that are the source of a clock, and the other inputs
+proc clock_ports {} {
+    set data [lmap port [all_inputs -no_clocks] {get_full_name $port}]
+    set ports {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $data} {
+            lappend ports $port
+        }
+    }
+    return $ports
+}
+
+# Check arcs of every input at each slew of the data inputs with ideal clock
+# edges, and at each slew of the clocks with ideal data edges, one line an
+# arc: slewed ports (data or clock), slew, then the fields of write_boundary.
+# A port's slew leaves the reduced nets as they are, so the parasitics need
+# not be read again.
+proc write_check_sweep {path slews} {
+    global port_clock
+    set groups [list data [all_inputs -no_clocks] clock [clock_ports]]
+    set out [open $path w]
+    foreach slew $slews {
+        foreach {group ports} $groups {
+            set_input_transition $slew $ports
+            foreach name [dict keys $port_clock] {
+                if {![port_is_input $name]} {
+                    continue
+                }
+                foreach edge {rise fall} {
+                    foreach side {max min} {
+                        foreach arc [input_arcs $name $edge $side] {
+                            lassign $arc kind reference value inner
+                            puts $out [join [list $group $slew $kind $name $reference $edge $value $inner] \t]
+                        }
+                    }
+                }
+            }
+            set_input_transition 0 $ports
+        }
+    }
+    close $out
+}
+
+# Late delay and slew of every output at each external load with ideal input
+# edges, and the late delay of every output at each clock slew at the loads
+# of the constraints. A clock's slew moves the launch at the register and
+# not its output stage, so the shift holds at every load. Each
+# combinational arc that write_boundary found is timed at every slew and
+# load, for every pair of input and output edges, because a short path
+# through one cell shifts with both. The parasitics are read again after
 # each load, because the timer keeps the reduced nets of the first load
 # otherwise.
-proc write_output_sweep {path loads spef} {
+proc write_output_sweep {path loads slews spef} {
     global port_clock port_object combinational_pairs
     set out [open $path w]
     set outputs [dict filter $port_clock script {name clock} { expr {![port_is_input $name]} }]
+    set clocks [clock_ports]
+    set data [all_inputs -no_clocks]
+
+    # Clock slews at the constraints' loads
+    foreach slew $slews {
+        set_input_transition $slew $clocks
+        dict for {name clock} $outputs {
+            foreach edge {rise fall} {
+                foreach arc [output_arcs $name $edge max] {
+                    lassign $arc kind clock value inner
+                    puts $out [join [list shift $name $clock $edge $slew $value] \t]
+                }
+            }
+        }
+    }
+    set_input_transition 0 $clocks
+
+    # Loads
     foreach load $loads {
         dict for {name clock} $outputs {
             set_load $load [dict get $port_object $name]
@@ -282,23 +347,31 @@ proc write_output_sweep {path loads spef} {
                 }
             }
         }
-        foreach pair [dict keys $combinational_pairs] {
-            lassign $pair input output
-            foreach input_edge {rise fall} {
-                foreach output_edge {rise fall} {
-                    set ends [find_timing_paths -${input_edge}_from [dict get $port_object $input] \
-                                  -${output_edge}_to [dict get $port_object $output] -path_delay max \
-                                  -group_path_count 1 -endpoint_path_count 1]
-                    set end [lindex $ends 0]
-                    if {$end eq "" || [$end is_unconstrained]} {
-                        continue
+        if {![dict size $combinational_pairs]} {
+            continue
+        }
+        foreach input_slew $slews {
+            set_input_transition $input_slew $data
+            sta::find_delays
+            foreach pair [dict keys $combinational_pairs] {
+                lassign $pair input output
+                foreach input_edge {rise fall} {
+                    foreach output_edge {rise fall} {
+                        set ends [find_timing_paths -${input_edge}_from [dict get $port_object $input] \
+                                      -${output_edge}_to [dict get $port_object $output] -path_delay max \
+                                      -group_path_count 1 -endpoint_path_count 1]
+                        set end [lindex $ends 0]
+                        if {$end eq "" || [$end is_unconstrained]} {
+                            continue
+                        }
+                        set slew [format %.5f [get_property [dict get $port_object $output] slew_max_$output_edge]]
+                        puts $out [join [list combinational $output $input $input_edge/$output_edge $input_slew \
+                            $load [nanoseconds [$end data_arrival_time]] $slew] \t]
                     }
-                    set slew [format %.5f [get_property [dict get $port_object $output] slew_max_$output_edge]]
-                    puts $out [join [list combinational $output $input $input_edge/$output_edge $load \
-                        [nanoseconds [$end data_arrival_time]] $slew] \t]
                 }
             }
         }
+        set_input_transition 0 $data
     }
     close $out
 }

@@ -31,25 +31,91 @@ def read_arcs(path):
     return clocks, checks
 
 
-# Tables of each output: {(related pin, timing type, sense): {edge: [(delay, slew)]}}.
-# Clock-to-output tables relate to the clock's source pin, combinational ones
-# to the input, with one group for each sense that the input edges show.
+# Check values at each slew of the data inputs and of the clocks, measured
+# apart: {port: {(clock, timing type): {edge: {(group, slew): value}}}}
+def read_check_sweep(path):
+    slews = ["0"]
+    shifted = {}
+    for line in open(path):
+        group, slew, kind, port, clock, edge, value = line.rstrip("\n").split("\t")[:7]
+        if kind not in ("setup", "hold"):
+            continue
+        if slew not in slews:
+            slews.append(slew)
+        shifted.setdefault(port, {}).setdefault((clock, f"{kind}_rising"), {}) \
+            .setdefault(edge, {})[(group, slew)] = float(value)
+    return slews, shifted
+
+
+# Table of one check arc over the constrained pin's slew (rows) and the
+# related pin's slew (columns). The data slew acts on the data path and the
+# clock slew on the clock tree, so their shifts from the ideal edges add.
+def check_table(port, key, edge, base):
+    shifts = check_shifts.get(port, {}).get(key, {}).get(edge, {})
+    shifts[("data", "0")] = shifts[("clock", "0")] = base
+    missing = [f"{group} {slew}" for slew in check_slews for group in ("data", "clock")
+               if (group, slew) not in shifts]
+    if missing:
+        sys.exit(f"liberty.py: {key[1]} {port} {edge} against {key[0]} has no value at slews {', '.join(missing)}")
+    return [[shifts[("data", data)] + shifts[("clock", clock)] - base for clock in check_slews]
+            for data in check_slews]
+
+
+# Tables of each output: {(related pin, timing type, sense): {edge: {(slew, load): (delay, slew)}}}.
+# Clock-to-output tables relate to the clock's source pin and are the delays
+# at each load with ideal clock edges, moved by the shift that each clock
+# slew gives at the loads of the constraints. Combinational ones relate to
+# the input, with one group for each sense that the input edges show.
 def read_sweep(path, clocks):
     loads = []
+    slews = []
+    shifts = {}
     tables = {}
     for line in open(path):
-        kind, port, reference, edge, load, delay, slew = line.rstrip("\n").split("\t")
-        if load not in loads:
-            loads.append(load)
+        fields = line.rstrip("\n").split("\t")
+        kind, port, reference, edge = fields[:4]
+        if kind == "shift":
+            slew, delay = fields[4:]
+            if slew not in slews:
+                slews.append(slew)
+            shifts.setdefault((port, reference, edge), {})[slew] = float(delay)
+            continue
         if kind == "sweep":
+            load, delay, slew = fields[4:]
             key = (clocks[reference], "rising_edge", None)
+            points = [(input_slew, load) for input_slew in slews]
+            delays = [float(delay) + shifts[(port, reference, edge)][input_slew]
+                      - shifts[(port, reference, edge)][slews[0]] for input_slew in slews]
         else:
+            input_slew, load, delay, slew = fields[4:]
             sense = next(name for name, edges in SENSES.items() if edge in edges)
             key = (reference, "combinational", sense)
             edge = SENSES[sense][edge]
-        table = tables.setdefault(port, {}).setdefault(key, {})
-        table.setdefault(edge, []).append((float(delay), float(slew)))
-    return loads, tables
+            points = [(input_slew, load)]
+            delays = [float(delay)]
+        if load not in loads:
+            loads.append(load)
+        table = tables.setdefault(port, {}).setdefault(key, {}).setdefault(edge, {})
+        for point, value in zip(points, delays):
+            table[point] = (value, float(slew))
+    return slews, loads, tables
+
+
+def slew_index(slews):
+    return ", ".join(f"{float(slew):.4f}" for slew in slews)
+
+
+def table_lines(indent, group, template, axes, rows):
+    lines = [f"{indent}{group}({template}) {{"]
+    for number, axis in enumerate(axes, 1):
+        lines.append(f'{indent}  index_{number}("{axis}");')
+    for number, row in enumerate(rows):
+        values = ", ".join(f"{value:.5f}" for value in row)
+        head = f"{indent}  values(" if number == 0 else f"{indent}         "
+        tail = ");" if number == len(rows) - 1 else ", \\"
+        lines.append(f'{head}"{values}"{tail}')
+    lines.append(f"{indent}}}")
+    return lines
 
 
 def timing_groups(port, clocks, indent):
@@ -60,11 +126,11 @@ def timing_groups(port, clocks, indent):
         lines.append(f"{indent}  timing_type : {timing_type};")
         for edge in ("rise", "fall"):
             if edge in edges:
-                lines.append(f"{indent}  {edge}_constraint(scalar) {{")
-                lines.append(f'{indent}    values("{edges[edge]:.5f}");')
-                lines.append(f"{indent}  }}")
+                rows = check_table(port, (clock, timing_type), edge, edges[edge])
+                lines.extend(table_lines(f"{indent}  ", f"{edge}_constraint", "views_check",
+                                         [slew_index(check_slews)] * 2, rows))
         lines.append(f"{indent}}}")
-    index = ", ".join(loads)
+    axes = [slew_index(delay_slews), ", ".join(loads)]
     for (related, timing_type, sense), edges in sorted(tables.get(port, {}).items(), key=str):
         lines.append(f"{indent}timing() {{")
         lines.append(f'{indent}  related_pin : "{related}";')
@@ -72,17 +138,15 @@ def timing_groups(port, clocks, indent):
         if sense:
             lines.append(f"{indent}  timing_sense : {sense};")
         for edge in ("rise", "fall"):
-            points = edges.get(edge, [])
+            points = edges.get(edge, {})
             if not points and sense:
                 continue
-            if len(points) != len(loads):
-                sys.exit(f"liberty.py: {port} has {len(points)} {edge} points for {len(loads)} loads")
+            if len(points) != len(delay_slews) * len(loads):
+                sys.exit(f"liberty.py: {port} has {len(points)} {edge} points for {len(delay_slews)} slews "
+                         f"and {len(loads)} loads")
             for group, column in ((f"cell_{edge}", 0), (f"{edge}_transition", 1)):
-                values = ", ".join(f"{point[column]:.5f}" for point in points)
-                lines.append(f"{indent}  {group}(views_load) {{")
-                lines.append(f'{indent}    index_1("{index}");')
-                lines.append(f'{indent}    values("{values}");')
-                lines.append(f"{indent}  }}")
+                rows = [[points[(slew, load)][column] for load in loads] for slew in delay_slews]
+                lines.extend(table_lines(f"{indent}  ", group, "views_delay", axes, rows))
         lines.append(f"{indent}}}")
     return lines
 
@@ -91,9 +155,10 @@ def timing_groups(port, clocks, indent):
 # Model from write_timing_model, arcs from boundary.tcl
 # ----------------------------------------------------------------------------
 
-model_path, arcs_path, sweep_path, out_path, comment = sys.argv[1:6]
+model_path, arcs_path, checks_path, sweep_path, out_path, comment = sys.argv[1:7]
 clocks, checks = read_arcs(arcs_path)
-loads, tables = read_sweep(sweep_path, clocks)
+check_slews, check_shifts = read_check_sweep(checks_path)
+delay_slews, loads, tables = read_sweep(sweep_path, clocks)
 lines = open(model_path).read().splitlines()
 
 out = []
@@ -137,12 +202,20 @@ while index < len(lines):
     if re.match(r"\s*area\s*:", line) and not stripped.endswith(";"):
         line = line.rstrip() + ";"
 
-    # One template for the measured tables in place of the tool's
+    # Templates of the measured tables in place of the tool's
     if depth == 1 and stripped.startswith("lu_table_template"):
-        if "views_load" not in "".join(out):
-            out.append("  lu_table_template(views_load) {")
-            out.append("    variable_1 : total_output_net_capacitance;")
-            out.append(f'    index_1("{", ".join(loads)}");')
+        if "views_delay" not in "".join(out):
+            out.append("  lu_table_template(views_delay) {")
+            out.append("    variable_1 : input_net_transition;")
+            out.append("    variable_2 : total_output_net_capacitance;")
+            out.append(f'    index_1("{slew_index(delay_slews)}");')
+            out.append(f'    index_2("{", ".join(loads)}");')
+            out.append("  }")
+            out.append("  lu_table_template(views_check) {")
+            out.append("    variable_1 : constrained_pin_transition;")
+            out.append("    variable_2 : related_pin_transition;")
+            out.append(f'    index_1("{slew_index(check_slews)}");')
+            out.append(f'    index_2("{slew_index(check_slews)}");')
             out.append("  }")
         while lines[index].strip() != "}":
             index += 1
@@ -192,4 +265,4 @@ with open(out_path, "w") as handle:
     handle.write("\n".join(out) + "\n")
 combinational = sum(1 for groups in tables.values() for key in groups if key[1] == "combinational")
 print(f"liberty.py: {out_path} with check arcs on {len(checks)} inputs, delay tables on {len(tables)} outputs "
-      f"and {combinational} combinational groups")
+      f"and {combinational} combinational groups, over input slews {slew_index(delay_slews)} ns")

@@ -22,19 +22,39 @@ def read_pins(path):
     return pins
 
 
-# Every distinct index_1 axis of the file
-def read_axes(path):
-    return {tuple(float(value) for value in axis.split(","))
-            for axis in re.findall(r'index_1\s*\(\s*"([^"]+)"\s*\)', open(path).read())}
+def template_axes(text):
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{([^}]*)\}", text):
+        templates[name] = {int(number): (variable, re.search(rf'index_{number}\s*\(\s*"([^"]+)"', body))
+                           for number, variable in re.findall(r"variable_(\d)\s*:\s*(\w+)\s*;", body)}
+    return templates
+
+
+def parse_axis(text):
+    return tuple(float(value) for value in text.split(","))
+
+
+# Every distinct axis of the file's tables over one of the variables, each
+# table's own index in place of its template's
+def read_axes(path, variables):
+    text = open(path).read()
+    templates = template_axes(text)
+    axes = set()
+    for name, body in re.findall(r"\w+\s*\(\s*(\w+)\s*\)\s*\{([^{}]*)\}", text):
+        for number, (variable, template_index) in templates.get(name, {}).items():
+            if variable not in variables:
+                continue
+            index = re.search(rf'index_{number}\s*\(\s*"([^"]+)"', body) or template_index
+            if index:
+                axes.add(parse_axis(index.group(1)))
+    return axes
 
 
 def template_axis(path, variable):
-    text = open(path).read()
-    for body in re.findall(r"lu_table_template\s*\(\s*\w+\s*\)\s*\{([^}]*)\}", text):
-        if re.search(rf"variable_1\s*:\s*{variable}\s*;", body):
-            axis = re.search(r'index_1\s*\(\s*"([^"]+)"\s*\)', body)
-            if axis:
-                return tuple(float(value) for value in axis.group(1).split(","))
+    for numbered in template_axes(open(path).read()).values():
+        for name, index in numbered.values():
+            if name == variable and index:
+                return parse_axis(index.group(1))
     return None
 
 
@@ -88,9 +108,9 @@ if kind == "twin":
 elif kind == "load":
     if value is None:
         fail("no load given")
-    axes = read_axes(model_path)
+    axes = read_axes(model_path, ("total_output_net_capacitance",))
     if not axes:
-        fail(f"{model_name} has no table axis")
+        fail(f"{model_name} has no load axis")
     brackets = {bracket(axis, value) for axis in axes}
     if None in brackets:
         fail(f"a load of {value} pF lies on a point or outside an axis of {model_name}")
@@ -100,9 +120,8 @@ elif kind == "load":
     summary = f"{len(outputs)} outputs at {value:.4f} pF, between the points {between} pF of {model_name}"
 
 elif kind == "slew":
-    # The model's arcs carry no input slew axis, so the slew is placed
-    # between points of the kit's axis, on which the macro's own input
-    # cells are characterized
+    # The slew must lie between points of the model's slew axes and of the
+    # kit's, on which the macro's own input cells are characterized
     if value is None:
         fail("no slew given")
     axis = template_axis(cells_path, "input_net_transition")
@@ -111,14 +130,18 @@ elif kind == "slew":
     points = bracket(axis, value)
     if points is None:
         fail(f"a slew of {value} ns lies on a point or outside the axis of {cells_name}")
+    axes = read_axes(model_path, ("input_net_transition", "related_pin_transition", "constrained_pin_transition"))
+    if not axes:
+        fail(f"{model_name} has no slew axis")
+    brackets = {bracket(model_axis, value) for model_axis in axes}
+    if None in brackets:
+        fail(f"a slew of {value} ns lies on a point or outside an axis of {model_name}")
     low, high = points
-    model_axis = template_axis(model_path, "input_net_transition")
-    lines = [("slew", name, f"{value:.4f}", f"between points {low} and {high} ns of {cells_name}")
-             for name in inputs]
-    summary = (f"{len(inputs)} inputs at {value:.4f} ns, between the points {low} and {high} ns of the "
-               f"input_net_transition axis of {cells_name}; "
-               + ("the model has no such axis" if model_axis is None else
-                  f"the model's axis is {', '.join(str(point) for point in model_axis)}"))
+    between = ", ".join(f"{model_low} and {model_high}" for model_low, model_high in sorted(brackets))
+    lines = [("slew", name, f"{value:.4f}", f"between points {between} ns of {model_name}, "
+              f"{low} and {high} ns of {cells_name}") for name in inputs]
+    summary = (f"{len(inputs)} inputs at {value:.4f} ns, between the points {between} ns of the slew axes of "
+               f"{model_name} and {low} and {high} ns of the input_net_transition axis of {cells_name}")
 
 else:
     fail(f"unknown comparison {kind}")

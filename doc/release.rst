@@ -23,12 +23,14 @@ patch connects them and the base layers stay as they are.
 Status
 ------
 
-Release 1.2 is not yet signed off. Run 33 built it on run 32's database and passed every
-check of ``signoff/aru_eco.toml`` but the kit's DRC deck, which did not run on it. The clean
-``make signoff`` that rebuilds release 1.1, builds the ECO and signs off both with the DRC
-deck is the condition for the tag ``v1.2``, which is not set. ``check-views`` now also
-compares the models at an input slew between table points, and fails there on both releases
-(below).
+Run 34, ``make signoff`` from a clean clone of commit 318bd18, rebuilt release 1.1 and the
+ECO, and its sign-off runs gave SIGNOFF PASS for ``signoff/aru.toml`` and SIGNOFF FAIL for
+``signoff/aru_eco.toml``, the kit's DRC deck included (``runs/34_clean_build_both_releases.rst``).
+Every database of run 34 is the same file as run 32's and run 33's. The session ended before
+run 34's own checks, so the own checks of release 1.2 are those of run 33 on the same database
+file, and its views and their checks come from the Liberty writer of commit fd243d3. Tag
+``v1.2`` is not set, because no single clean ``make signoff`` has yet run the sign-off
+command and every own check on both releases.
 
 Views
 -----
@@ -37,14 +39,17 @@ Release 1.2 is handed over in the same views as release 1.1, written by ``make
 release-1.2-checks`` into ``build/release-1.2/views`` from the ECO database
 ``build/flow/results/ihp-sg13g2/aru/spot_count/6_final.gds`` (and ``.odb``). Its ports,
 pins, pin order, outline and clock tree are those of release 1.1, which ``frozen`` checks.
+The models of both releases now have an input-slew axis on their check and clock-to-output
+arcs (commit fd243d3), because ``check-views``, which now also compares the models at an
+input slew between table points, found the models of release 1.1 off by up to 6.82% there.
 
 Results
 -------
 
-The figures of run 33 are given below beside those of release 1.1 (run 32).
+The figures of runs 33 and 34 are given below beside those of release 1.1 (run 32).
 
 ===================================  ===================  ===================
-Figure                               Release 1.1, run 32  Release 1.2, run 33
+Figure                               Release 1.1, run 32  Release 1.2, run 34
 ===================================  ===================  ===================
 Setup, slow corner, mode ``func``    +0.111 ns            +0.111 ns
 Hold, fast corner, both modes        +0.072 ns            +0.072 ns
@@ -53,25 +58,30 @@ Cells added and removed by the ECO   none                 354 and 254
 Nets routed again by the ECO         none                 1,122
 Power, workload                      32.96 mW             32.97 mW
 Static IR drop, VDD and VSS          0.128%, 0.106%       0.128%, 0.106%
-DRC, the kit's deck                  no marker            not run
+DRC, the kit's deck                  no marker            6 markers
+Models, worst of every comparison    0.00% (SDC loads)    0.94% (run 33)
+Abutted pair, setup and hold         4.692, 0.293 ns      4.649, 0.316 ns (run 33)
 ===================================  ===================  ===================
 
 Open items
 ----------
 
-The items below are open for release 1.2, and the last one for release 1.1 as well.
+The items below are open for release 1.2.
 
-* The kit's DRC deck has not run on the ECO layout.
-* The own checks of release 1.2 ran on run 33's database (``make release-1.2-checks``), with
-  the results given in ``runs/33_spot_count_eco.rst``.
-* ``check-views`` fails its slew comparison: at 0.05 ns on every input the models differ
-  from the routed macro by up to 6.82% (run 32's views, typical corner, ``hready`` hold),
-  because they are written from ideal input edges and have no input-slew axis. The twin's
-  pin capacitance and a load between table points stay within 0.07%. The item stands in
-  ``signoff/pending`` (``doc/views.rst`` has the figures).
+* The kit's DRC deck found 6 markers in the ECO layout (run 34): 4 of NW.b (NWell space of
+  0.62 um) and 2 of pSD.k (pSD area of 0.25 um2), at (393.12, 994.14), (219.84, 1168.02)
+  and (329.04, 960.12). Each lies in a row beside the ECO's cells with sites that hold no
+  cell and no fill. The stage deletes the removed cells after routing and then places fill,
+  and the likely cause, not yet confirmed, is that fill used the detailed placer's grid from
+  before the deletion. Fill in a session of its own would then cure it.
+
+* One clean ``make signoff`` that runs the sign-off command and every own check on both
+  releases, after which ``v1.2`` is tagged.
 * The fabric copy of a status snapshot that still names the old half was not reached by
   the testbench above the count, where it reads like a list that is not valid.
-
+* The ECO's comparison of the netlists rests on random patterns. A changed register input
+  that no pattern reaches would be left out of the patch, and only the sign-off proof of
+  equivalence, which passed, shows that none was.
 
 Release 1.1
 ===========

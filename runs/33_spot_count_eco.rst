@@ -67,7 +67,7 @@ database unchanged. Sign-off of every check but the DRC deck took 30 minutes and
 SIGNOFF PARTIAL with 29 checks passed, ``drc`` not run.
 
 ===================================  ===================  ===================
-Figure                               Run 32 (release 1.1) Run 33 (release 1.2)
+Figure                               Run 32, release 1.1  Run 33, release 1.2
 ===================================  ===================  ===================
 Setup, slow corner                   +0.111 ns            +0.111 ns
 Hold, fast corner                    +0.072 ns            +0.072 ns
@@ -88,5 +88,33 @@ patched netlist. Four mutants survive, the ones listed in the specification, non
 changed modules. ``runs/eco_cells.png`` shows the added cells (green) and the registers
 that they feed (purple), over 425 x 282 um around the AHB slave and the register file.
 
-Not run on this layout: the kit's DRC deck. The own checks and views of release 1.2 ran
-afterwards with ``make release-1.2-checks``, and their figures are in the release notes.
+Own checks
+----------
+
+The own checks of release 1.2 ran on this database with ``make release-1.2-checks``, which
+sets the checks' databases, netlists and sign-off folder to the ECO's. Each passed, and
+each failed once on its bad input (``check-own-bad``, ``check-reset-bad``).
+
+============================  ==========================================================
+Check                         Result on the ECO database
+============================  ==========================================================
+``check-floorplan-final``     0 failed checks on the placed and routed databases
+``check-xprop``               0 unknown samples on 6 control outputs over 1,000 cycles
+``check-reset``               synchronizer at the second edge, 9 stages at the third
+``check-scan``                8 chains, 10,504 of 10,504 scan flops shifted through
+``check-clock``               core_clk slow 2.228 ns and 0.307 ns, typical 1.490 ns and
+                              0.219 ns, fast 1.069 ns and 0.177 ns; fabric_clk slow
+                              1.034 ns and 0.241 ns (insertion and skew)
+``check-em``                  0.226 of the limit, on Metal1 pins
+============================  ==========================================================
+
+The views of that first pass were written while the Liberty writer was being changed in
+the same checkout, and one model failed to build, so that pass was stopped and is not
+counted. The views and their checks ran again from a clean clone of commit fd243d3, whose
+models have an input-slew axis. ``check-views`` passed every comparison in both modes at
+three corners, with worst errors of 0.01% at the SDC's loads, 0.02% at the twin's pin
+capacitance, 0.94% at 0.035 pF and 0.37% at 0.05 ns of input slew. ``check-pair`` gave a
+hop setup slack of 4.649 ns at the slow corner and a hold slack of 0.316 ns at the fast
+corner, and ``check-views-bad`` failed on each bad input.
+
+Not run on this layout: the kit's DRC deck, which run 34 ran on the same database file.

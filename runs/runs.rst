@@ -41,7 +41,8 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 30     placement order by name (trial)        ECO round 4     -0.141      n/a          +0.081      0          n/a    n/a
 31     ECO round gate, on run 30              sign-off        +0.111      0            +0.072      0          n/a    1.38 cells
 32     clean make signoff of f403b09, PASS    sign-off        +0.111      0            +0.072      0          0      1.38 cells
-33     spot-count ECO on run 32 (1.2)        sign-off        +0.111      0            +0.072      0          n/a    1.39 cells
+33     spot-count ECO on run 32 (1.2)         sign-off        +0.111      0            +0.072      0          n/a    1.39 cells
+34     clean make signoff of 318bd18 (both)   sign-off        +0.111      0            +0.072      0          6      1.39 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -60,7 +61,8 @@ start of round 4, where it was stopped. Run 31 ran the ECO of commit 164f933 on 
 routed database and every sign-off check but the DRC deck, coverage and mutants. Run 32 is a
 clean ``make signoff`` with the kit's deck, and the first to give SIGNOFF PASS at level
 ``aru``. Run 33 is the spot-count ECO of release 1.2 on run 32's database, signed off with
-``signoff/aru_eco.toml`` in every check but the DRC deck.
+``signoff/aru_eco.toml`` in every check but the DRC deck. Run 34 is a clean ``make signoff`` of both releases, whose
+figures are release 1.2's; it stopped before the own checks.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

@@ -21,14 +21,18 @@ run 32's placement with the cells coloured by unit.
 Release 1.1 is **signed off**, and release 1.2 is **not yet signed off**.
 
 Release 1.2 is a functional ECO on release 1.1's routed database: every word of a spot-list
-entry at or above the spot count reads 0 with OKAY and makes no core access. Run 33 built it
-on run 32's database (`runs/33_spot_count_eco.rst`) and passed every check of
-`signoff/aru_eco.toml` but the kit's DRC deck, which has not run on it. A clean `make
-signoff` that rebuilds release 1.1, builds the ECO and signs off both is still to give its
-verdict, and tag `v1.2` is not set. `check-views` now also compares the models at an input
-slew between table points and fails there by up to 6.82% on run 32's views, because the
-models have no input-slew axis. The item stands in `signoff/pending`, so `make signoff` fails
-on it until the models carry slew tables.
+entry at or above the spot count reads 0 with OKAY and makes no core access. Run 34, `make
+signoff` from a clean clone of commit 318bd18, rebuilt release 1.1 and the ECO file for file
+as runs 32 and 33 had built them, and its sign-off runs gave SIGNOFF PASS for release 1.1 and
+SIGNOFF FAIL for release 1.2 (`runs/34_clean_build_both_releases.rst`). Release 1.2 failed only `drc`: the kit's deck found
+6 markers (NW.b, pSD.k) at three rows beside the ECO's cells, where sites were left
+empty, and the item stands in `signoff/pending` with its likely cause. The session ended before
+run 34's own checks, so those of release 1.2 come from run 33 on the same database file
+(`runs/33_spot_count_eco.rst`), and tag `v1.2` waits for one clean run with every check.
+`check-views` now also compares the models at the twin's pin capacitance and at a load and an
+input slew between table points. The models of release 1.1 missed the slew comparison by up
+to 6.82%, because they had no input-slew axis, and the Liberty writer now gives their check
+and clock-to-output arcs slew tables (0.40% at most on run 32's database, 0.37% on run 33's).
 
 Release 1.1: run 32, `make signoff` from a clean checkout of commit
 f403b09, gave SIGNOFF PASS at level `aru`, and every own check passed
@@ -85,8 +89,8 @@ of commit f403b09.
 | Power | no target; workload activity at the signed-off period | 32.96 mW | run 32 |
 | DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (104 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 32 |
 | Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 32 |
-| Models within 3% | boundary timing at each corner | at the SDC's loads 0.00%, at the twin's pin capacitance and a load between table points at most 0.07%; **missed** at 0.05 ns input slew, 6.82% (no slew axis) | run 32's views |
-| Abutted pair | west-east hop closes from the models | setup 4.692 ns (slow), hold 0.293 ns (fast) | run 32 |
+| Models within 3% | boundary timing at each corner | every arc in both modes at three corners: 0.00% at the SDC's loads, 0.07% at the twin's pin capacitance and at 0.035 pF, 0.40% at 0.05 ns input slew | models of fd243d3 on run 32's database |
+| Abutted pair | west-east hop closes from the models | setup 4.649 ns (slow), hold 0.318 ns (fast) | models of fd243d3 on run 32's database |
 
 ## Density
 

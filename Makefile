@@ -101,21 +101,19 @@ clean-flow:
 OWN_CHECKS = check-floorplan-final check-xprop check-reset check-scan check-clock check-em check-own-bad \
              views check-views check-pair check-views-bad
 
-# Release 1.1 and the ECO of release 1.2 are signed off side by side, each
-# with its own checks on its own database
-signoff: eco eco-layout
+# The command and the own checks run side by side on the final database.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
+signoff: eco
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/aru.toml -j 7 --out build/signoff/aru > $(BUILD)/signoff/aru.log 2>&1 & release_11=$$!; \
-	signoff run signoff/aru_eco.toml -j 7 --out build/signoff/aru-eco > $(BUILD)/signoff/aru-eco.log 2>&1 & release_12=$$!; \
-	wait $$release_11 || status=1; \
-	wait $$release_12 || status=1; \
-	cat $(BUILD)/signoff/aru.log $(BUILD)/signoff/aru-eco.log; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(BUILD)/checks-1.1.log 2>&1 & release_11=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) $(ECO_CHECK_VARS) > $(BUILD)/checks-1.2.log 2>&1 & release_12=$$!; \
-	wait $$release_11 || status=1; \
-	wait $$release_12 || status=1; \
-	cat $(BUILD)/checks-1.1.log $(BUILD)/checks-1.2.log; \
+	signoff run signoff/aru.toml -j 10 $(SIGNOFF_ARGS) --out build/signoff/aru > $(BUILD)/signoff/aru.log 2>&1 & command=$$!; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	wait $$command || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/signoff/aru.log $(BUILD)/checks.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -144,7 +142,6 @@ assertions-bad:
 
 include scripts/checks.mk
 include scripts/views.mk
-include eco/eco.mk
 
 check-floorplan: place
 	openroad -exit -no_init -python scripts/check_floorplan.py $(PLACED) flow/config.mk
@@ -193,18 +190,9 @@ ci-flow: place
 	        RUN_LOG_NAME_STEM=check_$$mode ARU_CHECK_SDC=constraints/aru_$$mode.sdc || exit 1; \
 	done
 
-ci: eco-src
-	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-function \
-	    > $(BUILD)/signoff-ci-function.log 2>&1 & release_11=$$!; \
-	signoff run signoff/aru_eco.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff-ci-eco \
-	    > $(BUILD)/signoff-ci-eco.log 2>&1 & release_12=$$!; \
-	status=0; \
-	wait $$release_11 || status=1; \
-	wait $$release_12 || status=1; \
-	cat $(BUILD)/signoff-ci-function.log $(BUILD)/signoff-ci-eco.log; \
-	exit $$status
+ci:
+	signoff run signoff/aru.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff-ci-function
 	$(MAKE) unit
-	$(MAKE) eco-unit
 	$(MAKE) assertions
 	$(MAKE) ci-flow
 	$(MAKE) check-reset check-reset-bad

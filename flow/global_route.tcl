@@ -15,11 +15,13 @@ set_global_routing_layer_adjustment Metal5 0.10
 # TopMetal1 belongs to the grid and TopMetal2 to the chip
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# The tree's non-default rule doubles the spacing of the upper clock nets,
-# and those nets cross the same row gaps. The router then spent rounds of
-# iterations dropping the rule one net at a time, so it is dropped up front.
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
+# The core clock trunk keeps its non-default rule (clock_trunk, set in
+# cts.tcl: Metal4 and Metal5 at 0.4 um width and 0.42 um spacing) through
+# global and detailed routing. It is the only net with a rule.
+set ndr_nets [lmap net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+        continue
     }
-}
+    $net getName
+}]
+utl::report "Nets on a non-default rule: $ndr_nets"

@@ -364,7 +364,9 @@ module aru
 
     cluster_merge u_merge (
         .clk              (merge_clk),
+        .core_clk         (core_clk),
         .rst_n            (merge_reset_n),
+        .test_enable      (scan_en),
         .token_valid      (token_valid),
         .token_kind       (token_kind),
         .run_row          (run_row),

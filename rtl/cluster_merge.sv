@@ -6,7 +6,9 @@ module cluster_merge
     import aru_pkg::*;
 (
     input  logic          clk,
+    input  logic          core_clk,
     input  logic          rst_n,
+    input  logic          test_enable,
 
     input  logic          token_valid,
     input  logic [1:0]    token_kind,
@@ -45,7 +47,7 @@ module cluster_merge
     localparam logic [1:0] CLOSE_FRAME_END   = 2'd1;
     localparam logic [1:0] CLOSE_FRAME_ABORT = 2'd2;
 
-    localparam int FIFO_DEPTH   = 6;
+    localparam int FIFO_DEPTH   = 64;
     localparam int RUN_RESERVE  = 2;
     localparam int TOKEN_BITS   = 81;
 
@@ -57,14 +59,15 @@ module cluster_merge
     logic                  fifo_pop;
     logic [TOKEN_BITS-1:0] fifo_push_data;
     logic [TOKEN_BITS-1:0] fifo_head;
-    logic [3:0]            fifo_count;
+    logic                  fifo_ready;
+    logic [6:0]            fifo_count;
     logic                  token_is_run;
     logic                  run_rejected;
     logic                  input_dropped;
 
     assign token_is_run = token_kind == KIND_RUN;
-    assign fifo_push    = token_valid & (token_is_run ? fifo_count < 4'(FIFO_DEPTH - RUN_RESERVE)
-                                                      : fifo_count < 4'(FIFO_DEPTH));
+    assign fifo_push    = token_valid & (token_is_run ? fifo_count < 7'(FIFO_DEPTH - RUN_RESERVE)
+                                                      : fifo_count < 7'(FIFO_DEPTH));
     assign run_rejected = token_valid & token_is_run & ~fifo_push;
 
     // A line end carries the input drop flag of its line in the sum field
@@ -83,13 +86,16 @@ module cluster_merge
         .DEPTH (FIFO_DEPTH),
         .WIDTH (TOKEN_BITS)
     ) u_fifo (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .push      (fifo_push),
-        .push_data (fifo_push_data),
-        .pop       (fifo_pop),
-        .head      (fifo_head),
-        .count     (fifo_count)
+        .clk         (clk),
+        .gate_clk    (core_clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (fifo_push),
+        .push_data   (fifo_push_data),
+        .pop         (fifo_pop),
+        .head        (fifo_head),
+        .head_valid  (fifo_ready),
+        .count       (fifo_count)
     );
 
     logic [1:0]  head_kind;
@@ -485,7 +491,7 @@ module cluster_merge
 
         case (state)
             IDLE:
-                fifo_pop = fifo_count != 4'd0;
+                fifo_pop = fifo_ready;
 
             RUN_CHECK:
                 if (!previous_loaded) begin
@@ -627,7 +633,7 @@ module cluster_merge
 
             case (state)
                 IDLE:
-                    if (fifo_count != 4'd0) begin
+                    if (fifo_ready) begin
                         case (head_kind)
                             KIND_RUN:
                                 if (current_count[8]) begin
@@ -887,7 +893,7 @@ module cluster_merge
     logic hold_y;
 
     assign combine_begin = (state == RUN_RESOLVE) && !cm_forwarded && !(survivor_valid && lookup_label == survivor);
-    assign take_head     = (state == IDLE) && fifo_count != 4'd0 && head_kind == KIND_RUN;
+    assign take_head     = (state == IDLE) && fifo_ready && head_kind == KIND_RUN;
     assign hold_x        = !(take_head || add_x || saturate_x);
     assign hold_y        = !(take_head || add_y || saturate_y);
 
@@ -958,7 +964,7 @@ module cluster_merge
                          (state == RUN_FINISH) || (state == SWEEP_LABEL) || (state == SWEEP_CHECK) ||
                          (state == SWEEP_CLOSE) || (state == FREE_READ);
 
-    assign busy = (state != IDLE) | (fifo_count != 4'd0) | close_valid | (|record_stage) | pool_settling |
+    assign busy = (state != IDLE) | (fifo_count != 7'd0) | close_valid | (|record_stage) | pool_settling |
                   runs_dropped | clusters_dropped | line_overrun;
 
 endmodule

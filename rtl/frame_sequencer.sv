@@ -102,10 +102,22 @@ module frame_sequencer
 
     assign frame_start = pix_valid && pix_frame_start;
 
+    // A fabric reset clears the snapshot's valid bit at any time, so the bit
+    // is sampled once, into fetch_load, and the banks and staged follow that
+    // one flop. The request stays open for the cycle after the sample, and
+    // the fabric holds the snapshot data while it is open.
+    logic fetch_sample;
+    logic fetch_closing;
+    logic fetch_load;
+
+    assign fetch_sample = config_request && config_acknowledge_sync && !fetch_closing;
+
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
             fetch_wanted   <= 1'b1;
             config_request <= 1'b0;
+            fetch_closing  <= 1'b0;
+            fetch_load     <= 1'b0;
             staged         <= 1'b0;
         end else begin
             if (frame_start || last_pixel)
@@ -115,10 +127,13 @@ module frame_sequencer
 
             if (!config_request && !config_acknowledge_sync && fetch_wanted)
                 config_request <= 1'b1;
-            else if (config_request && config_acknowledge_sync)
+            else if (fetch_closing)
                 config_request <= 1'b0;
 
-            if (config_request && config_acknowledge_sync && config_snapshot[CONFIG_BITS])
+            fetch_closing <= fetch_sample;
+            fetch_load    <= fetch_sample && config_snapshot[CONFIG_BITS];
+
+            if (fetch_load)
                 staged <= 1'b1;
             else if (frame_start)
                 staged <= 1'b0;
@@ -132,7 +147,7 @@ module frame_sequencer
 
     clock_gate u_staged_gate (
         .clk         (clk),
-        .enable      (config_request && config_acknowledge_sync && config_snapshot[CONFIG_BITS]),
+        .enable      (fetch_load),
         .test_enable (test_enable),
         .gated_clk   (staged_clk)
     );
@@ -168,6 +183,7 @@ module frame_sequencer
     // ------------------------------------------------------------------------
 
     logic [15:0] frame_number;
+    logic [15:0] frame_number_now;
     logic [31:0] frame_time;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -175,6 +191,10 @@ module frame_sequencer
             frame_number <= 16'hFFFF;
         else if (frame_begin)
             frame_number <= frame_number + 1'b1;
+
+    // A frame of one pair has its frame_begin and last_pixel in one cycle,
+    // so the frame's number is the counted-up one in that cycle
+    assign frame_number_now = frame_begin ? frame_number + 1'b1 : frame_number;
 
     logic time_clk;
 
@@ -224,7 +244,7 @@ module frame_sequencer
         end else begin
             if (last_pixel && eligible) begin
                 phase          <= PENDING;
-                previous_valid <= registered_before && (frame_number == last_registered_frame + 1'b1);
+                previous_valid <= registered_before && (frame_number_now == last_registered_frame + 1'b1);
             end else if (registration_start && phase == PENDING)
                 phase <= ACTIVE;
             else if (registration_skipped && skips_expected == 3'd0 && phase == PENDING)
@@ -276,7 +296,7 @@ module frame_sequencer
     // eligible last pixel, after the previous result has been fully consumed.
     // They have no reset, so a core reset never changes data the fabric copies.
     always_ff @(posedge copy_clk) begin
-        result_frame <= frame_number;
+        result_frame <= frame_number_now;
         result_time  <= frame_time;
     end
 
@@ -418,7 +438,6 @@ module frame_sequencer
             spot_read_request <= 1'b0;
             spot_delay        <= 2'd0;
             spot_acknowledge  <= 1'b0;
-            spot_error        <= 1'b0;
         end else begin
             spot_delay <= {spot_delay[0], spot_read_request && spot_read_grant};
 
@@ -431,7 +450,6 @@ module frame_sequencer
             if (spot_delay[1]) begin
                 spot_busy        <= 1'b0;
                 spot_acknowledge <= 1'b1;
-                spot_error       <= !list_valid || (spot_half != list_parity);
             end else if (!spot_request_sync)
                 spot_acknowledge <= 1'b0;
         end
@@ -444,6 +462,12 @@ module frame_sequencer
         .test_enable (test_enable),
         .gated_clk   (spot_clk)
     );
+
+    // The answer has no reset: a core reset clears the acknowledge, and an
+    // acknowledge already on its way to the fabric must still find the
+    // answer that went with it
+    always_ff @(posedge spot_clk)
+        spot_error <= !list_valid || (spot_half != list_parity);
 
     always_ff @(posedge spot_clk)
         case (spot_select[1:0])

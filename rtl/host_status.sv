@@ -15,6 +15,7 @@ module host_status #(
 
     input  logic                   shadow_load,
     output logic                   result_valid,
+    output logic                   copied,
     output logic [STATUS_BITS-1:0] status,
     output logic [71:0]            quaternion_shadow,
     output logic [15:0]            counts_shadow
@@ -33,7 +34,8 @@ module host_status #(
     logic copy_clk;
     logic shadow_clk;
 
-    assign copy = request_sync && !status_acknowledge;
+    assign copy   = request_sync && !status_acknowledge;
+    assign copied = copy;
 
     clock_gate u_copy_gate (
         .clk         (clk),

@@ -3,75 +3,95 @@
 // ============================================================================
 
 module merge_fifo #(
-    parameter int DEPTH = 8,
+    parameter int DEPTH = 64,
     parameter int WIDTH = 81
 ) (
     input  logic                      clk,
+    input  logic                      gate_clk,
     input  logic                      rst_n,
+    input  logic                      test_enable,
     input  logic                      push,
     input  logic [WIDTH-1:0]          push_data,
     input  logic                      pop,
     output logic [WIDTH-1:0]          head,
+    output logic                      head_valid,
     output logic [$clog2(DEPTH):0]    count
 );
 
-    localparam int POINTER_BITS = $clog2(DEPTH);
+    localparam int LEVELS = $clog2(DEPTH);
 
-    logic [WIDTH-1:0]        entries [DEPTH];
-    logic [POINTER_BITS-1:0] write_pointer;
-    logic [POINTER_BITS-1:0] read_pointer;
-    logic [POINTER_BITS-1:0] read_after;
-    logic [DEPTH-1:0]        after_select;
+    // The queue is a chain of slots that only ever load from the slot behind
+    // them, so it needs neither a write nor a read multiplexer. Tokens enter
+    // at the last slot and move one slot a cycle towards slot 0, the head,
+    // while any slot ahead of them is empty. A token that enters an empty
+    // queue therefore reaches the head DEPTH - 1 cycles later.
+    logic [WIDTH-1:0] slots [DEPTH];
+    logic [DEPTH-1:0] valid;
+    logic [DEPTH-1:0] free;
 
-    // Pointers
+    // Slot k hands its token on, or is empty, when the head pops or any slot
+    // up to k is empty: a prefix OR in LEVELS steps
+    logic [DEPTH-1:0] prefix [LEVELS+1];
+
+    assign prefix[0] = ~valid | DEPTH'(pop);
+
+    for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
+        assign prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
+    end
+
+    assign free = prefix[LEVELS];
+
+    // Occupancy
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            write_pointer <= '0;
-            read_pointer  <= '0;
-            after_select  <= DEPTH'(2);
-            count         <= '0;
+            valid <= '0;
+            count <= '0;
         end else begin
-            if (push)
-                write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-            if (pop) begin
-                read_pointer <= read_after;
-                after_select <= {after_select[DEPTH-2:0], after_select[DEPTH-1]};
-            end
+            for (int k = 0; k < DEPTH - 1; k++)
+                if (free[k])
+                    valid[k] <= valid[k+1];
+            if (free[DEPTH-1])
+                valid[DEPTH-1] <= push;
+
             if (push && !pop)
                 count <= count + 1'b1;
             else if (pop && !push)
                 count <= count - 1'b1;
         end
 
-    // Storage, one register per entry, so that synthesis does not fold the
-    // head register into a memory read port
-    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-        always_ff @(posedge clk)
-            if (push && write_pointer == POINTER_BITS'(k))
-                entries[k] <= push_data;
+    // Slots, one clock gate each in place of load multiplexers. The gates
+    // take the ungated core clock, as every gate of the design does; tokens
+    // move only while the unit's own gate is open.
+    for (genvar k = 0; k < DEPTH; k++) begin : g_slot
+        logic             slot_clk;
+        logic             load;
+        logic [WIDTH-1:0] slot;
+
+        if (k == DEPTH - 1) begin : g_last
+            assign load = push;
+        end else begin : g_inner
+            assign load = free[k] && valid[k+1];
+        end
+
+        clock_gate u_gate (
+            .clk         (gate_clk),
+            .enable      (load),
+            .test_enable (test_enable),
+            .gated_clk   (slot_clk)
+        );
+
+        if (k == DEPTH - 1) begin : g_tail
+            always_ff @(posedge slot_clk)
+                slot <= push_data;
+        end else begin : g_chain
+            always_ff @(posedge slot_clk)
+                slot <= slots[k+1];
+        end
+
+        assign slots[k] = slot;
     end
 
-    // The head is a register, so the merge decodes a token straight from a
-    // flop. The entry after the head is selected by a one-hot register, and
-    // the pop picks between it and the held head as the last step. While the
-    // queue is empty, or holds one entry, the input stands in for the missing
-    // entry whether it is pushed or not, to keep the push decode off the
-    // selects.
-    logic [WIDTH-1:0]        head_stay;
-    logic [WIDTH-1:0]        head_advance;
-    logic [WIDTH-1:0]        entry_after;
-
-    always_comb begin
-        entry_after = '0;
-        for (int k = 0; k < DEPTH; k++)
-            entry_after = entry_after | ({WIDTH{after_select[k]}} & entries[k]);
-    end
-
-    assign read_after   = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-    assign head_stay    = (count == '0) ? push_data : head;
-    assign head_advance = (count == 1) ? push_data : entry_after;
-
-    always_ff @(posedge clk)
-        head <= pop ? head_advance : head_stay;
+    assign head       = slots[0];
+    assign head_valid = valid[0];
 
 endmodule

@@ -91,9 +91,12 @@ module register_file
     logic                   snapshot_pending;
     logic                   shadow_load;
     logic                   result_valid;
+    logic                   status_copied;
+    logic                   list_current;
     logic [STATUS_BITS-1:0] status;
     logic [71:0]            quaternion_shadow;
     logic [15:0]            counts_shadow;
+    logic                   spot_listed;
     logic                   spot_start;
     logic                   spot_done;
     logic                   spot_failed;
@@ -102,8 +105,22 @@ module register_file
     assign config_write = request && request_write && config_word;
     assign commit_start = request && request_write && commit_word && write_data[0];
     assign shadow_load  = request && !request_write && (word == 10'd20);
+    // Entries at or above the spot count of the status copy read 0 without a core access
+    assign spot_listed  = {1'b0, request_address[10:4]} < status[119:112];
     assign spot_start   = request && !request_write && spot_window && (request_address[3:2] != 2'd3) &&
-                          !core_in_reset && result_valid;
+                          spot_listed && !core_in_reset && list_current;
+
+    // A core reset ends the spot list that the status copy describes. The
+    // centroid unit's half count restarts with the core, so the next list
+    // may use the same half; the core is asked again only once the status
+    // of a registration after the reset has been copied.
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            list_current <= 1'b0;
+        else if (core_in_reset)
+            list_current <= 1'b0;
+        else if (status_copied)
+            list_current <= 1'b1;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)
@@ -143,6 +160,7 @@ module register_file
         .status_data        (status_data),
         .shadow_load        (shadow_load),
         .result_valid       (result_valid),
+        .copied             (status_copied),
         .status             (status),
         .quaternion_shadow  (quaternion_shadow),
         .counts_shadow      (counts_shadow)
@@ -184,7 +202,7 @@ module register_file
             10'd8:   register_value = {26'd0, registration_registers.stars};
             10'd9:   register_value = {29'd0, registration_registers.head_id};
             10'd16:  register_value = {8'd0, status[131:128], snapshot_pending, core_in_reset,
-                                       list_valid_sync && result_valid, result_valid, status[111:96]};
+                                       list_valid_sync && list_current, result_valid, status[111:96]};
             10'd17:  register_value = {16'd0, counts_shadow};
             10'd18:  register_value = status[179:148];
             10'd19:  register_value = {16'd0, status[147:132]};
@@ -212,7 +230,8 @@ module register_file
             response = 1'b1;
             if (!mapped || (request_write && (readonly_word || spot_window)))
                 response_error = 1'b1;
-            else if (spot_window && (core_in_reset || !result_valid) && request_address[3:2] != 2'd3)
+            else if (spot_window && request_address[3:2] != 2'd3 &&
+                     (core_in_reset || !result_valid || (spot_listed && !list_current)))
                 response_error = 1'b1;
             else if (!request_write && !spot_window)
                 read_data = register_value;

@@ -194,15 +194,16 @@ def main():
           f"{saturated} with saturated sum), {drops[0]} runs beyond the run list")
 
     sources = [os.path.join(ROOT, "rtl", name) for name in (
-        "aru_pkg.sv", "sram_256x32.sv", "sram_256x64.sv", "merge_fifo.sv", "merge_label_pool.sv",
-        "pixel_frontend.sv", "cluster_merge.sv")]
+        "aru_pkg.sv", "clock_gate.sv", "sram_256x32.sv", "sram_256x64.sv", "merge_fifo.sv",
+        "merge_label_pool.sv", "pixel_frontend.sv", "cluster_merge.sv")]
+    sources.append(os.path.join(ROOT, "tb", "unit", "sg13g2_slgcp_1.sv"))
     sources += [os.path.join(SRAM_MODELS, name) for name in (
         "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
         "RM_IHPSG13_1P_256x64_c2_bm_bist.v")]
     sources.append(os.path.join(ROOT, "tb", "unit", "cluster_tb.sv"))
     build = os.path.join(args.out, "obj")
     subprocess.run(["verilator", "--binary", "--timing", "-j", str(args.threads), "-Wno-fatal",
-                    "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", "cluster_tb",
+                    "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--timescale", "1ns/1ps", "--top-module", "cluster_tb",
                     "-Mdir", build, "-o", "cluster_tb"] + sources, check=True,
                    stdout=subprocess.DEVNULL)
     result = subprocess.run([os.path.join(build, "cluster_tb"), f"+dir={args.out}",

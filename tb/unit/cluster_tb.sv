@@ -95,7 +95,9 @@ module cluster_tb;
 
     cluster_merge u_merge (
         .clk              (merge_clk),
+        .core_clk         (clk),
         .rst_n            (rst_n),
+        .test_enable      (1'b0),
         .token_valid      (token_valid),
         .token_kind       (token_kind),
         .run_row          (run_row),

@@ -60,6 +60,9 @@ export POST_SYNTH_TCL     = $(ARU_FLOW)/post_synth.tcl
 # Floorplan, macros, pins and grid
 # ----------------------------------------------------------------------------
 
+# Box height of the L from RTL freeze (53% starting utilization), and the
+# starting utilization that check_floorplan.py compares with
+export ARU_BOX_HEIGHT      = 1598.94
 export ARU_UTILIZATION     = 0.53
 export PRE_FLOORPLAN_TCL   = $(ARU_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(ARU_FLOW)/scan_replace.tcl

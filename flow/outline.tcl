@@ -3,8 +3,8 @@
 # ============================================================================
 
 # Bounding box 1.6:1 with a south-west notch of 30% of the width and 40% of
-# the height. The L is sized so that cells after scan replacement plus the
-# SRAMs fill ARU_UTILIZATION of the core.
+# the height. The box height was set at RTL freeze, where the scan-replaced
+# cells plus the SRAMs filled 53% of the core L, and is a limit since.
 
 set aspect        1.6
 set notch_width   0.30
@@ -40,34 +40,12 @@ foreach inst [[ord::get_db_block] getInsts] {
             * [ord::dbu_to_microns [$scan_master getHeight]] - $area}]
     }
 }
-set target [expr {($cell_area + $scan_area + $macro_area) / $::env(ARU_UTILIZATION)}]
-
-# ----------------------------------------------------------------------------
-# Box height by bisection on the core L
-# ----------------------------------------------------------------------------
-
-proc core_l_area {height aspect notch_width notch_height margin_x margin_y} {
-    set width [expr {$aspect * $height}]
-    return [expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) \
-        - $notch_width * $width * $notch_height * $height}]
-}
-
-set low 100.0
-set high 10000.0
-while {$high - $low > 0.01} {
-    set mid [expr {($low + $high) / 2}]
-    if {[core_l_area $mid $aspect $notch_width $notch_height $margin_x $margin_y] < $target} {
-        set low $mid
-    } else {
-        set high $mid
-    }
-}
 
 proc snap {value grid} {
     return [format %.2f [expr {ceil($value / $grid) * $grid}]]
 }
 
-set height [snap $high $row_height]
+set height [format %.2f $::env(ARU_BOX_HEIGHT)]
 set width  [snap [expr {$aspect * $height}] $site_width]
 set notch_x [snap [expr {$notch_width * $width}] $site_width]
 set notch_y [snap [expr {$notch_height * $height}] $row_height]

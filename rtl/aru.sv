@@ -597,6 +597,7 @@ module aru
         .clk                (fabric_clk),
         .rst_n              (fabric_rst_n),
         .test_enable        (scan_en),
+        .test_mode          (test_mode),
         .core_reset_n       (registers_reset_n),
         .request            (host_request),
         .request_write      (host_write),

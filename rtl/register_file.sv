@@ -11,6 +11,7 @@ module register_file
     input  logic                   clk,
     input  logic                   rst_n,
     input  logic                   test_enable,
+    input  logic                   test_mode,
     input  logic                   core_reset_n,
 
     input  logic                   request,
@@ -44,14 +45,18 @@ module register_file
     logic core_in_reset;
     logic list_valid_sync;
 
-    sync_2ff #(
-        .RESET_VALUE (1'b1)
-    ) u_core_reset_sync (
-        .clk      (clk),
-        .rst_n    (rst_n),
-        .data_in  (!core_reset_n),
-        .data_out (core_in_reset)
+    // Asserted at once, however short the core reset, and released after
+    // two fabric_clk edges
+    logic core_released;
+
+    reset_sync u_core_reset_sync (
+        .clk       (clk),
+        .rst_n_in  (core_reset_n),
+        .test_mode (test_mode),
+        .rst_n_out (core_released)
     );
+
+    assign core_in_reset = !core_released;
 
     sync_2ff u_list_sync (
         .clk      (clk),

@@ -1,5 +1,5 @@
 # ============================================================================
-# aru.common.toml : modes, ports, crossings and structure of both releases
+# aru.common.toml : modes, ports, crossings and structure
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -134,12 +134,12 @@ reason = "outside pin, asserted asynchronously and released through reset_sync"
 scheme = "reset"
 modes  = ["func"]
 from   = ["u_registers_release.released"]
-reason = "the register file's release stage of the core reset tells the fabric domain that the core is in reset, through sync_2ff"
+reason = "the register file's release stage of the core reset tells the fabric domain that the core is in reset, through reset_sync: asserted at once, released after two fabric_clk edges"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.u_config.config_snapshot", "u_registers.u_config.snapshot_valid"]
-reason = "configuration snapshot, held while the core's request is open and taken after the synchronized request"
+reason = "configuration snapshot, held while the core's request is open; the core samples its valid bit into one flop after the synchronized acknowledge and loads the data one cycle later from that flop"
 
 [[crossing]]
 scheme = "qualified"
@@ -151,7 +151,7 @@ reason = "status snapshot, held until the fabric's synchronized acknowledge"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_sequencer.spot_error", "u_sequencer.spot_data", "u_registers.u_spot.spot_select"]
-reason = "spot-list read: address held by the fabric while its request is open, data held by the core until the synchronized acknowledge"
+reason = "spot-list read: address held by the fabric while its request is open, answer and data held by the core without a reset until the next read, so also across a core reset, and taken after the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -12,7 +12,7 @@ import os
 import subprocess
 import sys
 
-SOURCES = ["rtl/aru_pkg.sv", "rtl/sync_2ff.sv", "rtl/clock_gate.sv", "tb/unit/sg13g2_slgcp_1.sv", "rtl/chain_fifo.sv", "rtl/result_chain.sv", "rtl/frame_sequencer.sv",
+SOURCES = ["rtl/aru_pkg.sv", "rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/clock_gate.sv", "tb/unit/sg13g2_slgcp_1.sv", "rtl/chain_fifo.sv", "rtl/result_chain.sv", "rtl/frame_sequencer.sv",
            "rtl/host_config.sv", "rtl/host_status.sv", "rtl/host_spot.sv", "rtl/register_file.sv", "rtl/ahb_slave.sv",
            "tb/unit/host_tb.sv"]
 PHASES = [0, 2500, 5000, 7500, 10000, 12500, 15000, 17500]

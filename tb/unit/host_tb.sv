@@ -226,6 +226,7 @@ module host_tb
         .clk                (fabric_clk),
         .rst_n              (fabric_reset_n),
         .test_enable        (1'b0),
+        .test_mode          (1'b0),
         .core_reset_n       (core_reset_n),
         .request            (host_request),
         .request_write      (host_write),
@@ -517,7 +518,11 @@ module host_tb
         expect_value("spot 5 y", 96'(value), 96'(spot_word(8'h85)) >> 20 & 96'hFFFFF);
         expect_value("spot read error", 96'(error), 96'd0);
         $display("spot read wait states: %0d", waits);
-        read_register(12'h800 + 12'd16 * 12'd127 + 12'd8, 32'(spot_word(8'hFF) >> 40));
+        read_register(12'h800 + 12'd16 * 12'd44 + 12'd8, 32'(spot_word(8'hAC) >> 40));
+
+        // Entries at or above the count of 45 read 0 without a core access
+        read_register(12'h800 + 12'd16 * 12'd45, 32'd0, 1'b0, 2);
+        read_register(12'h800 + 12'd16 * 12'd127 + 12'd8, 32'd0, 1'b0, 2);
         write_register(12'h800, 32'd0, 1'b1);
 
         // A new registration start ends the list

@@ -90,7 +90,12 @@
       "+test=overlap",
       "+test=bound",
       "+test=shapes",
-      "+test=counters"
+      "+test=counters",
+      "+test=spots",
+      "+test=frames",
+      "+test=density",
+      "+test=spotreset",
+      "+test=spotlist"
     ]
   },
   "spec": "doc/spec.rst",

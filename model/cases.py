@@ -2,6 +2,7 @@
 # cases.py : testbench scripts and expected results
 # ============================================================================
 
+import copy
 import math
 import os
 import random
@@ -39,6 +40,9 @@ OP_TRAFFIC = 0x15
 OP_IDLE_TRANSFER = 0x16
 OP_BURST = 0x17
 OP_LONG_PACKET = 0x18
+OP_SPOT_RACE = 0x19
+OP_SPOT_RESET = 0x1A
+OP_SPOT_SNAPSHOT = 0x1B
 
 FIGURE_CYCLES = 0
 FIGURE_STARS = 1
@@ -130,6 +134,35 @@ class Script:
     def read(self, address, expected=0, mask=MASK32, size=2, error=False, exact=None, least=None, note=""):
         self.word(OP_READ, a=address, b=expected, c=mask, d=(size << 4) | int(error) | self.waits(exact, least),
                   note=note or f"read 0x{address:03x}")
+
+    def spot_race(self, address, falls, data, frame, tries, note=""):
+        """STATUS and one spot word read in turn until STATUS shows frame. falls:
+        the new count is at or below the entry, so the core serves only reads
+        decided on the old count. data: the word that the core returns from the
+        new list."""
+        self.word(OP_SPOT_RACE, a=address | (int(falls) << 12), b=data, c=frame & 0xFFFF, d=tries,
+                  note=note or f"spot read 0x{address:03x} racing the status snapshot of frame {frame}")
+
+    def spot_reset(self, address, delay_ps, data, error, note=""):
+        """A read of address with core_rst_n falling delay_ps after the rising
+        fabric_clk edge that takes its address phase."""
+        self.word(OP_SPOT_RESET, a=address, b=delay_ps, c=data, d=int(error),
+                  note=note or f"read 0x{address:03x}, core reset {delay_ps / 1000:.1f} ns after its address phase")
+
+    @staticmethod
+    def wait_nibbles(exact, least):
+        return (0 if exact is None else exact + 1) | ((0 if least is None else least + 1) << 4)
+
+    def spot_snapshot(self, address, before, after, limit, note=""):
+        """Back-to-back reads of address until every expected own packet has
+        left and a read has answered after. before and after: (data, error,
+        exact, least) of the answers on either side of a status snapshot."""
+        assert before[:2] != after[:2], (before, after)
+        assert limit < 1 << 12, limit
+        self.word(OP_SPOT_SNAPSHOT, a=address, b=after[0], c=before[0],
+                  d=int(before[1]) | (int(after[1]) << 1) | (self.wait_nibbles(*before[2:]) << 4)
+                  | (self.wait_nibbles(*after[2:]) << 12) | (limit << 20),
+                  note=note or f"reads of 0x{address:03x} across a status snapshot")
 
     def poll(self, address, value, mask=MASK32, tries=20000, note=""):
         self.word(OP_POLL, a=address, b=value, c=mask, d=tries, note=note or f"poll 0x{address:03x}")
@@ -258,6 +291,43 @@ def merge_keeps_up(frame, config, line_blank, pair_gap=0, pair_idle=0):
     return True
 
 
+def density_rule(frame, config, line_blank, pair_gap=0, pair_idle=0):
+    """True when the frame meets both conditions of the specification's
+    throughput rule, with the merge cycles that the model counts for each run
+    and line end and the pair times of the pixel driver."""
+    rows = scene.render(frame)
+    width = min(config["width"], frame.width)
+    height = min(config["height"], frame.height)
+    pixel = {"width": width, "height": height, "threshold": config["threshold"],
+             "background": config["background"]}
+    idle = max(pair_idle, 1) if pair_gap else 0
+
+    def pair_time(pair):
+        return pair + (pair // pair_gap) * idle if pair_gap else pair
+
+    period = pair_time(width // 2 - 1) + 1 + line_blank
+    merge = frontend.ClusterMerge()
+    line_end = 0
+    for y in range(height):
+        runs = frontend.line_runs(rows[y], y, pixel)
+        start = merge.cost
+        for run in runs:
+            merge.token((frontend.RUN,) + run)
+        if merge.cost - start + line_end > period:
+            return False
+
+        times = [pair_time(end // 2) for _, _, end, _, _ in runs]
+        for i in range(len(times)):
+            for j in range(i + 1, len(times)):
+                if j - i + 1 > 4 + (times[j] - times[i]) / 16:
+                    return False
+
+        start = merge.cost
+        merge.token((frontend.LINE_END,))
+        line_end = merge.cost - start
+    return True
+
+
 class Run:
     """A testbench run: every step goes into the script and into the model."""
 
@@ -274,18 +344,27 @@ class Run:
     # Host
     # ------------------------------------------------------------------------
 
-    @staticmethod
-    def wait_states(offset, size, write, error, data=0):
+    def wait_states(self, offset, size, write, error, data=0, host=None):
         """(exact, least) wait states, as hreadyout-low cycles of the data phase."""
         if size != 2 or offset & 3:
             return 2, None
         if offset >= aru.host.SPOT_BASE and not write and offset & 0xC != 0xC:
-            return None, 3
+            return self.spot_waits(offset, host or self.model.host)
         if error:
             return 3, None
         if write and offset == aru.host.COMMIT and data & 1:
             return None, 3
         return 2, None
+
+    @staticmethod
+    def spot_waits(offset, host):
+        """Core in reset and no status copy are answered by the slave, and so is
+        every entry at or above the count of the status copy."""
+        if host.core_in_reset or host.status is None:
+            return 3, None
+        if (offset - aru.host.SPOT_BASE) >> 4 >= host.status.get("spots", 0):
+            return 2, None
+        return None, 3
 
     def write(self, offset, data, size=2, note=""):
         error = self.model.write(offset, data, size)
@@ -335,14 +414,55 @@ class Run:
     def commit(self):
         self.write(aru.host.COMMIT, 1, note="COMMIT")
 
-    def read_results(self, spots=True):
+    def read_entries(self, spots, note=""):
+        """All four words of each spot entry."""
+        for spot in spots:
+            for k in range(4):
+                self.read(aru.host.SPOT_BASE + 16 * spot + 4 * k, note=f"{note}SPOT {spot} word {k}")
+
+    def spot_race(self, spot, registration, word=0):
+        """Reads of one spot word across the status snapshot of registration. The
+        entry lies between the present count and the new one."""
+        old = self.model.host.status["spots"]
+        new = registration.spot_count
+        falls = new <= spot < old
+        assert falls or old <= spot < new, (old, new, spot)
+        assert self.model.host.status["frame"] != registration.frame_number
+        address = aru.host.SPOT_BASE + 16 * spot + 4 * word
+        after = copy.deepcopy(self.model)
+        after.publish()
+        data, _ = after.read(address)
+        self.script.spot_race(address, falls, data, registration.frame_number,
+                              registration.cycles_high // 10 + 200)
+
+    def spot_read_reset(self, address, delay_ps):
+        """A spot read with the core reset asserted while it is under way. The
+        answer is the same whether the core or the slave gives it."""
+        served = self.model.read(address)
+        self.model.core_reset_assert()
+        assert self.model.read(address) == served, (address, served)
+        self.script.spot_reset(address, delay_ps, *served)
+
+    def spot_snapshot(self, address, registration):
+        """Reads of one spot word from the last pixel of registration's frame
+        until its own packet has left, across its status snapshot."""
+        before = self.model.read(address)
+        after_model = copy.deepcopy(self.model)
+        after_model.publish()
+        after = after_model.read(address)
+        self.script.spot_snapshot(address, before + self.wait_states(address, 2, False, before[1]),
+                                  after + self.wait_states(address, 2, False, after[1], host=after_model.host),
+                                  registration.cycles_high // 10 + 200)
+
+    def read_results(self, spots=True, cycles=True):
         """Status, shadowed results, drops, cycles and the spot list."""
         self.read(aru.host.STATUS, note="STATUS")
         for k in range(4):
             self.read(aru.host.QUAT0 + 4 * k, note=f"QUAT{k}")
         self.read(aru.host.COUNTS, note="COUNTS")
         self.read(aru.host.DROPS, note="DROPS")
-        self.read(aru.host.CYCLES)
+        if cycles:
+            self.read(aru.host.CYCLES)
         if spots and self.model.host.list_valid:
             count = len(self.model.host.spot_table)
             for spot in range(count):
@@ -371,9 +491,17 @@ class Run:
     # Frames
     # ------------------------------------------------------------------------
 
-    def frame(self, frame, line_blank=None, gap_before=HBLANK_MIN, pair_gap=0, pair_idle=0, dense=False, note=""):
+    def frame(self, frame, line_blank=None, gap_before=HBLANK_MIN, pair_gap=0, pair_idle=0, dense=False,
+              counted=False, note=""):
+        """counted: the frame is checked against the density rule with the
+        merge cycles that the model counts, in place of the conservative
+        estimate of merge_keeps_up."""
         result = self.model.frame_start(frame)
-        if dense:
+        if counted:
+            assert line_blank is not None
+            assert density_rule(frame, result.config, line_blank, pair_gap, pair_idle), \
+                f"{self.script.name}: frame {result.number} breaks the density rule"
+        elif dense:
             line_blank = line_blank or HBLANK_MIN
             assert not merge_keeps_up(frame, result.config, line_blank, pair_gap, pair_idle)
         elif line_blank is None:
@@ -1227,7 +1355,274 @@ def counters():
     return finish(run)
 
 
-RUNS = [workload, resets, chain, limits, host, overlap, bound, shapes, counters]
+# ----------------------------------------------------------------------------
+# Spot list bounds
+# ----------------------------------------------------------------------------
+
+SPOT_CAMERA = scene.Camera(128, 18, 64 * 512 + 37, 9 * 512 - 21, 200 * 512)
+
+
+def spot_field(count, seed):
+    """count single-pixel dots, 16 to a row on every second line, with one
+    brightness per row. The last line stays dark, so the frame end has no
+    runs to sweep."""
+    rng = random.Random(seed)
+    dots = []
+    for row in range(8):
+        width = min(16, count - 16 * row)
+        if width <= 0:
+            break
+        dots.append(scene.Boxes(1 + 4 * (row % 2) + rng.randrange(3), 1 + 2 * row, 1, 1, width, 1, 8, 0,
+                                300 + 150 * row + rng.randrange(100)))
+    return picture(SPOT_CAMERA, dots, 0x6100 + seed, noise_bits=0)
+
+
+def spot_bounds(count):
+    """Entries count - 1, count and count + 1 of the window, and its last entry."""
+    return sorted({spot for spot in (count - 1, count, count + 1, 127) if 0 <= spot < 128})
+
+
+def spots():
+    run = Run("spots", "spot-list reads at and around the spot count, across snapshots and resets")
+    camera = SPOT_CAMERA
+    run.prologue(**camera_config(camera, angle_step=40, stars=16, head_id=3))
+
+    run.step("no status snapshot since the fabric reset: every entry ERROR")
+    run.read_entries((0, 1, 127), note="no snapshot: ")
+
+    run.step("first registration, 42 spots")
+    run.frame(spot_field(42, 1), pair_gap=1, pair_idle=4)
+    registration = run.frame_end().registration
+    describe("spots 42", registration)
+    assert registration.spot_count == 42
+    run.read_entries(spot_bounds(42))
+
+    # Each count is reached from the one before it. A long registration
+    # leaves time for reads while its list is not valid, and for a race
+    # across its snapshot that moves the count over the raced entry.
+    for count, spot, word in ((85, 42, 0), (23, 60, 1), (1, None, 0), (128, 127, 2), (0, None, 0),
+                              (127, 0, 1)):
+        previous = run.model.host.status["spots"]
+        run.step(f"spot count {count} after {previous}")
+        run.frame(spot_field(count, count + 2), gap_before=40, pair_gap=1, pair_idle=4)
+        if spot is None:
+            registration = run.frame_end().registration
+        else:
+            result = run.model.frame_end()
+            run.expect(result)
+            registration = result.registration
+            assert registration.cycles_low > 1500, registration.cycles_low
+            run.script.wait_pixels()
+            run.script.wait_cycles(200)
+            run.read_entries(spot_bounds(previous), note="list not valid: ")
+            run.spot_race(spot, registration, word)
+            run.wait_registration(registration)
+        describe(f"spots {count}", registration)
+        assert registration.spot_count == count
+        run.read_entries(spot_bounds(count))
+
+    run.step("pipelined reads on both sides of the count")
+    run.burst([(aru.host.SPOT_BASE + 16 * 126 + 8, None), (aru.host.SPOT_BASE + 16 * 127, None),
+               (aru.host.STATUS, None), (aru.host.SPOT_BASE + 16 * 127 + 4, None),
+               (aru.host.SPOT_BASE + 16 * 5 + 4, None), (aru.host.COUNTS, None)])
+
+    run.step("core in reset: ERROR at every entry")
+    run.core_reset_assert()
+    run.script.poll(aru.host.STATUS, aru.STATUS_CORE_RESET, aru.STATUS_CORE_RESET, tries=50,
+                    note="core in reset")
+    run.read_entries((0,) + tuple(spot_bounds(127)), note="core in reset: ")
+    run.core_reset_release()
+    run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, tries=50,
+                    note="core out of reset")
+    run.read_entries(spot_bounds(127), note="no list after the core reset: ")
+
+    run.step("no status snapshot since a fabric reset pulse: ERROR below the old count too")
+    run.fabric_reset_pulse()
+    run.script.wait_fabric(3)
+    run.read_entries((0, 126, 127), note="no snapshot: ")
+
+    run.step("first registration after both resets, 64 spots")
+    run.frame(spot_field(64, 66), gap_before=40, pair_gap=1, pair_idle=4)
+    registration = run.frame_end().registration
+    describe("spots after resets", registration)
+    assert registration.spot_count == 64 and registration.frame_number == 0
+    run.read_entries(spot_bounds(64))
+    run.read_results(spots=False)
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# Frames of one pair
+# ----------------------------------------------------------------------------
+
+def frames():
+    run = Run("frames", "frames of one pixel pair: frame numbers and the previous frame")
+    run.prologue(width=2, height=1, threshold=10, background=0, head_id=4)
+    lit = scene.Frame(2, 1, 0, 0, 1, [scene.Boxes(1, 0, 1, 1, value=3000)])
+
+    # The pixel driver adds an idle cycle after a frame's last line, so every
+    # pair is followed by 3,000 cycles without pix_valid
+    for k in range(3):
+        run.step(f"frame {k} of one pair")
+        run.frame(lit, line_blank=2999, gap_before=40 if k == 0 else 0)
+        registration = run.frame_end(wait=False).registration
+        describe(f"frames {k}", registration)
+        assert registration.frame_number == k and registration.result_code == (3 if k == 0 else 1)
+        assert registration.cycles_high + 200 < 3000, registration.cycles_high
+
+    run.step("results of the last frame")
+    run.script.wait_pixels()
+    run.wait_registration(registration)
+    run.read_results()
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# Merge queue at the density limit
+# ----------------------------------------------------------------------------
+
+def density_grid():
+    """Full rows of 5 on the even rows and a dot every 32 pixels on the odd
+    rows, so the whole frame is one cluster and every dot is combined with it."""
+    return scene.Frame(2048, 9, 0, 0, 0x7100, [scene.Boxes(0, 0, 2048, 1, 1, 5, 0, 2, 5),
+                                               scene.Boxes(0, 1, 1, 1, 64, 4, 32, 2, 5)])
+
+
+def density_bars():
+    """200 vertical bars on the even columns from 0 to 398, brighter to the
+    right, so every spot past the 128th replaces a fainter one."""
+    return scene.Frame(512, 16, 0, 0, 0x7200, [scene.Boxes(2 * k, 0, 1, 16, value=20 + k) for k in range(200)])
+
+
+def density():
+    run = Run("density", "lines of runs at the density limit of the merge queue")
+    run.prologue(width=2048, height=9, threshold=0, background=0, stars=8, head_id=1)
+
+    run.step("one run a row and a dot every 16 cycles, pairs back to back")
+    grid = run.frame(density_grid(), line_blank=64, gap_before=40, counted=True)
+    run.wait_line(grid, 4)
+    run.configure(width=512, height=16, threshold=10)
+    run.commit()
+    result = run.frame_end()
+    describe("density grid", result.registration)
+    assert result.drops["runs_dropped"] == 0 and len(result.records) == 1
+
+    # CYCLES is left out: the model's upper bound counts only the sweep of
+    # the last line, while here the last line's run is combined with the 64
+    # runs of the line above after the last pixel
+    run.read_results(cycles=False)
+
+    run.step("200 bars, one pair every 16 cycles")
+    run.frame(density_bars(), line_blank=40, gap_before=40, pair_gap=1, pair_idle=15, counted=True)
+    result = run.frame_end()
+    describe("density bars", result.registration)
+    assert result.drops["runs_dropped"] == 0 and len(result.records) == 200 and result.spots_dropped == 0
+    run.read_results()
+    return finish(run)
+
+
+# ----------------------------------------------------------------------------
+# Spot reads around core resets
+# ----------------------------------------------------------------------------
+
+SPOT_RESET_CONFIG = {"width": 64, "height": 16, "threshold": 10, "background": 0, "center_x": 32 * 512,
+                     "center_y": 8 * 512, "focal_length": 200 * 512, "angle_step": 40, "stars": 4,
+                     "head_id": 2}
+
+# Core reset after the address phase of a spot read, in ps: coarse over the
+# whole read, and in steps of 1.9 ns from 110 ns to 170 ns
+SPOT_RESET_DELAYS = [0, 20000, 50000, 80000, 100000] + [110000 + 1900 * k for k in range(32)] + \
+                    [180000, 200000, 250000, 300000]
+
+# Core reset held (cycles), the next frame's start after its release (cycles),
+# and fabric cycles from that frame's last pixel to the first read. A read
+# below the count takes about 12 fabric cycles, so the reads start at every
+# phase of that period in turn.
+SPOT_RESET_GAPS = [(2 + 8 * k // 11, 80 + 40 * k // 11, k) for k in range(12)]
+
+
+def dots(positions, values, seed):
+    objects = [scene.Boxes(x, y, 1, 1, value=value) for (x, y), value in zip(positions, values)]
+    return scene.Frame(SPOT_RESET_CONFIG["width"], SPOT_RESET_CONFIG["height"], 0, 0, seed, objects)
+
+
+def spotreset():
+    run = Run("spotreset", "spot reads cut by a core reset")
+    run.prologue(**SPOT_RESET_CONFIG)
+    listed = dots([(4 + 12 * k, 2 + 3 * k) for k in range(5)], [600 + 150 * k for k in range(5)], 0x7301)
+    running = dots([(7 + 11 * k, 1 + 3 * k) for k in range(5)], [900 - 100 * k for k in range(5)], 0x7302)
+
+    # Frame k is registered, and the registration of frame k + 1 runs while
+    # the list of frame k is read. No own packet of frame k + 1 is expected,
+    # so the chain check fails if that registration ends before the reset.
+    for k, delay in enumerate(SPOT_RESET_DELAYS):
+        run.step(f"core reset {delay / 1000:.1f} ns after the address phase of a spot read")
+        if k:
+            run.core_reset_release()
+            run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, tries=50,
+                            note="core out of reset, snapshot fetched")
+        run.frame(listed, gap_before=40)
+        run.frame_end()
+        run.script.chain_check()
+        run.frame(running, gap_before=40)
+        run.model.frame_end()
+        run.script.wait_pixels()
+        run.script.wait_cycles(400)
+        run.spot_read_reset(aru.host.SPOT_BASE + 4 * (k % 3), delay)
+        run.script.wait_cycles(20)
+    run.core_reset_release()
+    run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, tries=50,
+                    note="core out of reset, snapshot fetched")
+    return finish(run)
+
+
+def spotlist():
+    run = Run("spotlist", "spot reads after a core reset, across the next status snapshot")
+    run.prologue(**SPOT_RESET_CONFIG)
+
+    # Both lists are the first after a core reset, so both use the same half
+    # of the spot table, and the entry read lies between the two counts.
+    first = dots([(3 + 7 * k, 1 + k) for k in range(8)], [1000 + 200 * k for k in range(8)], 0x7303)
+    second = dots([(10, 4), (41, 11)], [2000, 2500], 0x7304)
+    for k, (hold, delay, start) in enumerate(SPOT_RESET_GAPS):
+        address = aru.host.SPOT_BASE + 16 * 4 + 4 * (k % 3)
+        run.step(f"core reset held {hold} cycles, next frame {delay} cycles after its release")
+        run.core_reset_assert()
+        run.script.wait_cycles(20)
+        run.core_reset_release()
+        run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, tries=50,
+                        note="core out of reset, snapshot fetched")
+        run.frame(first, gap_before=40)
+        registration = run.frame_end().registration
+        assert registration.spot_count == 8 and registration.frame_number == 0
+        run.script.chain_check()
+        run.read(aru.host.QUAT0)
+        run.read(aru.host.COUNTS, note="COUNTS of the first list")
+        run.read_entries((4,))
+
+        run.core_reset_assert()
+        run.script.wait_cycles(hold - 1)
+        run.core_reset_release()
+        run.frame(second, gap_before=delay - 1)
+        run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET, tries=50, note="core out of reset")
+        run.read(aru.host.STATUS, note="STATUS after the core reset: no spot list")
+        run.read(address, note="spot read after the core reset")
+        result = run.model.frame_end()
+        run.expect(result)
+        registration = result.registration
+        assert registration.spot_count == 2 and registration.frame_number == 0
+        run.script.wait_pixels()
+        run.script.wait_fabric(start)
+        run.spot_snapshot(address, registration)
+        run.wait_registration(registration)
+        run.read(aru.host.QUAT0)
+        run.read(aru.host.COUNTS, note="COUNTS of the second list")
+        run.read_entries((0, 1, 4))
+    return finish(run)
+
+
+RUNS = [workload, resets, chain, limits, host, overlap, bound, shapes, counters, spots, frames, density, spotreset,
+        spotlist]
 
 
 def main(argv):

@@ -220,7 +220,11 @@ class Host:
     def read_spot(self, spot, field):
         if field == 3:
             return 0, False
-        if self.core_in_reset or not self.list_valid:
+        if self.core_in_reset or self.status is None:
+            return 0, True
+        if spot >= self.status.get("spots", 0):
+            return 0, False
+        if not self.list_valid:
             return 0, True
         word = self.spot_table.get(spot, 0)
         if field == 0:

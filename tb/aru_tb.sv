@@ -260,6 +260,12 @@ module aru_tb;
                            last_waits, int'(word.d[23:16]) - 1));
     endtask
 
+    // Wait states against [3:0] exact plus one and [7:4] least plus one, 0 unchecked
+    function automatic bit waits_match(input logic [7:0] field);
+        return (field[3:0] == 0 || last_waits == int'(field[3:0]) - 1)
+            && (field[7:4] == 0 || last_waits >= int'(field[7:4]) - 1);
+    endfunction
+
     // An access left in flight across a reset may end either way, but must end
     task automatic background_read(input logic [11:0] address);
         logic [31:0] read_data;
@@ -481,6 +487,136 @@ module aru_tb;
                 u_chain_in.push_packet(int'(word.b), records);
             end
 
+            // STATUS and one spot word are read in turn until STATUS shows the
+            // new frame. A read that reaches the core takes 3 or more wait
+            // states, one decided by the count alone exactly 2, so each spot
+            // read tells which count it was decided on. A decision on the new
+            // count must follow the copy that a STATUS read sees, and precede
+            // the next STATUS read.
+            OP_SPOT_RACE: begin
+                bit          falls;
+                bit          listed;
+                bit          decided_new;
+                bit          status_new;
+                bit          met;
+                int          reads;
+                logic [31:0] status_data;
+                logic        status_resp;
+
+                falls       = word.a[12];
+                decided_new = 1'b0;
+                met         = 1'b0;
+                reads       = 0;
+                forever begin
+                    host_access(1'b0, 12'h040, 32'd0, 3'd2, status_data, status_resp);
+                    status_new = !status_resp && status_data[16] && status_data[15:0] == word.c[15:0];
+                    if (status_resp)
+                        fail("STATUS answered ERROR during a spot race");
+                    if (decided_new && !status_new)
+                        fail($sformatf("spot read of 0x%03h decided on the new count before STATUS showed frame %0d",
+                                       word.a[11:0], word.c[15:0]));
+
+                    host_access(1'b0, word.a[11:0], 32'd0, 3'd2, read_data, resp);
+                    reads++;
+                    listed = last_waits >= 3;
+                    if (!listed && (last_waits != 2 || resp !== 1'b0 || read_data !== 32'd0))
+                        fail($sformatf("spot read of 0x%03h took %0d wait states and answered %s 0x%08h",
+                                       word.a[11:0], last_waits, resp ? "ERROR" : "OKAY", read_data));
+                    if (listed && falls && resp !== 1'b1)
+                        fail($sformatf("spot read of 0x%03h from the old list answered OKAY 0x%08h",
+                                       word.a[11:0], read_data));
+                    if (listed && !falls && resp === 1'b0 && read_data !== word.b)
+                        fail($sformatf("spot read of 0x%03h from the new list gave 0x%08h, expected 0x%08h",
+                                       word.a[11:0], read_data, word.b));
+
+                    decided_new = listed != falls;
+                    if (status_new && !decided_new)
+                        fail($sformatf("spot read of 0x%03h decided on the old count after STATUS showed frame %0d",
+                                       word.a[11:0], word.c[15:0]));
+                    if (decided_new && !status_new)
+                        met = 1'b1;
+                    if (status_new)
+                        break;
+                    if (reads > int'(word.d))
+                        fail($sformatf("spot race at 0x%03h: no frame %0d after %0d reads", word.a[11:0],
+                                       word.c[15:0], reads));
+                end
+                if (met)
+                    $display("spot race at 0x%03h: %0d reads, one decided on the new count ahead of STATUS",
+                             word.a[11:0], reads);
+                else
+                    $display("spot race at 0x%03h: %0d reads, none ahead of STATUS", word.a[11:0], reads);
+            end
+
+            // The read's address phase is driven at this falling edge, and
+            // core_rst_n falls b ps after the rising edge that takes it
+            OP_SPOT_RESET: begin
+                @(negedge fabric_clk);
+                fork
+                    begin
+                        @(posedge fabric_clk);
+                        #(real'(word.b) / 1000.0);
+                        core_rst_n = 1'b0;
+                    end
+                join_none
+                access_now = 1'b1;
+                host_access(1'b0, word.a[11:0], 32'd0, 3'd2, read_data, resp);
+                if (resp !== word.d[0] || (!word.d[0] && read_data !== word.c))
+                    fail({$sformatf("read of 0x%03h with a core reset %0.1f ns after its address phase",
+                                    word.a[11:0], real'(word.b) / 1000.0),
+                          $sformatf(" answered %s 0x%08h after %0d wait states, expected %s 0x%08h",
+                                    resp ? "ERROR" : "OKAY", read_data, last_waits, word.d[0] ? "ERROR" : "OKAY",
+                                    word.c)});
+                wait (core_rst_n === 1'b0);
+            end
+
+            // One spot word is read back to back until every expected own
+            // packet has left and a read has given the answer after the status
+            // snapshot. Reads give the answer before the snapshot up to the
+            // first answer after it, and only that one from then on.
+            // d: [0] error before, [1] error after, [7:4] and [11:8] exact and
+            // least wait states before plus one, [15:12] and [19:16] after,
+            // [31:20] read limit
+            OP_SPOT_SNAPSHOT: begin
+                bit after_seen;
+                bit is_before;
+                bit is_after;
+                int before_reads;
+                int reads;
+
+                after_seen   = 1'b0;
+                before_reads = 0;
+                reads        = 0;
+                forever begin
+                    host_access(1'b0, word.a[11:0], 32'd0, 3'd2, read_data, resp);
+                    reads++;
+                    is_before = resp === word.d[0] && read_data === word.c && waits_match(word.d[11:4]);
+                    is_after  = resp === word.d[1] && read_data === word.b && waits_match(word.d[19:12]);
+                    if (is_after)
+                        after_seen = 1'b1;
+                    else if (after_seen)
+                        fail({$sformatf("spot read of 0x%03h answered %s 0x%08h after %0d wait states,", word.a[11:0],
+                                        resp ? "ERROR" : "OKAY", read_data, last_waits),
+                              " following the answer of the new snapshot"});
+                    else if (!is_before)
+                        fail({$sformatf("spot read of 0x%03h answered %s 0x%08h after %0d wait states,", word.a[11:0],
+                                        resp ? "ERROR" : "OKAY", read_data, last_waits),
+                              $sformatf(" expected %s 0x%08h or %s 0x%08h", word.d[0] ? "ERROR" : "OKAY", word.c,
+                                        word.d[1] ? "ERROR" : "OKAY", word.b)});
+                    else
+                        before_reads++;
+                    if (after_seen && u_chain_out.own.size() == 0)
+                        break;
+                    if (reads > int'(word.d[31:20]))
+                        fail($sformatf("spot reads of 0x%03h: new snapshot or own packet missing after %0d reads",
+                                       word.a[11:0], reads));
+                end
+                if (before_reads == 0)
+                    fail($sformatf("spot reads of 0x%03h: none answered before the new snapshot", word.a[11:0]));
+                $display("spot reads of 0x%03h: %0d before the new snapshot, %0d in all", word.a[11:0], before_reads,
+                         reads);
+            end
+
             OP_BURST: begin
                 bit          writes[$];
                 logic [11:0] addresses[$];
@@ -590,6 +726,7 @@ module aru_tb;
     endtask
 
     initial begin
+        string folder;
         string path;
 
         failed          = 1'b0;
@@ -607,7 +744,9 @@ module aru_tb;
         if (!$value$plusargs("test=%s", test_name))
             test_name = "workload";
         void'($value$plusargs("max_cycles=%d", cycle_limit));
-        path = {"tests/cases/", test_name, ".mem"};
+        if (!$value$plusargs("cases=%s", folder))
+            folder = "tests/cases";
+        path = {folder, "/", test_name, ".mem"};
         foreach (script[k])
             script[k] = '0;
         $readmemh(path, script);

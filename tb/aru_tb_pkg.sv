@@ -32,6 +32,9 @@ package aru_tb_pkg;
     localparam logic [7:0] OP_IDLE_TRANSFER = 8'h16;
     localparam logic [7:0] OP_BURST        = 8'h17;
     localparam logic [7:0] OP_LONG_PACKET  = 8'h18;
+    localparam logic [7:0] OP_SPOT_RACE    = 8'h19;
+    localparam logic [7:0] OP_SPOT_RESET   = 8'h1A;
+    localparam logic [7:0] OP_SPOT_SNAPSHOT = 8'h1B;
 
     // Figures
     localparam int FIGURE_CYCLES = 0;

@@ -257,7 +257,10 @@ module chain_monitor (
         if (active && cycle > 20 && chain_out_time !== time_history[LATENCY])
             fail($sformatf("chain_out_time %08h, expected %08h at cycle %0d",
                            chain_out_time, time_history[LATENCY], cycle));
-        if (settled > 2 * LATENCY + 4 && chain_out_sync !== sync_history[LATENCY])
+        // settled is counted by another block in this time step and can still
+        // hold its count from before a reset asserted since the last sample, so
+        // the reset pin is read here as well
+        if (core_rst_n && settled > 2 * LATENCY + 4 && chain_out_sync !== sync_history[LATENCY])
             fail($sformatf("chain_out_sync %b, expected %b at cycle %0d",
                            chain_out_sync, sync_history[LATENCY], cycle));
     end

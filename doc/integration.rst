@@ -162,6 +162,9 @@ core_clk      8.333 ns      40 ns       0.25 ns              0.05 ns
 fabric_clk    20 ns         40 ns       0.60 ns              0.05 ns
 ============  ============  ==========  ===================  ==================
 
+``fabric_clk`` may stop while no AHB transfer is open. A result then waits until the fabric
+has copied it, configuration fetches wait, and frames that end meanwhile are skipped.
+
 Insertion delay and skew
 ------------------------
 

@@ -66,11 +66,11 @@ skipped.
 The active frame size is W x H pixels from the FRAME_SIZE register (W even). A line holds W/2
 pairs, and the frame's last pixel is the pair at x = W - 2 on line H - 1. Pairs beyond W/2 in a
 line are ignored. A ``pix_line_start`` before the last pair of the current line discards the
-frame. A ``pix_frame_start`` before the last pixel of the current frame discards that frame
-and starts a new one. Pixels are ignored from a core reset until the next
-``pix_frame_start``. The sensor must leave at least 4 cycles without ``pix_valid`` between
-the last pair of a line and the first pair of the next line, because the front-end sends the
-last tokens of a line in these cycles.
+frame. A ``pix_frame_start`` before the last pixel of the current frame discards that frame and
+starts a new one. After a core reset, pixels are ignored until the first ``pix_frame_start``
+that the core takes (see Core reset alone). The sensor must leave at least 4 cycles without
+``pix_valid`` between the last pair of a line and the first pair of the next line, because the
+front-end sends the last tokens of a line in these cycles.
 
 Every ``pix_frame_start`` counts as a frame. The frame number is 0 for the first frame after a
 core reset and counts up by one, modulo 2\ :sup:`16`, with every further frame start,
@@ -162,16 +162,16 @@ first cycle after ``fabric_rst_n`` rises is taken normally.
 
 The number of wait states depends on the access, as listed below.
 
-=====================================  ===================================================
-Access                                 Wait states
-=====================================  ===================================================
-register read or write                 2
-COMMIT with bit 0 set                  3, plus the rest of an open configuration fetch
-spot-list read below the spot count     until the core returns the word (note 1)
-spot-list read at or above the count   2
-size or alignment error                1, then the two-cycle ERROR
-other errors                           2, then the two-cycle ERROR
-=====================================  ===================================================
+=====================================================  ===================================================
+Access                                                 Wait states
+=====================================================  ===================================================
+register read or write                                 2
+COMMIT with bit 0 set                                  3, plus the rest of an open configuration fetch
+spot-list read of words +0 to +8 below the spot count  until the core returns the word (note 1)
+spot-list read at or above the count, or of word +12   2
+size or alignment error, at any address                1, then the two-cycle ERROR
+other errors                                           2, then the two-cycle ERROR
+=====================================================  ===================================================
 
 Note 1: a spot-list read crosses to the core and back through two-flop synchronizers, so its
 wait states depend on the ratio of the two clocks. At 120 MHz and 50 MHz it takes 9 or more.
@@ -191,9 +191,9 @@ Register map
 The registers are listed below with their offsets from the slave's base and the values that
 ``fabric_rst_n`` gives them. Unused bits read 0 and are ignored on writes.
 
-==============  ==============  ======  ============  ===========================================================
+==============  ==============  ======  ============  ================================================================
 Offset          Name            Access  Reset         Fields
-==============  ==============  ======  ============  ===========================================================
+==============  ==============  ======  ============  ================================================================
 0x000           ID              RO      0x4152_5531   constant
 0x004           COMMIT          WO      0             [0] write 1 to copy the configuration into the snapshot
 0x008           FRAME_SIZE      RW      0x0800_0800   [11:0] width W (bit 0 reads 0), [27:16] height H
@@ -212,8 +212,8 @@ Offset          Name            Access  Reset         Fields
 0x054           QUAT1           RO      0             q1 from the read shadow
 0x058           QUAT2           RO      0             q2 from the read shadow
 0x05C           QUAT3           RO      0             q3 from the read shadow
-0x800 + 16 i    SPOT i          RO      none          +0 x, +4 y, +8 brightness, +12 reads 0
-==============  ==============  ======  ============  ===========================================================
+0x800 + 16 i    SPOT i          RO      none          +0 x, +4 y, +8 brightness, +12 reads 0 with OKAY in every state
+==============  ==============  ======  ============  ================================================================
 
 COMMIT reads 0. A write of COMMIT with bit 0 clear has no effect. The STATUS fields are given
 below.
@@ -237,23 +237,26 @@ All other status registers read 0 after ``fabric_rst_n`` until the first status 
 Configuration
 -------------
 
-The configuration registers are written freely and take no effect by themselves. A write of
-1 to COMMIT bit 0 copies all of them at once into a snapshot and marks the snapshot valid. The
-copy clamps N to the range 3 to MAX_STARS and clears bit 0 of the width. The core fetches the
-snapshot with a four-phase request and acknowledge in these cases: once after its reset ends,
-at every ``pix_frame_start`` and at every last pixel of a frame. A fetched valid snapshot is
-staged and becomes active in the cycle of the next ``pix_frame_start``, so a frame always uses
-one complete set from its first pair. The fetch after a core reset takes up to 32 ``core_clk``
+The configuration registers are written freely and take no effect by themselves. A write of 1 to
+COMMIT bit 0 copies all of them at once into a snapshot and marks the snapshot valid. The copy
+clamps N to the range 3 to MAX_STARS and clears bit 0 of the width. The core fetches the
+snapshot with a four-phase request and acknowledge in these cases: once after its reset ends, at
+every ``pix_frame_start`` and at every last pixel of a frame. A fetched valid snapshot is staged
+and becomes active in the cycle of the next ``pix_frame_start``, so a frame always uses one
+complete set from its first pair. The fetch after a core reset takes up to 32 ``core_clk``
 cycles, so the first frame after a core reset must start at least 32 cycles after the core
-leaves reset to use the committed set. A frame that starts earlier runs with the reset
-values of the configuration registers. A snapshot that is not valid leaves the core's
-configuration as it is.
+leaves reset to use the committed set. A frame that starts earlier runs with the reset values
+or, where the fetch has already ended, with the committed set. A snapshot that is not valid
+leaves the core's configuration as it is.
 
-The fetch at the frame start matters when the active frame size is wrong: the last pixel then
-never comes, and the set that corrects it still applies from the second frame start after the
-COMMIT. A COMMIT that has completed before the last pair of frame k applies from frame k + 1
-when frame k lasted at least 32 ``core_clk`` cycles and at least 32 cycles pass between its
-last pair and the first pair of frame k + 1. Otherwise it applies from frame k + 2.
+A COMMIT that has completed before the last pair of frame k applies from frame k + 1 when
+frame k lasted at least 32 ``core_clk`` cycles and at least 32 cycles pass between its last
+pair and the first pair of frame k + 1. Otherwise it applies at the latest from the first
+frame that starts 32 or more cycles after the last pair of frame k, and a frame that starts
+earlier uses the old or the new set. The fetch at the frame start matters when the active
+frame size is wrong. The last pixel then never comes, so the set that corrects it is fetched
+at the first frame start after the COMMIT and applies at the latest from the first frame
+start that follows that one by 32 or more cycles.
 
 While a fetch is open the snapshot is held: a COMMIT waits with wait states until the fetch has
 ended, so the core always receives either the complete old set or the complete new set.
@@ -282,37 +285,39 @@ even when a new snapshot arrives in between. STATUS, DROPS and CYCLES are not sh
 read them consistently, software reads STATUS before and after and compares the frame number.
 
 Registration cycles count from the front-end's last-pixel strobe, three cycles after the frame's
-last pair is on the pins, to the fit's done strobe, and saturate at 65,535. The drop counts
-saturate at 65,535 and restart from 0 after a core reset. Runs dropped counts the runs that the
-merge could not take, clusters dropped the clusters that got no label or no place in the spot
-table. Both are sampled when the registration ends.
+last pair is on the pins, to the fit's done strobe, as the difference of their cycle numbers,
+and saturate at 65,535. The drop counts saturate at 65,535 and restart from 0 after a core
+reset. Runs dropped counts the runs that the merge could not take, clusters dropped the clusters
+that got no label or no place in the spot table. Both are sampled when the registration ends.
 
 Spot-list reads
 ~~~~~~~~~~~~~~~
 
 The spot list of the last registration is read in a window of 128 entries of 16 bytes. Entry i
 returns the spot with number i: x at +0 (unsigned 11.9 in [19:0]), y at +4 (same format) and the
-brightness at +8 (the cluster sum in [23:0]). Offset +12 reads 0 without a core access. A read of
-an entry below the spot count is a request and acknowledge pair to the core for the spot-table
-half of the last registration, and the slave holds ``hreadyout`` low until the word is back.
+brightness at +8 (the cluster sum in [23:0]). Word +12 reads 0 with OKAY in every state and
+makes no core access. A read of words +0 to +8 of an entry below the spot count is a request and
+acknowledge pair to the core for the spot-table half of the last registration, and the slave
+holds ``hreadyout`` low until the word is back.
 
-Every word of an entry at or above the spot count reads 0 with OKAY, and the read makes no core
-access. The slave compares the entry number with the spot count of its status copy, the count
-that COUNTS would give after a QUAT0 read, in the cycle in which it issues the read. This is
-the last wait state of such a read. The half that a read below the count asks the core for
+Words +0 to +8 of an entry at or above the spot count read 0 with OKAY, and the read makes no
+core access. The slave compares the entry number with the spot count of its status copy, the
+count that COUNTS would give after a QUAT0 read, in the cycle in which it issues the read. This
+is the last wait state of such a read. The half that a read below the count asks the core for
 comes from the same status copy.
 
 The centroid unit writes the spots of the frames that follow a registration into the other
 half, and swaps halves when the next registration starts. Spots outside the registered stars
 can get their centroids after the registration has ended. The list is therefore valid from
 the status snapshot, once every spot of the half has its centroid, until the next
-registration starts, and STATUS bit 17 shows it. A spot read is answered with ERROR when the
-core is in reset, when no status snapshot has arrived since ``fabric_rst_n``, when the list is
-not valid in the cycle in which the core takes the word, or when the fabric's status snapshot
-still names the previous half because the new one is on its way. The first two are decided by
-the slave for every entry. The last two are decided by the core, so they apply only to entries
-below the spot count, and an entry at or above the count reads 0 with OKAY while the list is
-not valid.
+registration starts or the core is reset, and STATUS bit 17 shows it. A spot read is answered
+with ERROR when the core is in reset, when no status snapshot has arrived since
+``fabric_rst_n``, when the core has been reset since the fabric's last status snapshot, when
+the list is not valid in the cycle in which the core takes the word, or when the fabric's
+status snapshot still names the previous half because the new one is on its way. The first
+two are decided by the slave for words +0 to +8 of every entry. The last three apply only to
+entries below the spot count, the third decided by the slave and the last two by the core, so
+an entry at or above the count reads 0 with OKAY in these three cases.
 
 Concurrent requests
 -------------------
@@ -331,6 +336,10 @@ Status snapshot and a register read                  the read returns the old or
 Status snapshot and a QUAT0 read                     QUAT0 and the shadow both come from the old or both from the new
 Spot read and registration start                     ERROR if the start precedes the core's taking of the word
 Spot read and status snapshot                        OKAY with the old list, or ERROR while the fabric's copy is old
+Spot read open at a core reset                       the core's answer if the fabric sees its acknowledge before the
+                                                     reset, otherwise ERROR
+Spot read after a core reset                         ERROR below the count until the next registration's status
+                                                     snapshot, 0 with OKAY at or above it
 Spot read at or above the count and status snapshot  compared with the count of the status copy in the last wait
                                                      state; a snapshot copied at the end of that cycle or later applies
                                                      from the next read
@@ -354,8 +363,10 @@ While the core is in reset, records and sync strobes that reach the chain input 
 are those held in the three stages and the bypass FIFO when the reset is asserted. The chain
 output is idle, pixels are ignored, and no status snapshot is published. The core's
 configuration returns to the reset values of the register map and a result waiting for the
-chain is lost. The fabric side keeps its registers, snapshot and last status. Spot-list reads
-get ERROR, while all other registers stay accessible. A status snapshot whose handshake began
+chain is lost. The fabric side keeps its registers, snapshot and last status, and every
+register stays accessible, but words +0 to +8 of the spot window get ERROR. A core reset ends
+the spot list: STATUS bit 17 reads 0, and spot reads below the count get ERROR until the
+status snapshot of the next registration has arrived. A status snapshot whose handshake began
 before the reset may still arrive, and it is then complete.
 
 When ``core_rst_n`` is high at the edge that closes cycle c, the core leaves reset at the
@@ -363,8 +374,9 @@ edge that closes cycle c + 2, and the west stage first takes the chain input of 
 From there, upstream records are dropped up to and including the first record
 with last, or until the first cycle without valid. A packet that the reset cut short on
 ``chain_out`` is followed by at least one idle cycle, so downstream instances see it end.
-Pixels are ignored until the next ``pix_frame_start``, the configuration is fetched once, and
-a valid snapshot becomes active at that frame start. The frame number restarts at 0.
+Pixels are ignored until the next ``pix_frame_start`` in cycle c + 3 or later. The
+configuration is fetched once, and a valid snapshot becomes active at the first frame start
+after the fetch has ended (see Configuration). The frame number restarts at 0.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -373,7 +385,8 @@ While ``fabric_rst_n`` is low the slave accepts nothing and holds ``hreadyout`` 
 configuration registers return to their reset values and the snapshot is marked not valid,
 so the core keeps its active and staged configuration until the next COMMIT. A fetch that
 meets the reset returns no valid snapshot. Status registers read 0 until the next status
-snapshot, STATUS bit 17 included, and spot reads are answered with ERROR until then.
+snapshot, STATUS bit 17 included, and reads of words +0 to +8 in the spot window are answered
+with ERROR until then.
 The core holds a status snapshot until it has seen the acknowledge, so a snapshot whose
 acknowledge the reset cleared first is copied again after the reset. An address phase in
 the first cycle after ``fabric_rst_n`` rises is served normally.

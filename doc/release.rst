@@ -10,7 +10,8 @@ Release 1.2
 Release 1.2 changes one behaviour of release 1.1 at the AHB slave. Every word of a spot-list
 entry at or above the spot count of the slave's status copy reads 0 with OKAY, with two wait
 states and without a core access, where release 1.1 asks the core and returns undefined
-values. The core in reset and a missing status snapshot still give ERROR for every entry.
+values. The core in reset and a missing status snapshot still give ERROR for words +0 to +8
+of every entry.
 The interface specification (spot-list reads and concurrent requests) gives the rules.
 
 The change is an all-layer ECO on release 1.1's signed-off database, because the base has no

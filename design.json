@@ -93,9 +93,7 @@
       "+test=counters",
       "+test=spots",
       "+test=frames",
-      "+test=density",
-      "+test=spotreset",
-      "+test=spotlist"
+      "+test=spotreset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1456,7 +1456,7 @@ def spots():
 # ----------------------------------------------------------------------------
 
 def frames():
-    run = Run("frames", "frames of one pixel pair: frame numbers and the previous frame")
+    run = Run("frames", "frames of one pixel pair, then lines at the density limit of the merge queue")
     run.prologue(width=2, height=1, threshold=10, background=0, head_id=4)
     lit = scene.Frame(2, 1, 0, 0, 1, [scene.Boxes(1, 0, 1, 1, value=3000)])
 
@@ -1474,6 +1474,14 @@ def frames():
     run.script.wait_pixels()
     run.wait_registration(registration)
     run.read_results()
+
+    run.step("core reset, configuration of the dense frames committed during it")
+    run.core_reset_assert()
+    run.configure(width=2048, height=9, threshold=0, background=0, stars=8, head_id=1)
+    run.commit()
+    run.core_reset_release()
+    run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
+    density(run)
     return finish(run)
 
 
@@ -1494,10 +1502,7 @@ def density_bars():
     return scene.Frame(512, 16, 0, 0, 0x7200, [scene.Boxes(2 * k, 0, 1, 16, value=20 + k) for k in range(200)])
 
 
-def density():
-    run = Run("density", "lines of runs at the density limit of the merge queue")
-    run.prologue(width=2048, height=9, threshold=0, background=0, stars=8, head_id=1)
-
+def density(run):
     run.step("one run a row and a dot every 16 cycles, pairs back to back")
     grid = run.frame(density_grid(), line_blank=64, gap_before=40, counted=True)
     run.wait_line(grid, 4)
@@ -1518,7 +1523,6 @@ def density():
     describe("density bars", result.registration)
     assert result.drops["runs_dropped"] == 0 and len(result.records) == 200 and result.spots_dropped == 0
     run.read_results()
-    return finish(run)
 
 
 # ----------------------------------------------------------------------------
@@ -1547,7 +1551,7 @@ def dots(positions, values, seed):
 
 
 def spotreset():
-    run = Run("spotreset", "spot reads cut by a core reset")
+    run = Run("spotreset", "spot reads cut by a core reset, and after one across the next status snapshot")
     run.prologue(**SPOT_RESET_CONFIG)
     listed = dots([(4 + 12 * k, 2 + 3 * k) for k in range(5)], [600 + 150 * k for k in range(5)], 0x7301)
     running = dots([(7 + 11 * k, 1 + 3 * k) for k in range(5)], [900 - 100 * k for k in range(5)], 0x7302)
@@ -1573,13 +1577,11 @@ def spotreset():
     run.core_reset_release()
     run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, tries=50,
                     note="core out of reset, snapshot fetched")
+    spotlist(run)
     return finish(run)
 
 
-def spotlist():
-    run = Run("spotlist", "spot reads after a core reset, across the next status snapshot")
-    run.prologue(**SPOT_RESET_CONFIG)
-
+def spotlist(run):
     # Both lists are the first after a core reset, so both use the same half
     # of the spot table, and the entry read lies between the two counts.
     first = dots([(3 + 7 * k, 1 + k) for k in range(8)], [1000 + 200 * k for k in range(8)], 0x7303)
@@ -1618,11 +1620,9 @@ def spotlist():
         run.read(aru.host.QUAT0)
         run.read(aru.host.COUNTS, note="COUNTS of the second list")
         run.read_entries((0, 1, 4))
-    return finish(run)
 
 
-RUNS = [workload, resets, chain, limits, host, overlap, bound, shapes, counters, spots, frames, density, spotreset,
-        spotlist]
+RUNS = [workload, resets, chain, limits, host, overlap, bound, shapes, counters, spots, frames, spotreset]
 
 
 def main(argv):

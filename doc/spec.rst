@@ -117,8 +117,19 @@ Crossing                    Direction       Scheme
 Configuration snapshot      fabric to core  four-phase request and acknowledge, held data
 Status snapshot             core to fabric  four-phase request and acknowledge, held data
 Spot-list read              fabric to core  four-phase request and acknowledge, held data
-Core reset state            core to fabric  two-flop synchronizer
+Core reset state            core to fabric  reset synchronizer, asserted at once
 ==========================  ==============  ====================================================
+
+Three points of these crossings guard against a reset of one side. A fabric reset clears the
+configuration snapshot's valid bit at any time, so the core samples the bit into a single flop
+when the acknowledge arrives, and the staged registers and the staged flag load from that flop
+one cycle later, while the request is still open. The core's answer to a spot-list read has no
+reset, because an acknowledge that is already in the fabric's synchronizer when the core is
+reset must still find the answer that went with it. The core reset state reaches the fabric
+through a ``reset_sync``, so that a core reset shorter than a ``fabric_clk`` period is still
+seen, and a core reset ends the spot list on the fabric side until the status snapshot of a
+later registration has been copied. The spot table's half restarts with the core, so the next
+list can use the half that the fabric's old status names.
 
 .. include:: spec/frontend.rst
 
@@ -258,10 +269,20 @@ Run               Contents
 ``counters``      counters driven to 255, votes to one word at distances 1, 2 and 3, pairs
                   that wait for a busy vote table, a core reset during registration, and the
                   quaternion sign rule
-``spots``         release 1.2 only: spot-list reads at the spot count, one entry either side of it and at
+``spots``         spot-list reads at the spot count, one entry either side of it and at
                   entry 127 for counts of 0, 1, 23, 42, 64, 85, 127 and 128, reads while the
                   list is not valid, with the core in reset and before any status snapshot,
                   and reads that race a snapshot which moves the count across the entry
+``frames``        three frames of one pair each after a core reset, registered as frames 0,
+                  1 and 2, each one more than the last registered frame, then two frames
+                  that meet the throughput rule with work late in the line (a 2048 x 9
+                  frame whose full rows touch the 64 runs of the row above, and a 512 x 16
+                  frame of 200 bars at one pair every 16 cycles) with no run dropped
+``spotreset``     41 spot reads of a list that is no longer valid, each met by a core reset
+                  0 to 300 ns after its address phase (1.9 ns steps from 110 to 169 ns),
+                  every one ending with ERROR, then 12 first registrations after a short
+                  core reset with spot reads back to back from the last pixel, which get
+                  ERROR until the new status snapshot and then the new list's answer
 ================  ==========================================================================
 
 Each unit also has a testbench of its own under ``tb/unit/``, which compares the unit cycle
@@ -269,7 +290,7 @@ by cycle or result by result with its part of the model. The unit testbenches ar
 ``make unit`` and are not part of sign-off.
 
 Some properties can only be seen on internal signals. The assertions of
-``tb/aru_assertions.sv`` are bound into the RTL and checked in every cycle of the nine runs
+``tb/aru_assertions.sv`` are bound into the RTL and checked in every cycle of the 12 runs
 by ``make assertions``, which builds the testbench with them in Verilator. They are kept out of
 the sign-off testbench, which must not reach inside the design and also runs on the netlists.
 Each assertion counts the cycles in which it applied, and the target fails when one never
@@ -335,11 +356,11 @@ Floorplan
 
 The outline is an L. Its bounding box is 1.6 times as wide as it is high, and a notch of 30%
 of the width by 40% of the height is cut from the south-west corner for the sensor receiver.
-The die is drawn as one polygon. Its size follows from the synthesized netlist at 53%
-utilization, counted at the floorplan on the scan-replaced netlist as cell area plus macro
-area over the core L (``flow/outline.tcl``). The bounding box of the frozen netlist (run 15)
-is a limit of the specification. The figures of the netlist with the reset release stages
-(run 18) are given below, and the outline did not change.
+The die is drawn as one polygon. Its size was set at RTL freeze from the synthesized netlist
+at 53% utilization, counted at the floorplan on the scan-replaced netlist as cell area plus
+macro area over the core L. That bounding box (run 15) is a limit of the specification, and
+``flow/outline.tcl`` draws it from its height (``ARU_BOX_HEIGHT``). The figures of the
+netlist with the reset release stages (run 18) are given below.
 
 =========================================  =====================
 Quantity                                   Value
@@ -353,7 +374,10 @@ Notch                                      767.52 x 642.60 um
 Die, the L                                 3.598 mm2
 =========================================  =====================
 
-The netlist of release 1.1 (run 32) fills the same core L to 53.0%.
+The netlist of release 1.1 (run 32) filled the same core L to 53.0%. The current netlist, with
+the 64-slot merge queue, has 1.159 mm2 of cells after synthesis and 0.220 mm2 added by scan
+replacement, and fills it to 60.9% at the floorplan and to 70.5% after placement
+(run 35).
 
 The floorplan follows the data flow in three bands, listed below from south to north.
 
@@ -413,7 +437,8 @@ Leaves               Registers straight on a clock get buf_4 leaf buffers in clu
                      delay them apart from the gated leaves.
 Root and branches    The loads are grouped in 900 um columns around the pin. A root buffer
                      at the pin drives one branch buffer per column at the centre of its
-                     loads, over nets at double width and spacing on Metal4 and Metal5.
+                     loads, over nets at double width and spacing on Metal4 and Metal5
+                     (rule ``clock_trunk``, kept through global and detailed routing).
 Branch trees         Below each branch buffer a tree of at most 8 loads a buffer, split
                      first at the SRAM rows and then across its wider extent.
 Balancing            Buffers ahead of early branches to a 0.25 ns window on placement
@@ -515,45 +540,3 @@ the setup margin can lose a met database once the changed nets are routed again 
 After the last round, nets that share their names with buffers are renamed, so that
 the timer reads their parasitics. Sign-off reads the database and GDS of the ECO.
 
-Functional ECO of release 1.2
-=============================
-
-Release 1.2 changes the spot-list reads of release 1.1 (see the interface specification,
-spot-list reads) by an all-layer ECO on the signed-off routed database, because the RTL and
-scripts of release 1.1 are frozen. The base has no spare cells, so the new logic takes free
-sites and every routing layer can change. ``eco/spot_count.patch`` holds the RTL, model,
-testbench and case changes, and ``make eco-src`` applies it to a copy in
-``build/release-1.2/src``. The patched RTL is synthesized with the settings of release 1.1
-in the flow variant ``spot_count`` (``make eco-synth``), and ``make eco-layout`` builds the
-layout from a copy of release 1.1's final database in the steps below.
-
-1. ``eco/cone_patch.py`` simulates both synthesized netlists on the same 65,536 random
-   patterns, with register outputs, inputs and SRAM outputs as the shared leaves, and takes
-   every register, clock-gate or SRAM input whose patterns differ as changed. Flat synthesis
-   restructures the logic far from the change, so the netlists cannot be compared gate by
-   gate.
-2. The new fan-in cone of each changed input is copied from the patched netlist, down to
-   register, input and SRAM nets, or to a net of the released netlist with the same
-   patterns that the database still has. Such a net must have at least 1,024 ones and
-   1,024 zeros, so that a rare event cannot pair two different functions. Equivalence of
-   the result with the patched netlist is proved by the sign-off command.
-3. The changed inputs move to the new cones, and cells that no longer drive anything are
-   removed, with their antenna diodes.
-4. Each new cell is placed at the centre of the pins that it connects to, nets over 8
-   loads get buf_4 drivers, and the new cells are legalized with every other cell locked.
-5. The touched nets are routed again incrementally, antennas are repaired, and fill is
-   placed again.
-6. The repair rounds of release 1.1 run unchanged, named ``f1`` to ``f3`` so that the clock
-   balancing of its first round is left out. A round that finds the limits met ends them.
-
-The changed inputs of release 1.2 are 46: ``hrdata``, ``hreadyout`` and two state bits of
-the AHB slave, and ``waiting`` and ``spot_select`` of the spot-read handshake. The
-sign-off configuration ``signoff/aru_eco.toml`` keeps the ports, pins, pin order, outline,
-clock tree and placement of release 1.1, lists each removed cell by name, and bounds the
-cells added and removed and the nets routed again from the figures of step 2.
-
-A metal-only ECO of a later build would need spare cells placed before routing: a few
-dozen of each common gate, a flip-flop or two per region and tie cells, spread over the
-core at about one site group every 100 um, with their inputs tied and ``dont_touch`` set.
-The patch would then connect spares instead of creating cells, and the base layers would
-stay as they are.

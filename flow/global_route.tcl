@@ -17,7 +17,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # The core clock trunk keeps its non-default rule (clock_trunk, set in
 # cts.tcl: Metal4 and Metal5 at 0.4 um width and 0.42 um spacing) through
-# global and detailed routing. It is the only net with a rule.
+# global and detailed routing. The delay buffers that the balancing puts
+# into the trunk pass the rule on to their nets.
 set ndr_nets [lmap net [[ord::get_db_block] getNets] {
     if {[$net getNonDefaultRule] eq "NULL"} {
         continue

@@ -35,8 +35,13 @@ module merge_fifo #(
 
     assign prefix[0] = ~valid | DEPTH'(pop);
 
+    // Each step is kept, because synthesis for area otherwise folds the OR
+    // into a chain of DEPTH gates, 5.6 ns at the slow corner
     for (genvar level = 0; level < LEVELS; level++) begin : g_prefix
-        assign prefix[level+1] = prefix[level] | (prefix[level] << (1 << level));
+        (* keep *) logic [DEPTH-1:0] step;
+
+        assign step            = prefix[level] | (prefix[level] << (1 << level));
+        assign prefix[level+1] = step;
     end
 
     assign free = prefix[LEVELS];

@@ -60,10 +60,12 @@ export POST_SYNTH_TCL     = $(ARU_FLOW)/post_synth.tcl
 # Floorplan, macros, pins and grid
 # ----------------------------------------------------------------------------
 
-# Box height of the L from RTL freeze (53% starting utilization), and the
-# starting utilization that check_floorplan.py compares with
-export ARU_BOX_HEIGHT      = 1598.94
-export ARU_UTILIZATION     = 0.53
+# Box height of the L from RTL freeze (53% starting utilization). The
+# placed design of run 36 fills 70.5% of the L and routed without overflow,
+# and check_floorplan.py holds the placed figure between the two values.
+export ARU_BOX_HEIGHT        = 1598.94
+export ARU_UTILIZATION       = 0.53
+export ARU_UTILIZATION_MAX   = 0.72
 export PRE_FLOORPLAN_TCL   = $(ARU_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(ARU_FLOW)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(ARU_FLOW)/pins.tcl

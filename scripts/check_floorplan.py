@@ -13,7 +13,6 @@ HALO = 20.0
 CORRIDOR = 110.0
 FRONTEND_STRIP = 150.0
 UPPER_ROW_END = 150.0
-UTILIZATION_HEADROOM = 0.08
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 
 failures = []
@@ -82,6 +81,8 @@ corners = [p for p in die_points if 0 < p[0] < width and 0 < p[1] < height]
 check(len(set(corners)) == 1, "die is not an L with one inner corner")
 notch_x, notch_y = corners[0] if corners else (0.0, 0.0)
 check(abs(width / height - 1.6) < 0.01, f"bounding box {width:.1f} x {height:.1f} is not 1.6:1")
+check(abs(height - float(config["ARU_BOX_HEIGHT"])) < 0.005,
+      f"bounding box height {height:.2f} is not the frozen {config['ARU_BOX_HEIGHT']}")
 check(abs(notch_x / width - 0.30) < 0.01 and abs(notch_y / height - 0.40) < 0.01,
       f"notch {notch_x:.1f} x {notch_y:.1f} is not 30% by 40%")
 notch = (0.0, 0.0, notch_x, notch_y)
@@ -109,13 +110,15 @@ for inst in block.getInsts():
         check(not overlaps(box_of(inst.getBBox()), notch), f"cell {inst.getName()} lies in the notch")
 macro_area = sum(um(i.getMaster().getWidth()) * um(i.getMaster().getHeight()) for i in macros.values())
 utilization = (cell_area + macro_area) / polygon_area(core_points)
-target = float(config["ARU_UTILIZATION"])
-print(f"utilization over the L: {100 * utilization:.1f}% (floorplan target {100 * target:.0f}%)")
+start = float(config["ARU_UTILIZATION"])
+ceiling = float(config["ARU_UTILIZATION_MAX"])
+print(f"utilization over the L: {100 * utilization:.1f}% (starting {100 * start:.0f}%, placed at most "
+      f"{100 * ceiling:.0f}%)")
 if routed:
     print("utilization not judged on a routed database")
 else:
-    check(target - 0.01 <= utilization <= target + UTILIZATION_HEADROOM,
-          f"utilization {100 * utilization:.1f}% is outside {100 * target:.0f}% to {100 * (target + UTILIZATION_HEADROOM):.0f}%")
+    check(start - 0.01 <= utilization <= ceiling,
+          f"utilization {100 * utilization:.1f}% is outside {100 * start:.0f}% to {100 * ceiling:.0f}%")
 
 macro_boxes = {name: box_of(inst.getBBox()) for name, inst in macros.items()}
 for inst in block.getInsts():

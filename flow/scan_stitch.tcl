@@ -44,6 +44,18 @@ proc has_reset {inst} {
 # A chain must never end on a synchronizer's first stage, whose output may
 # be metastable at the scan output. It ends on a flop with a reset, so that
 # scan_out is known once the reset has acted in functional mode.
+proc can_end {inst} {
+    return [expr {![string match *first_stage* [$inst getName]] && [has_reset $inst]}]
+}
+
+proc end_count {flops} {
+    set count 0
+    foreach inst $flops {
+        incr count [can_end $inst]
+    }
+    return $count
+}
+
 proc order_chain {flops band_height} {
     set keyed {}
     foreach inst $flops {
@@ -58,8 +70,7 @@ proc order_chain {flops band_height} {
     }
     set last [expr {[llength $ordered] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
-        set candidate [lindex $ordered $i]
-        if {![string match *first_stage* [$candidate getName]] && [has_reset $candidate]} {
+        if {[can_end [lindex $ordered $i]]} {
             break
         }
     }
@@ -133,12 +144,51 @@ foreach inst $core_flops {
 }
 set by_height [lsort -integer -index 0 $by_height]
 set per_chain [expr {int(ceil([llength $by_height] / double($core_chains)))}]
+set chains {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set members {}
     foreach item [lrange $by_height [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {
         lappend members [lindex $item 1]
     }
-    stitch_chain $chain [order_chain $members $band_height]
+    lappend chains $members
+}
+
+# The merge queue's slots have no reset, and a band can hold nothing else.
+# Such a band trades its highest flop for the lowest flop that can end a
+# chain in the band above, or its lowest for the highest in the band below.
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set members [lindex $chains $chain]
+    if {[end_count $members] > 0} {
+        continue
+    }
+    set traded 0
+    foreach other [list [expr {$chain + 1}] [expr {$chain - 1}]] {
+        if {$other < 0 || $other >= $core_chains} {
+            continue
+        }
+        set neighbours [lindex $chains $other]
+        if {[end_count $neighbours] < 2} {
+            continue
+        }
+        set indices [lsearch -all -exact [lmap inst $neighbours {can_end $inst}] 1]
+        set pick [expr {$other > $chain ? [lindex $indices 0] : [lindex $indices end]}]
+        set mine [expr {$other > $chain ? [llength $members] - 1 : 0}]
+        set taken [lindex $neighbours $pick]
+        set neighbours [lreplace $neighbours $pick $pick [lindex $members $mine]]
+        set members [lreplace $members $mine $mine $taken]
+        lset chains $chain $members
+        lset chains $other $neighbours
+        utl::report "Scan chain $chain: [$taken getName] taken from chain $other to end the chain"
+        set traded 1
+        break
+    }
+    if {!$traded} {
+        utl::error FLW 9 "Scan chain $chain and its neighbours hold no flop that can end a chain."
+    }
+}
+
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    stitch_chain $chain [order_chain [lindex $chains $chain] $band_height]
 }
 stitch_chain $core_chains [order_chain $fabric_flops $band_height]
 

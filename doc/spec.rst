@@ -187,33 +187,45 @@ frame's last pixel at N = 32, and this scales with N squared." N is therefore ch
 when the macro is sized, and a build with ``MAX_STARS`` = N must finish every registration
 within 40,000 x (N / 32)^2 cycles at every ``STARS`` value from 3 to N. A bound scaled with
 the register value could not be met, because at ``STARS`` = 3 it would be 351 cycles, less
-than the 1,119 cycles of the close sweep alone, which does not depend on N. This macro is
-built with ``MAX_STARS`` = 32, so its bound is 40,000 cycles.
+than the 1,374 cycles from the last pixel to the frame-end close entry alone, which do not
+depend on N. This macro is built with ``MAX_STARS`` = 32, so its bound is 40,000 cycles.
 
 Each line of the worst case is the worst case of its unit from the unit's section and the
-reference model, with every angle bin full, 256 runs in each of the last two lines and every
-star's division still pending. The lines add up because each phase starts when the one
-before it delivers. Voting starts at the second vector and takes 63 cycles a pair, but with
-vectors 129 cycles apart it waits for the third and the fourth vector, so the voting line is
-101 + 63 P cycles for P pairs and N of 4 or more. The pair-voting unit testbench gives the
-same ``vote_done`` cycle on the RTL with vectors 129 cycles apart. The table below gives the
-worst case of this build at a range of ``STARS`` values. Its figures are printed by the model
-run ``python3 -m model.aru``.
+reference model, with every angle bin full and every star's division still pending. The
+first line is the frame-end bound of the cluster merge's section on input queue and
+throughput, for a frame that meets the three conditions given there, with 256 runs in the
+last line, no label merged away in it and no forward step in its sweep. The lines add up
+because each phase starts when the one before it delivers. Voting starts at the second
+vector and takes 63 cycles a pair, but with vectors 129 cycles apart it waits for the third
+and the fourth vector, so the voting line is 101 + 63 P cycles for P pairs and N of 4 or
+more. The pair-voting unit testbench gives the same ``vote_done`` cycle on the RTL with
+vectors 129 cycles apart. The table below gives the worst case of this build at a range of
+``STARS`` values. Its figures are printed by the model run ``python3 -m model.aru``.
 
 ==============================================  =======  =======  =======  =======  =======  =======
 Phase (cycles), ``STARS`` value                 3        8        16       24       31       32
 ==============================================  =======  =======  =======  =======  =======  =======
-Last pixel to the frame-end close entry         1,119    1,119    1,119    1,119    1,119    1,119
+Last pixel to the frame-end close entry         1,374    1,374    1,374    1,374    1,374    1,374
 Registration start to the second vector         414      579      843      1,107    1,338    1,371
 Voting from the second vector, full bins        287      1,865    7,661    17,489   29,396   31,349
 Fit: scan, triangle, matrix, 24 squarings       2,797    2,878    3,038    3,230    3,448    3,454
-Total                                           4,617    6,441    12,661   22,945   35,301   37,293
-Margin to the bound of 40,000                   35,383   33,559   27,339   17,055   4,699    2,707
+Total                                           4,872    6,696    12,916   23,200   35,556   37,548
+Margin to the bound of 40,000                   35,128   33,304   27,084   16,800   4,444    2,452
 ==============================================  =======  =======  =======  =======  =======  =======
 
-Every ``STARS`` value meets the bound, and the worst case is at ``STARS`` = ``MAX_STARS``,
-6.8% inside it. At ``STARS`` = 3 the full-bin voting line is an upper bound, because three
-pairs cannot fill a bin of five candidates.
+For such frames every ``STARS`` value meets the bound, and the worst case is at ``STARS`` =
+``MAX_STARS``, 6.1% inside it. At ``STARS`` = 3 the full-bin voting line is an upper bound,
+because three pairs cannot fill a bin of five candidates. A line has at most 255 labels merged
+away, which add 765 cycles, and the rest of the margin at ``STARS`` = 32 covers 843 forward
+steps in the frame end's sweep.
+
+Frames outside these limits can miss the bound. The merge's section gives two frames that meet the first two conditions of its throughput
+rule. In the first, which meets the third condition as well, forward chains at the frame
+end bring the close entry 8,281 cycles after the last pixel, and registration at
+``STARS`` = 32 can take 44,455 cycles. In the second, one run of 2,566 cycles at the end of
+the last line brings the close entry 4,435 cycles after the last pixel, and registration can
+take 40,609 cycles. Both figures are the merge's figure from ``python3 -m model.frontend``
+added to the other three phases at ``STARS`` = 32.
 
 The requirement accepts builds from 24 to 40 stars. The worst case of such a build is its
 worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own bound below
@@ -222,16 +234,17 @@ worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own
 ====================================  ===========  ===========  ===========
 ``MAX_STARS`` of the build            24           32           40
 ====================================  ===========  ===========  ===========
-Worst case (cycles)                   22,945       37,293       55,705
+Worst case (cycles)                   23,200       37,548       55,960
 Bound (cycles)                        22,500       40,000       62,500
-Margin (cycles)                       -445         2,707        6,795
+Margin (cycles)                       -700         2,452        6,540
 ====================================  ===========  ===========  ===========
 
-A build with ``MAX_STARS`` = 24 would miss its bound by 445 cycles (2.0%) in the worst case,
-so 24 is not a valid size for this architecture. The miss needs both last lines at the
-run-list limit. With 40 runs a line the close sweep takes 255 cycles and that build's worst
-case is 22,081 cycles. The sum of the unit figures without the waits for the third and fourth
-vector is 67 cycles shorter at every N from 4 up, and at 24 it misses the bound by 378 cycles.
+A build with ``MAX_STARS`` = 24 would miss its bound by 700 cycles (3.1%) in the worst case,
+so 24 is not a valid size for this architecture. With 40 runs in the last line the merge's
+figure is 942 cycles (``close_cycles(40)`` in ``model/aru.py``), and that build still misses
+its bound by 268 cycles. The sum of the unit figures without the waits for the third and
+fourth vector is 67 cycles shorter at every N from 4 up, and at 24 it misses the bound by 633
+cycles.
 
 Verification
 ============

@@ -59,9 +59,12 @@ LAST_LINE_RUNS = 256
 
 
 def close_cycles(runs=LAST_LINE_RUNS, previous_runs=LAST_LINE_RUNS):
-    """Last pixel to the frame-end close entry with the density rule met: five
-    queued runs, then the line ends of the last two lines."""
-    return 5 * 16 + (7 + 2 * previous_runs) + (8 + 2 * runs)
+    """Last pixel to the frame-end close entry for a frame that meets the
+    throughput rule: two runs in the last pair, the frame end taken at the
+    end of the longest wait the rule allows, and its sweep with a close, no
+    merged label and no forward step."""
+    return frontend.close_bound(frontend.sweep_cycles(previous_runs),
+                                frontend.sweep_cycles(runs, frame_end=True))
 
 
 def worst_case(stars):
@@ -82,6 +85,10 @@ def print_worst_cases(stars_list=(3, 8, 16, 24, 31, 32, 40)):
     for name in lines[0]:
         print(f"{name:16s}" + "".join(f"{line[name]:>9,d}" for line in lines))
     print(f"{'bound at N':16s}" + "".join(f"{registration_bound(stars):>9,d}" for stars in stars_list))
+    build = registration_bound(MAX_STARS)
+    margins = "".join(f"{build - line['total']:>9,d}" if stars <= MAX_STARS else f"{'':>9s}"
+                      for stars, line in zip(stars_list, lines))
+    print((f"{'margin to ' + format(build, ','):16s}" + margins).rstrip())
 
 
 @dataclass

@@ -7,8 +7,10 @@ frontend_tokens(frame, config)  token stream of pixel_frontend for one frame
 merge_tokens(tokens)            close stream and drop counts of cluster_merge
 close_stream(frame, config)     both of the above in one call
 combine(a, b)                   record merge with origin translation and saturation
-cycles(frame, config)           worst-case merge cycles from the last pixel to the
-                                frame-end close entry, with close_ready always high
+timed_tokens(frame, config, c)  the token stream with the cycle of every token
+merge_queue(timed)              cycle model of the input queue and the merge
+cycles(frame, config[, c])      cycles from last_pixel to the frame-end close entry,
+                                with close_ready always high
 
 Every value is a Python integer. Labels are internal and never part of a
 result: each close entry carries the record fields instead.
@@ -22,6 +24,22 @@ RUN_LIST_DEPTH = 256
 
 RUN, LINE_END, FRAME_END, FRAME_ABORT = 0, 1, 2, 3
 CLOSE_CLUSTER, CLOSE_FRAME_END, CLOSE_FRAME_ABORT = 0, 1, 2
+
+# Input queue
+QUEUE_SLOTS = 64
+RUN_RESERVE = 2
+QUEUE_TRANSIT = 64
+
+# A token that has waited no longer than WAIT_LIMIT cycles cannot be the oldest
+# of 62 waiting tokens, by the run-density condition, while every line lasts
+# WAIT_LIMIT + 1 cycles or more. LATE_WORK_LIMIT is the work that may be queued
+# ahead of a token on its arrival for that wait.
+WAIT_LIMIT = 849
+LATE_WORK_LIMIT = WAIT_LIMIT - QUEUE_TRANSIT
+
+# last_pixel to the arrival of the last line end when the last pair ends no run,
+# and from there to the frame-end close entry without the waits and the work
+CLOSE_OFFSET = 3 + QUEUE_TRANSIT - 1
 
 
 # ----------------------------------------------------------------------------
@@ -295,21 +313,150 @@ def merge_tokens(tokens, merge=None):
     return merge
 
 
-def cycles(frame, config):
-    """Upper bound of the merge's cycles after the last pixel of a frame.
+def sweep_cycles(runs, merged=0, frame_end=False, closes_last=True):
+    """Cycles of a line end, or of a frame end, that sweeps a list of runs
+    entries, with no forward step and close_ready high."""
+    cost = 4 + 3 * merged + int(frame_end)
+    if runs:
+        cost += 2 + 2 * runs + int(closes_last)
+    return cost
 
-    The runs of the last line may all arrive at its end, so the bound is the
-    work of the last line's runs, its line end and the frame end, counted by the
-    cycle costs of the specification. The merge is assumed to have finished
-    every earlier line.
+
+# ----------------------------------------------------------------------------
+# Input queue and cycles
+# ----------------------------------------------------------------------------
+
+def pair_clock(config, pair_idle=0, line_blank=4):
+    """Pair timing of a steady stream as the bench's pixel driver makes it:
+    pair_idle idle cycles before every pair but a line's first, and line_blank
+    idle cycles after a line's last pair."""
+    step = pair_idle + 1
+    period = ((config["width"] & 0xFFE) // 2 - 1) * step + 1 + line_blank
+    return lambda row, column: row * period + column * step
+
+
+def last_pixel_cycle(config, pair_cycle):
+    return pair_cycle(config["height"] - 1, (config["width"] & 0xFFE) // 2 - 1) + 2
+
+
+def timed_tokens(frame, config, pair_cycle):
+    """(cycle, token) for the tokens of one frame, as pixel_frontend sends them.
+
+    pair_cycle(row, column) is the cycle of each pair. A run leaves five cycles
+    after the pair that shows its end, and the second run that a line's last
+    pair ends one cycle later. The line end follows, and the frame end follows
+    the last line end.
     """
+    last = (config["width"] & 0xFFE) // 2 - 1
+    timed = []
+    for row in range(config["height"]):
+        ending = pair_cycle(row, last)
+        later = 0
+        for run in line_runs(frame[row], row, config):
+            column = min((run[2] + 1) // 2, last)
+            if column == last:
+                timed.append((ending + 5 + later, (RUN,) + run))
+                later += 1
+            else:
+                timed.append((pair_cycle(row, column) + 5, (RUN,) + run))
+        timed.append((ending + 5 + later, (LINE_END,)))
+    timed.append((timed[-1][0] + 1, (FRAME_END,)))
+    return timed
+
+
+class QueueRun:
+    """Outcome of merge_queue: the merge after the tokens, the wait of every
+    token taken, the most tokens waiting at once and the cycle of every
+    frame-end close entry."""
+
+    def __init__(self, merge):
+        self.merge = merge
+        self.waits = []
+        self.most_waiting = 0
+        self.frame_closes = []
+
+
+def merge_queue(timed, merge=None, slots=QUEUE_SLOTS):
+    """Cycle model of the merge's input queue and state machine, close_ready high.
+
+    A token can be taken QUEUE_TRANSIT cycles after it arrives, in an IDLE
+    cycle. A run that arrives while slots - RUN_RESERVE tokens wait is dropped and marks
+    its line for a line overrun, as in the RTL. The model reproduces the RTL's
+    token, take and drop cycles when every record is read at once. Other slot
+    counts only show the depth that a stream needs.
+    """
+    merge = merge or ClusterMerge()
+    result = QueueRun(merge)
+    waiting = []
+    lost = False
+    free = 0
+    index = 0
+    cycle = timed[0][0] if timed else 0
+    while index < len(timed) or waiting:
+        count = len(waiting)
+        result.most_waiting = max(result.most_waiting, count)
+
+        taken = None
+        if waiting and cycle >= free and waiting[0][0] + QUEUE_TRANSIT <= cycle:
+            taken = waiting.pop(0)
+
+        if index < len(timed) and timed[index][0] == cycle:
+            arrival, token = timed[index]
+            index += 1
+            if token[0] == RUN and count >= slots - RUN_RESERVE:
+                merge.runs_dropped += 1
+                lost = True
+            elif count < slots:
+                waiting.append((arrival, token, lost and token[0] == LINE_END))
+                if token[0] != RUN:
+                    lost = False
+
+        if taken is not None:
+            arrival, token, overrun = taken
+            result.waits.append(cycle - arrival)
+            before = merge.cost
+            merge.line_dropped |= overrun
+            merge.token(token)
+            free = cycle + merge.cost - before
+            if token[0] == FRAME_END:
+                result.frame_closes.append(free - 1)
+
+        # Next arrival or take
+        events = []
+        if index < len(timed):
+            events.append(timed[index][0])
+        if waiting:
+            events.append(max(free, waiting[0][0] + QUEUE_TRANSIT))
+        cycle = max([cycle + 1] + ([min(events)] if events else []))
+    return result
+
+
+def close_bound(line_end, frame_end, last_runs=2):
+    """last_pixel to the frame-end close entry when the last pair ends last_runs
+    runs. The frame end then waits at most WAIT_LIMIT cycles, so the work queued
+    ahead of the last line end and the line end itself take at most
+    LATE_WORK_LIMIT + 1. A line end beyond that is counted with nothing ahead."""
+    return CLOSE_OFFSET + last_runs + max(LATE_WORK_LIMIT + 1, line_end) + frame_end
+
+
+def cycles(frame, config, pair_cycle=None):
+    """Cycles from last_pixel to the frame-end close entry, close_ready high.
+
+    With pair_cycle, the queue model's figure for that pixel timing. Without
+    it, close_bound with the work of this frame's last line end and frame end,
+    the bound for a frame that meets all three conditions of the throughput rule.
+    """
+    if pair_cycle is not None:
+        queue = merge_queue(timed_tokens(frame, config, pair_cycle))
+        return queue.frame_closes[-1] - last_pixel_cycle(config, pair_cycle)
     tokens = frontend_tokens(frame, config)
-    line_ends = [i for i, token in enumerate(tokens) if token[0] == LINE_END]
-    last_line = line_ends[-2] + 1 if len(line_ends) > 1 else 0
-    merge = merge_tokens(tokens[:last_line])
-    merge.cost = 0
-    merge_tokens(tokens[last_line:], merge)
-    return merge.cost
+    merge = merge_tokens(tokens[:-2])
+    before = merge.cost
+    merge.token(tokens[-2])
+    line_end = merge.cost - before
+    before = merge.cost
+    merge.token(tokens[-1])
+    return close_bound(line_end, merge.cost - before)
 
 
 def close_stream(frame, config):
@@ -428,7 +575,68 @@ def self_test():
     merge_tokens(tokens[: len(tokens) // 2] + [(FRAME_ABORT,)], merge)
     assert len(merge.free) == LABELS and merge.closes[-1][0] == CLOSE_FRAME_ABORT
     print(f"{'frame abort':28s} all labels back in the pool")
+
+    # queue: two frames that meet the throughput rule with work late in the
+    # line, then frames that meet its first two conditions only
+    width = 2048
+    full = [1] * width
+    sparse = [int(x % 32 == 0) for x in range(width)]
+    _queue_check("queue, 2048 x 9", [full if y % 2 == 0 else sparse for y in range(9)], 64, 0, 0, 478)
+    bars = [int(x % 2 == 0 and x <= 398) for x in range(512)]
+    _queue_check("queue, 512 x 16", [bars] * 16, 40, 15, 0, 880)
+    dots = [0] * width
+    for column in [0, 1, 2, 3] + list(range(15, 1008, 16)):
+        dots[2 * column] = 1
+    _queue_check("queue, 2048 x 3", [dots, full, dots], 64, 0, 1, 1066, depth=63)
+    spots = [int(x % 8 == 0) for x in range(width)]
+    _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 4435)
+    _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 166, 1598, depth=228)
+    _queue_check("queue, chains at frame end", chained_frame(242, 14), 4, 15, 0, 8281)
     print("model.frontend self-test passed")
+
+
+def chained_frame(runs, steps):
+    """A block hanging from a bar with single pixels below it in the last row,
+    and to its right steps + 1 teeth with a pixel between every two in the
+    last-but-one row. Each last-row run over such a pixel and the next tooth
+    merges the bar's cluster into a new one, so the label of each of the
+    first runs resolves through steps forward pointers in the frame end's
+    sweep."""
+    block = 2 * runs + 2
+    width = block + 6 * steps + 10
+    frame = [[0] * width for _ in range(5)]
+    for x in range(block + 6 * steps + 1):
+        frame[0][x] = 1
+    for y in (1, 2, 3):
+        for x in range(2 * runs):
+            frame[y][x] = 1
+        for tooth in range(steps + 1):
+            frame[y][block + 6 * tooth] = 1
+    for run in range(runs):
+        frame[4][2 * run] = 1
+    for tooth in range(steps):
+        frame[3][block + 6 * tooth + 3] = 1
+        for x in range(block + 6 * tooth + 2, block + 6 * tooth + 7):
+            frame[4][x] = 1
+    return frame
+
+
+def _queue_check(name, frame, line_blank, pair_idle, runs_dropped, close, depth=None):
+    config = {"width": len(frame[0]), "height": len(frame), "threshold": 0, "background": 0}
+    clock = pair_clock(config, pair_idle, line_blank)
+    timed = timed_tokens(frame, config, clock)
+    queue = merge_queue(timed)
+    assert queue.merge.runs_dropped == runs_dropped, name
+    assert queue.frame_closes[-1] - last_pixel_cycle(config, clock) == close, name
+    if max(queue.waits) <= WAIT_LIMIT:
+        assert close <= cycles(frame, config), name
+    text = (f"{name:28s} {runs_dropped} runs dropped, longest wait {max(queue.waits)}, "
+            f"close entry {close} cycles after the last pixel")
+    if depth is not None:
+        unbounded = merge_queue(timed, slots=1 << 20)
+        assert unbounded.merge.runs_dropped == 0 and unbounded.most_waiting == depth, name
+        text += f", {depth} run slots needed"
+    print(text)
 
 
 if __name__ == "__main__":

@@ -10,10 +10,10 @@ cluster as soon as a line no longer continues it. Closed clusters leave as a clo
 to the centroid unit, which reads each record later through a record port.
 
 The front-end is a fixed pipeline and never stalls. The merge is a state machine that handles
-one run at a time behind a six-entry input queue, so it may fall behind inside a line and
-catch up in the horizontal blanking. Its results do not depend on how far behind it runs:
-the close stream and every record are fixed by the image alone, as long as nothing is
-dropped. Drops, and the labels chosen, depend on timing.
+one run at a time behind a 64-slot input queue, so it may fall behind inside a line and
+catch up later in the line or in the horizontal blanking. Its results do not depend on how
+far behind it runs: the close stream and every record are fixed by the image alone, as
+long as nothing is dropped. Drops, and the labels chosen, depend on timing.
 
 Memories
 --------
@@ -245,15 +245,20 @@ This limit does not depend on timing.
 Input queue and throughput
 --------------------------
 
-The merge's input queue holds six tokens. A run is queued only while fewer than four tokens
-wait, so the last two entries are kept for line end, frame end and abort tokens. A run that
-finds no room is dropped with a ``runs_dropped`` pulse, and ``line_overrun`` pulses at the
-end of the line that lost it. A line end, frame end or abort is never dropped as long as
-the merge does not fall more than a line behind. The run that is dropped, and everything
-that follows from it, depends on timing. Nothing else does.
+The merge's input queue is a chain of 64 slots. A token enters at the tail and moves one slot
+a cycle towards the head while the slot ahead is free, so the merge can take it 64 cycles
+after its arrival at the earliest (the transit), and tokens that have closed up behind the
+head follow one another without a gap. A token counts as waiting from its arrival until the
+merge takes it, transit included. A run is queued only while fewer than 62 tokens wait, so
+the last two slots are kept for line end, frame end and abort tokens. A run that finds no
+room is dropped with a ``runs_dropped`` pulse, and ``line_overrun`` pulses at the end of the
+line that lost it. A line end, frame end or abort is never dropped as long as the merge does
+not fall more than a line behind. The run that is dropped, and everything that follows from
+it, depends on timing. Nothing else does.
 
-The merge spends the cycles below. The costs of runs and line ends add up in the queue,
-and the queue empties while the pixel side is in blanking.
+The merge spends the cycles below, from the IDLE cycle in which it takes a token. The costs
+of runs and line ends add up in the queue, and the queue empties while the pixel side is in
+blanking.
 
 ===========================================  ==============================================
 Work                                         Cycles
@@ -279,23 +284,88 @@ past the current one, and the sweep reads the record of the next run while it de
 the current one, so a close costs no extra cycle when ``close_ready`` is high. A run that
 joins one cluster below a single run of the previous line costs 12 to 16 cycles, and a
 line end without merges costs at most 7 + 2P cycles for P runs in the previous line.
-Nothing is dropped when both of these hold for every line:
+The density rule has two conditions, which hold for every line:
 
 * the work of the line, its runs plus the line end of the line before, fits in the
   line period of ``width`` / 2 + B cycles, where B is the horizontal blanking, and
 * in any t cycles of the line at most 4 + t / 16 runs arrive.
 
-For a 2048-pixel line with 64 cycles of blanking, star images with at most 40 runs in a
-line and at most four runs within any 120 pixels of a line meet both conditions.
-Merges and long forward chains cost more and need correspondingly sparser lines.
+These bound the work of a line but not where in the line it arrives. Work that arrives late
+in a line, such as a long run at the line's end and the line end after it, is still queued
+when the runs of the next line come, so the two conditions alone do not keep the queue from
+overflowing. Nothing is dropped when a third condition holds as well: every line lasts at
+least 850 cycles, and the merge work of the tokens that arrive in any stretch of the token
+stream, line ends and frame ends included, exceeds the length of the stretch by at most 785
+cycles.
 
-After a frame's last pixel the merge still has the queued runs of the last line, the
-last line's line end and the frame end to do. With the density rule met, at most five runs
-are left, so the frame-end close entry follows the last pixel by at most
-5 x 16 + (7 + 2P') + (8 + 2P) cycles plus three per merged label, for P' runs in the
-last-but-one line and P in the last. That is 1,119 cycles when both lines hold 256 runs,
-and 255 cycles for 40 runs a line. ``cycles`` in the reference model gives this work for
-a given frame, counting every run of the last line as still queued.
+A run is dropped only when it arrives while 62 tokens wait. These tokens all arrived while
+the oldest of them waited, at most 4 + t / 16 runs of a line arrive in t cycles, and the
+last run of a line and the first run of the next are at least four cycles apart, so a drop
+needs a token that has waited at least 943 - 77k - 16f cycles, where k is the number of
+line ends among the waiting tokens and f is 1 when a frame end is among them. That is 866
+cycles with one line end and 850 with a frame end. Under the third condition no token waits
+more than 785 cycles beyond its transit, 849 in all, and a wait that short spans one line
+end at most. Lines shorter than 850 cycles can bring more line ends into one wait, and each
+of them lowers the limit on the wait by 77 cycles.
+
+Inputs that meet the first two conditions but not the third can drop runs. A 2048 x 3
+frame at one pair a cycle with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0,
+2, 4 and 6 and at every 32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the
+second condition) and whose row 1 is lit in full, loses one run. Row 1's single run combines
+the 67 clusters above it and arrives at the end of its line, 686 cycles of work followed by
+a line end of 272, and the runs of row 2 fill the queue before the merge reaches them. The
+work of the three lines is 201, 680 and 1,079 cycles of the 1,088-cycle line period. The
+queue would need 63 run slots for this frame. The depth needed grows by one slot for about
+every 16 cycles of late work, and the first two conditions bound late work only by the line
+period. A row whose single run covers 256 separate clusters, at one pair every four cycles,
+followed by a row of runs at the limit of the second condition, needs 228 run slots and
+loses 166 runs with 62. The figures are those of the queue model in
+``python3 -m model.frontend``.
+
+The two frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
+frame, the single run of every even row after the first touches the 64 runs of the row
+above and arrives at the end of the line, 268 cycles followed by a line end of 134, and a
+token waits at most 464 cycles. In the 512 x 16 frame of 200 bars at one pair every 16
+cycles, each line starts with a line end of 406 cycles while runs of 13 cycles arrive every
+16, and a token waits at most 469 cycles (same model run). For 2048-pixel lines with 64
+cycles of blanking, star images with at most 40 runs in a line and at most four runs within
+any 120 pixels of a line meet all three conditions. Merges and long forward chains cost
+more and need correspondingly sparser lines.
+
+After a frame's last pixel the merge still has the work queued ahead of the last line end,
+the last line end and the frame end to do. The last line end arrives 3 + n cycles after
+``last_pixel``, where n (0 to 2) is the number of runs that the last pair ends, and waits its
+transit and the work Q still queued ahead of it. The frame end follows one cycle later and
+is taken when the line end is done, and the frame-end close entry is transferred in the
+frame end's last cycle. With ``close_ready`` high the close entry therefore follows
+``last_pixel`` by C cycles::
+
+    C = 66 + n + Q + (7 + 2P' + 3M' + 2F') + (8 + 2P + 3M + 2F)
+
+for P' runs in the last-but-one line and P in the last, M' and M labels merged away during
+these two lines and F' and F forward steps in the two sweeps. A sweep whose list ends in a
+cluster that stays open costs one cycle less. The third condition holds for the stretch that
+ends with the frame end, so Q and the last line end together take at most 786 cycles. With
+256 runs in the last line and no label merged away in it and no forward step in its sweep,
+the close entry follows the last pixel by at most 66 + 2 + 786 + 520 = 1,374 cycles. Each
+label merged away during the last line adds 3 cycles and each forward step of the frame
+end's sweep 2.
+
+The three conditions do not bound the forward steps of the frame end's sweep. A 580 x 5 frame
+at one pair every 16 cycles with 4 cycles of blanking meets all three and still brings the
+close entry 8,281 cycles after the last pixel. In it a block 484 pixels wide hangs from a bar
+in rows 1 to 3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from
+the bar with a pixel between every two in row 3. Each run of row 4 over such a pixel and the
+next tooth merges the bar's cluster into a new one, so the labels of the 242 pixels resolve
+through 14 forward steps each when the frame end sweeps row 4. Frames that meet only the
+first two conditions can also take longer through Q. In a 2048 x 2 frame at one pair every
+four cycles, a last line lit in full over 256 separate pixels of the line before gives one
+run of 2,566 cycles at the line's end, and the close entry follows the last pixel by 4,435
+cycles (same model run).
+
+``cycles`` in the reference model gives this figure for a frame. With the pixel timing it
+runs the queue model, and without it gives the bound for a frame that meets all three
+conditions, with the frame's own frame end and n = 2.
 
 Record port
 -----------
@@ -372,9 +442,10 @@ and four multiply cycles, and each saturation has a cycle of its own. The produc
 registered in carry-save form, as the partial products reduced by four full-adder rows, and
 the accumulator's adder resolves its carries after one more row. The state register
 is one-hot, and the accumulator's sources are selected by flags registered a cycle ahead.
-The head of the input queue is a register, and the label pool registers its requests, so
-the free map changes one cycle after an allocation, a free or a grant. The record grant is
-a decode of the merge state.
+The input queue's slots load only from the slot behind them, so it has neither a write nor
+a read multiplexer, and its head is slot 0, a register. The label pool registers its
+requests, so the free map changes one cycle after an allocation, a free or a grant. The
+record grant is a decode of the merge state.
 
 Verification
 ------------
@@ -383,13 +454,16 @@ The reference model is ``model/frontend.py``. ``frontend_tokens`` gives the toke
 of a complete frame, ``merge_tokens`` feeds tokens to a ``ClusterMerge`` object that
 mirrors the merge in token order, and ``close_stream`` gives the close entries (kind and
 record fields) and the drop counts of one frame. The object also counts the merge
-cycles of the table above, and ``cycles`` gives the bound on the merge's work after a
-frame's last pixel (the last line's runs, its line end and the frame end). The model
-assumes that every record is read at once, so it predicts label drops exactly only under
-that assumption. Its self-test (``python3 -m model.frontend``) checks a U shape, a W shape,
-a comb that builds a forward chain over several lines, two clusters closing on one line,
-clusters at the frame edges, label reuse within a frame and a frame abort, each against a
-direct 8-connected labelling.
+cycles of the table above. ``timed_tokens`` gives the cycle in which each token leaves the
+front-end for a given pixel timing, and ``merge_queue`` runs these tokens through a cycle
+model of the queue and the merge, which gives the queue drops, the wait of every token and
+the cycle of the frame-end close entry. ``cycles`` gives the time from ``last_pixel`` to
+that entry. The model assumes that every record is read at once, so it predicts label
+drops exactly only under that assumption. Its self-test (``python3 -m model.frontend``)
+checks a U shape, a W shape, a comb that builds a forward chain over several lines, two
+clusters closing on one line, clusters at the frame edges, label reuse within a frame and
+a frame abort, each against a direct 8-connected labelling. It also runs the queue model on
+the frames of the throughput section and checks their drops and close entries.
 
 The unit testbench ``tb/unit/cluster_tb.sv``, with the driver ``tb/unit/cluster_tb.py``
 that writes its stimulus and expected results, runs both units behind clock gates. The

@@ -278,7 +278,7 @@ module cluster_tb;
     // Merge cycles as the specification counts them: every cycle out of
     // IDLE and every IDLE cycle that takes a token, except waits on close_ready
     always @(posedge merge_clk) begin
-        if ((u_merge.state != u_merge.IDLE || u_merge.fifo_count != 0) && !(close_valid && !close_ready))
+        if ((u_merge.state != u_merge.IDLE || u_merge.fifo_ready) && !(close_valid && !close_ready))
             work <= work + 1;
         if (u_merge.state == u_merge.COMBINE_DONE && u_merge.survivor_valid)
             merges <= merges + 1;

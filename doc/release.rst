@@ -1,88 +1,92 @@
-===============================
-ARU macro, releases 1.2 and 1.1
-===============================
+=====================================
+ARU macro, releases 1.3, 1.2 and 1.1
+=====================================
 
 .. sectnum::
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 changes one behaviour of release 1.1 at the AHB slave. Every word of a spot-list
-entry at or above the spot count of the slave's status copy reads 0 with OKAY, with two wait
-states and without a core access, where release 1.1 asks the core and returns undefined
-values. The core in reset and a missing status snapshot still give ERROR for words +0 to +8
-of every entry.
-The interface specification (spot-list reads and concurrent requests) gives the rules.
+Release 1.3 is the RTL of release 1.1 with the spot-count change of release 1.2 and five
+repairs, laid out anew from synthesis in run 36. Ports, pins, outline and modes are those of
+release 1.1. The repairs are listed below, each with the bench run that fails before it and
+passes after it, or the check that shows it.
 
-The change is an all-layer ECO on release 1.1's signed-off database, because the base has no
-spare cells. The RTL and scripts of release 1.1 are unchanged, and ``make`` still builds it.
-The RTL, model, testbench and case changes are ``eco/spot_count.patch``, and the stage is
-``make eco-layout`` (specification, functional ECO of release 1.2). A metal-only ECO of a
-later build would need spare cells placed before routing, with their inputs tied, so that a
-patch connects them and the base layers stay as they are.
+=============================================  ==============================================
+Change                                         Shown by
+=============================================  ==============================================
+Words +0 to +8 of a spot entry at or above     ``spots``
+the spot count read 0 with OKAY and make no
+core access (the change of release 1.2)
+A frame of one pair is registered under its    ``frames``
+own frame number and compared with the last
+registered frame under it
+The merge queue holds 64 tokens, so inputs     ``frames`` (two frames that lost 43 and 246
+that meet the throughput rule with work late   runs with six slots)
+in the line lose no run
+A spot read met by a core reset ends with      ``spotreset``
+the answer that the core gave, and a core
+reset ends the spot list on the fabric side
+until the next status snapshot
+The configuration's valid bit is sampled       the netlist and the constraints (one flop,
+into one flop, from which every staged bank    ``crossings``)
+loads
+The clock trunk keeps its non-default rule     ``check-clock`` on the routed database
+through routing
+=============================================  ==============================================
+
+The interface specification states the behaviour at the ports, and the front-end
+specification the throughput rule, its third condition and the frame-end bound.
 
 Status
 ------
 
-Run 34, ``make signoff`` from a clean clone of commit 318bd18, rebuilt release 1.1 and the
-ECO, and its sign-off runs gave SIGNOFF PASS for ``signoff/aru.toml`` and SIGNOFF FAIL for
-``signoff/aru_eco.toml``, the kit's DRC deck included (``runs/34_clean_build_both_releases.rst``).
-Every database of run 34 is the same file as run 32's and run 33's. The session ended before
-run 34's own checks, so the own checks of release 1.2 are those of run 33 on the same database
-file, and its views and their checks come from the Liberty writer of commit fd243d3. Tag
-``v1.2`` is not set, because no single clean ``make signoff`` has yet run the sign-off
-command and every own check on both releases.
-
-Views
------
-
-Release 1.2 is handed over in the same views as release 1.1, written by ``make
-release-1.2-checks`` into ``build/release-1.2/views`` from the ECO database
-``build/flow/results/ihp-sg13g2/aru/spot_count/6_final.gds`` (and ``.odb``). Its ports,
-pins, pin order, outline and clock tree are those of release 1.1, which ``frozen`` checks.
-The models of both releases now have an input-slew axis on their check and clock-to-output
-arcs (commit fd243d3), because ``check-views``, which now also compares the models at an
-input slew between table points, found the models of release 1.1 off by up to 6.82% there.
+Run 36 (``make eco`` from a clean clone, then the sign-off command on commit baa0cd8) built
+the layout, and the sign-off command passed every check in two runs on its final database:
+28 checks with ``--only`` (every check but ``drc``, with ``--record``) and ``drc`` alone
+(the kit's deck, 8,864 s, no marker, density not checked). No single run gave SIGNOFF PASS,
+and the own checks and views were not run on this database, so release 1.3 is not yet
+signed off and ``v1.3`` is not set.
 
 Results
 -------
 
-The figures of runs 33 and 34 are given below beside those of release 1.1 (run 32).
+===================================  ===================  ===================
+Figure                               Release 1.1, run 32  Release 1.3, run 36
+===================================  ===================  ===================
+Setup, slow corner, mode ``func``    +0.111 ns            +0.109 ns
+Hold, fast corner                    +0.072 ns            +0.072 ns
+Cells after synthesis                60,177               63,662
+Cell area                            1.384 mm2            1.805 mm2
+Power, workload                      32.96 mW             48.51 mW
+DRC, the kit's deck                  no marker            no marker
+===================================  ===================  ===================
 
-===================================  ===================  ===================
-Figure                               Release 1.1, run 32  Release 1.2, run 34
-===================================  ===================  ===================
-Setup, slow corner, mode ``func``    +0.111 ns            +0.111 ns
-Hold, fast corner, both modes        +0.072 ns            +0.072 ns
-Cells after synthesis                60,177               60,129
-Cells added and removed by the ECO   none                 354 and 254
-Nets routed again by the ECO         none                 1,122
-Power, workload                      32.96 mW             32.97 mW
-Static IR drop, VDD and VSS          0.128%, 0.106%       0.128%, 0.106%
-DRC, the kit's deck                  no marker            6 markers
-Models, worst of every comparison    0.00% (SDC loads)    0.94% (run 33)
-Abutted pair, setup and hold         4.692, 0.293 ns      4.649, 0.316 ns (run 33)
-===================================  ===================  ===================
+The figures are those of ``report.json`` of the two sign-off runs of run 36.
 
 Open items
 ----------
 
-The items below are open for release 1.2.
+* One clean ``make signoff`` with SIGNOFF PASS and every own check (``check-clock`` measures
+  the trunk with its rule), after which ``v1.3`` is tagged.
+* The density rule's two conditions alone do not keep the 64-slot queue from dropping runs;
+  the front-end specification gives the third condition and a counterexample. A full cure
+  needs about 228 run slots, beyond the cell ceiling of 66,000.
+* The registration bound can be exceeded by long forward chains at the frame end (44,455
+  cycles for a 580 x 5 frame in the model) or, outside the third condition, by one long run
+  at the end of the last line (40,609).
+* The model's CYCLES upper bound leaves out the queue's transit and the queued work, so the
+  first frame of the ``frames`` run does not read CYCLES.
 
-* The kit's DRC deck found 6 markers in the ECO layout (run 34): 4 of NW.b (NWell space of
-  0.62 um) and 2 of pSD.k (pSD area of 0.25 um2), at (393.12, 994.14), (219.84, 1168.02)
-  and (329.04, 960.12). Each lies in a row beside the ECO's cells with sites that hold no
-  cell and no fill. The stage deletes the removed cells after routing and then places fill,
-  and the likely cause, not yet confirmed, is that fill used the detailed placer's grid from
-  before the deletion. Fill in a session of its own would then cure it.
+Release 1.2
+===========
 
-* One clean ``make signoff`` that runs the sign-off command and every own check on both
-  releases, after which ``v1.2`` is tagged.
-* The fabric copy of a status snapshot that still names the old half was not reached by
-  the testbench above the count, where it reads like a list that is not valid.
-* The ECO's comparison of the netlists rests on random patterns. A changed register input
-  that no pattern reaches would be left out of the patch, and only the sign-off proof of
-  equivalence, which passed, shows that none was.
+Release 1.2 was the spot-count change as a functional ECO on release 1.1's routed database.
+It was not signed off: the kit's DRC deck found 6 markers (NW.b 4, pSD.k 2) in rows beside
+the ECO's cells, where sites were left without fill (run 34). It was not tagged, and release
+1.3 carries the same change in a new layout. The ECO's patch, stage and sign-off
+configuration stay in ``eco/`` outside the build and CI, and they run at commit 86d3727
+(``make eco-layout``, ``signoff/aru_eco.toml`` at that commit).
 
 Release 1.1
 ===========

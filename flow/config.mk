@@ -61,7 +61,7 @@ export POST_SYNTH_TCL     = $(ARU_FLOW)/post_synth.tcl
 # ----------------------------------------------------------------------------
 
 # Box height of the L from RTL freeze (53% starting utilization). The
-# placed design of run 36 fills 70.5% of the L and routed without overflow,
+# placed design of run 36 fills 71.1% of the L and routed without overflow,
 # and check_floorplan.py holds the placed figure between the two values.
 export ARU_BOX_HEIGHT        = 1598.94
 export ARU_UTILIZATION       = 0.53

@@ -1,21 +1,21 @@
 name,figure,value
 aru,bench_pixels_per_cycle,2
-aru,bench_registration_cycles,17906
+aru,bench_registration_cycles,17969
 aru,bench_stars,32
-aru,cell_area_um2,1.38407e+06
+aru,cell_area_um2,1.80457e+06
 aru,core_area_um2,4.02772e+06
 aru,die_area_um2,4.09073e+06
-aru,excepted_endpoints,8392
+aru,excepted_endpoints,8382
 aru,exceptions,10
-aru,hold_slack_ns,0.071601
+aru,hold_slack_ns,0.071657
 aru,max_delays_ns,48.333
 aru,period_ns,8.333
-aru,power_mw,32.9598
-aru,registration_cycles_n32,17906
-aru,setup_slack_ns,0.110526
-aru,synth_cells,60177
-aru,timed_endpoints,52076
-aru,wire_length_um,4.89055e+06
+aru,power_mw,48.5078
+aru,registration_cycles_n32,17969
+aru,setup_slack_ns,0.108741
+aru,synth_cells,63662
+aru,timed_endpoints,73929
+aru,wire_length_um,5.58647e+06
 aru-eco,bench_pixels_per_cycle,2
 aru-eco,bench_registration_cycles,17906
 aru-eco,bench_stars,32

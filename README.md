@@ -18,37 +18,15 @@ run 32's placement with the cells coloured by unit.
 
 ## Status
 
-Release 1.1 is **signed off**, and release 1.2 is **not yet signed off**.
-
-Release 1.2 is a functional ECO on release 1.1's routed database: every word of a spot-list
-entry at or above the spot count reads 0 with OKAY and makes no core access. Run 34, `make
-signoff` from a clean clone of commit 318bd18, rebuilt release 1.1 and the ECO file for file
-as runs 32 and 33 had built them, and its sign-off runs gave SIGNOFF PASS for release 1.1 and
-SIGNOFF FAIL for release 1.2 (`runs/34_clean_build_both_releases.rst`). Release 1.2 failed only `drc`: the kit's deck found
-6 markers (NW.b, pSD.k) at three rows beside the ECO's cells, where sites were left
-empty, and the item stands in `signoff/pending` with its likely cause. The session ended before
-run 34's own checks, so those of release 1.2 come from run 33 on the same database file
-(`runs/33_spot_count_eco.rst`), and tag `v1.2` waits for one clean run with every check.
-`check-views` now also compares the models at the twin's pin capacitance and at a load and an
-input slew between table points. The models of release 1.1 missed the slew comparison by up
-to 6.82%, because they had no input-slew axis, and the Liberty writer now gives their check
-and clock-to-output arcs slew tables (0.40% at most on run 32's database, 0.37% on run 33's).
-
-Release 1.1: run 32, `make signoff` from a clean checkout of commit
-f403b09, gave SIGNOFF PASS at level `aru`, and every own check passed
-(`runs/32_signed_off_build.rst`). Release 1.1 is that commit, tagged `v1.1`, with run 32's
-views, and `doc/release.rst` lists what it hands over. Release 1.0 (commit 44bf8fd, tag
-`v1.0`, run 24) was not signed off.
-
-Run 32 rebuilt the databases of runs 30 and 31 exactly: placement, clock tree, detailed
-routing and the final ECO database are the same files. The kit's DRC deck found no marker;
-density was not checked, and the SRAMs are the kit's black boxes in DRC and LVS (see
-Density below).
-
-The registration bound applies to the built size, `MAX_STARS` = 32,
-and every `STARS` value from 3 to 32 meets it, with a worst case of 37,293 cycles against
-40,000 at 32 (specification, registration schedule). There is one hardened level, `aru`, so
-no flat timing across a hierarchy is needed.
+Release 1.1 is **signed off** (tag `v1.1`). Release 1.3, the RTL of release 1.1 with the
+spot-count change and five repairs (`doc/release.rst`), is laid out anew from synthesis in
+run 36 and is **not yet signed off**: the sign-off command passed every check in two runs
+on its final database (28 checks, and `drc` alone with no marker), but no single run gave
+SIGNOFF PASS and the own checks were not run. Release 1.2, the spot-count ECO, was not
+signed off (6 DRC markers, run 34); its files stay in `eco/` outside the build and CI and
+run at commit 86d3727. Release 1.1 builds at tag `v1.1`. Run 36: setup +0.109 ns, hold
++0.072 ns, 63,662 cells after synthesis, 71.1% placed utilization in the frozen outline.
+The picture and the table below are still those of run 32.
 
 ## RTL freeze
 
@@ -110,8 +88,8 @@ kit's density rules are therefore checked on the chip after its fill, not on the
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's hooks |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations of both releases, their common settings, locked limits and open items |
-| `eco/` | release 1.2: the patch of the RTL, model and testbench, and the functional ECO stage |
+| `signoff/` | sign-off configuration, its common settings, the locked limits and open items |
+| `eco/` | the functional ECO of release 1.2, kept outside the build and CI; it runs at commit 86d3727 |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run table and run records |
 
@@ -127,9 +105,8 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on `signoff/aru.toml` and on
-the ECO's `signoff/aru_eco.toml` side by side, the unit testbenches on the sources and on the
-patched copy of release 1.2, the bench runs with the bound assertions, the flow through global placement
+It runs `signoff run --only lock,design,bench,coverage,mutants` on `signoff/aru.toml`, the
+unit testbenches, the bench runs with the bound assertions, the flow through global placement
 with the constraint checks, the release edges of the core reset stages with their bad input,
 `signoff run --early` on the placed database, and `scripts/check_floorplan.py`. Other
 targets:
@@ -137,17 +114,14 @@ targets:
 | Target | Does |
 |---|---|
 | `make unit` | the unit testbenches |
-| `make assertions` | the nine bench runs with the assertions of `tb/aru_assertions.sv` bound into the RTL |
+| `make assertions` | the 12 bench runs with the assertions of `tb/aru_assertions.sv` bound into the RTL |
 | `make assertions-bad` | shows each assertion failing once on a copy of the RTL with a fault |
 | `make synth`, `floorplan`, `place` | the flow up to that stage, in `build/flow` |
 | `make place-report` | placed timing at the slow corner |
 | `make cts`, `route`, `gds` | the flow on to those stages, with eight threads |
 | `make eco` | the repair ECO on the routed database in five rounds, in `build/flow/results/ihp-sg13g2/aru/eco` |
 | `make pictures` | the placement coloured by unit and the routed clock nets, reduced into `runs/` (needs ImageMagick) |
-| `make signoff` | the flow to the repair ECO and the functional ECO of release 1.2, `signoff run` on `signoff/aru.toml` and `signoff/aru_eco.toml` side by side, and the own checks and views of both releases |
-| `make eco-src`, `eco-synth` | the copy of the sources with `eco/spot_count.patch` in `build/release-1.2/src`, and its synthesis with the settings of release 1.1 |
-| `make eco-layout` | the functional ECO of release 1.2 on a copy of release 1.1's final database, in `build/flow/results/ihp-sg13g2/aru/spot_count` |
-| `make eco-unit`, `release-1.2-checks`, `eco-picture` | the unit testbenches on the patched copy, the own checks and views on the ECO database, and the picture of the added cells |
+| `make signoff` | the flow to the repair ECO, then `signoff run` on `signoff/aru.toml` beside the own checks and views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views` (LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, pin order) |
 | `make check-views`, `check-pair` | the models against the routed macro, and two abutted instances from the models |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |

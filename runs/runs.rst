@@ -12,8 +12,6 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 01     first synthesis count                  synthesis       n/a         n/a          n/a         n/a        n/a    0.90 cells
 02     first integrated RTL                   placement       -14.53      -24,887      -0.513      n/a        n/a    1.99 design
 03     stock tree, global route               global route    -4.29       -4,534       +0.009      0          n/a    1.99 design
-35     repaired RTL, three starts            global route    -1.769      -1,428       n/a         0          n/a    n/a
-36     release 1.3 layout                    sign-off        +0.109      0            +0.072      0          0      1.80 cells
 04     integration fixes, buffers removed     placement       -5.585      -4,885       -0.573      n/a        n/a    3.51 core L
 05     centroid and fit pipelined             placement       -4.967      -2,343       -0.586      n/a        n/a    1.99 design
 06     setup repair after placement           placement       -0.066      -0.422       -0.586      n/a        n/a    1.99 design
@@ -45,6 +43,8 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 32     clean make signoff of f403b09, PASS    sign-off        +0.111      0            +0.072      0          0      1.38 cells
 33     spot-count ECO on run 32 (1.2)         sign-off        +0.111      0            +0.072      0          n/a    1.39 cells
 34     clean make signoff of 318bd18 (both)   sign-off        +0.111      0            +0.072      0          6      1.39 cells
+35     repaired RTL, three starts            global route    -1.769      -1,428       n/a         0          n/a    n/a
+36     release 1.3 layout                    sign-off        +0.109      0            +0.072      0          0      1.80 cells
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed

@@ -25,7 +25,7 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_BACKEND = $(subst NUM_CORES=$(NUM_CORES),NUM_CORES=$(BACKEND_CORES),$(ORFS))
 
 
-.PHONY: synth floorplan place cts route gds eco signoff pictures place-report check-floorplan check-floorplan-final unit \
+.PHONY: synth floorplan place cts route gds eco signoff signoff-current signoff-released pictures place-report check-floorplan check-floorplan-final unit \
         assertions assertions-bad check-floorplan-bad ci-flow ci clean-flow
 
 # ----------------------------------------------------------------------------
@@ -97,23 +97,55 @@ clean-flow:
 # Sign-off: every check of the command, then the project's own checks
 # ----------------------------------------------------------------------------
 
-# Every own check runs even when the command or another check fails
-OWN_CHECKS = check-floorplan-final check-xprop check-reset check-scan check-clock check-em check-own-bad \
-             views check-views check-pair check-views-bad
+# Every own check runs even when the command or another check fails. Those
+# that read the final database alone run beside the command; those that read
+# its parasitics (check-clock, the views and their checks) or its IR solver's
+# currents (check-em, check-own-bad) run once the command has ended, since it
+# writes them while it runs.
+OWN_CHECKS_BESIDE = check-floorplan-final check-xprop check-reset check-scan
+OWN_CHECKS_AFTER  = check-clock check-em check-own-bad views check-views check-pair check-views-bad
 
-# The command and the own checks run side by side on the final database.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_ARGS ?=
 
-signoff: eco
+# make signoff signs off the current design, then every earlier release that
+# is still delivered, each from its own commit with its own Makefile and
+# sign-off configuration: release 1.1 at commit f403b09. RELEASED= leaves
+# them out.
+RELEASED ?= f403b09
+
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-current || status=1; \
+	for commit in $(RELEASED); do \
+	    $(MAKE) --no-print-directory signoff-released RELEASE_COMMIT=$$commit || status=1; \
+	done; \
+	exit $$status
+
+# A release's files are taken from git into build/released/COMMIT, where its
+# own build/ lies. git archive dates every file at the commit, so a second
+# run continues from the stages that the first one finished.
+RELEASE_COMMIT ?=
+RELEASE_DIR     = $(BUILD)/released/$(RELEASE_COMMIT)
+
+signoff-released:
+	@test -n "$(RELEASE_COMMIT)" || { echo "signoff-released: RELEASE_COMMIT is not set"; exit 1; }
+	@mkdir -p $(RELEASE_DIR)
+	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR) signoff > $(RELEASE_DIR).log 2>&1; \
+	status=$$?; tail -40 $(RELEASE_DIR).log; \
+	echo "signoff-released $(RELEASE_COMMIT): exit $$status, log $(RELEASE_DIR).log"; \
+	exit $$status
+
+signoff-current: eco
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	signoff run signoff/aru.toml -j 10 $(SIGNOFF_ARGS) --out build/signoff/aru > $(BUILD)/signoff/aru.log 2>&1 & command=$$!; \
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) > $(BUILD)/checks.log 2>&1 & checks=$$!; \
-	wait $$command || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_BESIDE) > $(BUILD)/checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/aru.toml -j 10 $(SIGNOFF_ARGS) --out build/signoff/aru > $(BUILD)/signoff/aru.log 2>&1 || status=1; \
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS_AFTER) > $(BUILD)/checks-after.log 2>&1 || status=1; \
 	wait $$checks || status=1; \
-	cat $(BUILD)/signoff/aru.log $(BUILD)/checks.log; \
+	cat $(BUILD)/signoff/aru.log $(BUILD)/checks.log $(BUILD)/checks-after.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -389,8 +389,8 @@ Die, the L                                 3.598 mm2
 
 The netlist of release 1.1 (run 32) filled the same core L to 53.0%. The current netlist, with
 the 64-slot merge queue, has 1.159 mm2 of cells after synthesis and 0.220 mm2 added by scan
-replacement, and fills it to 60.9% at the floorplan and to 70.5% after placement
-(run 35).
+replacement, and fills it to 60.9% at the floorplan and to 71.1% after placement
+(run 36).
 
 The floorplan follows the data flow in three bands, listed below from south to north.
 

@@ -42,7 +42,9 @@ check-xprop:
 check-scan:
 	python3 scripts/scan_flush/scan_flush.py $(SCAN_DB) --work $(CHECKS_WORK)/scan
 
-# One session a corner; every corner is reported before the target fails
+# One session a corner; every corner is reported before the target fails.
+# Then the core clock trunk, root buffer to branch buffers, must be routed on
+# its rule clock_trunk (scripts/clock_trunk.py).
 check-clock:
 	@mkdir -p $(CHECKS_WORK)/clock
 	@status=0; \
@@ -63,6 +65,9 @@ check-clock:
 	    grep -E '^(check-clock|    )' $$log || echo "check-clock FAIL: no result at the $$corner corner, see $$log"; \
 	    grep -q '^check-clock PASS' $$log || status=1; \
 	done; \
+	openroad -exit -no_init -python scripts/clock_trunk.py $(CLOCK_DB) > $(CHECKS_WORK)/clock/trunk.log 2>&1 || status=1; \
+	grep -E '^check-clock' $(CHECKS_WORK)/clock/trunk.log \
+	    || { echo "check-clock FAIL: trunk: no result, see $(CHECKS_WORK)/clock/trunk.log"; status=1; }; \
 	exit $$status
 
 check-em:
@@ -103,6 +108,11 @@ check-own-bad: check-reset-bad
 	! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock CLOCK_DB=$(PLACED) CLOCK_SPEF_DIR= CLOCK_CORNERS=slow \
 	    CHECKS_WORK=$(BAD_WORK) > $(BAD_WORK)/clock.log 2>&1
 	grep -q 'check-clock FAIL: core_clk' $(BAD_WORK)/clock.log
+
+	# the final database with the rule taken off one net of the trunk
+	openroad -exit -no_init -python scripts/clock_trunk.py $(CLOCK_DB) $(BAD_WORK)/trunk.odb > $(BAD_WORK)/trunk_cut.log 2>&1
+	! openroad -exit -no_init -python scripts/clock_trunk.py $(BAD_WORK)/trunk.odb > $(BAD_WORK)/trunk.log 2>&1
+	grep -q 'check-clock FAIL: trunk: 1 of [0-9]* trunk nets without rule clock_trunk' $(BAD_WORK)/trunk.log
 
 	# the solver's currents scaled by a thousand
 	mkdir -p $(BAD_WORK)/ir

@@ -25,6 +25,9 @@ VIEWS_COMPARISONS ?= sdc twin load slew
 VIEWS_MID_LOAD    ?= 0.035
 VIEWS_MID_SLEW    ?= 0.05
 
+# The SDC's load on the chain outputs (constraints/aru_interfaces.sdc)
+VIEWS_CHAIN_LOAD  ?= 0.010
+
 # Corner and the name of its parasitics from the sign-off run, which is
 # also the name of the kit's cell library
 VIEWS_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -272,10 +275,12 @@ check-views-bad: $(VIEWS_CHECK)/func_slow_routed.tsv $(VIEWS_CHECK)/shift_slow_r
 	grep -q 'check-views FAIL shift slow: hold scan_in\[0\] core_clk rise is in the routed macro but not in the model' \
 	    $(VIEWS_BAD)/shift_slow_hold.log
 
-	# functional model, chain_out_valid at the 0.020 pF point raised: the
-	# twin's pin capacitance lies between 0.010 and 0.020 pF, the SDC's load
-	# on the point below
-	$(call VIEWS_RAISE_POINT,chain_out_valid,cell_rise,4) $(VIEWS_WORK)/aru_func_slow.lib > $(VIEWS_BAD)/func_slow_twin.lib
+	# functional model, chain_out_valid at the point of the load axis next to
+	# the twin's pin capacitance raised, on the side away from the SDC's load
+	# (twin_point.py), so that the twin comparison fails and the sdc one passes
+	point=$$(python3 scripts/views/twin_point.py $(VIEWS_WORK)/aru_func_slow.lib \
+	    $(VIEWS_CHECK)/func_slow_twin.points chain_out_valid $(VIEWS_CHAIN_LOAD)) || { echo "$$point"; exit 1; }; \
+	$(call VIEWS_RAISE_POINT,chain_out_valid,cell_rise,$$point) $(VIEWS_WORK)/aru_func_slow.lib > $(VIEWS_BAD)/func_slow_twin.lib
 	! cmp -s $(VIEWS_WORK)/aru_func_slow.lib $(VIEWS_BAD)/func_slow_twin.lib
 	$(call views_sdc_model,$(VIEWS_BAD)/func_slow_twin.lib,$(VIEWS_FUNC_SDC),$(VIEWS_BAD)/func_slow_twin_sdc,func,slow)
 	$(call views_bad_model,$(VIEWS_BAD)/func_slow_twin.lib,$(VIEWS_FUNC_SDC),$(VIEWS_CHECK)/func_slow_twin_routed.tsv,$(VIEWS_BAD)/func_slow_twin,func,slow,twin)

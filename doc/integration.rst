@@ -20,8 +20,9 @@ its sign-off run) unless they name another run. Run 20 (the pass with the reset 
 stages, the fourth clock tree, ``core_clk`` and the pixel pins at the notch's inner corner,
 and a port buffer on every scan port) replaces run 15 where a figure names it, and its
 views were written by ``make views`` from its database and sign-off parasitics. Run 32,
-the signed-off build of release 1.1, replaces them where a figure names it, and its views
-are the ones handed over. Run 24 was the release run of version 1.0. A figure that rests on the Liberty models or
+the signed-off build of release 1.1, replaces them where a figure names it. Run 37, the
+sign-off of release 1.3 on run 36's layout, replaces them in turn where a figure names it,
+and its views are the ones handed over. Run 24 was the release run of version 1.0. A figure that rests on the Liberty models or
 the LEF abstract instead of the routed layout, or on power drawn at the typical corner
 only, is marked as an estimate.
 
@@ -36,7 +37,7 @@ Clocks, functional mode            ``core_clk`` 120 MHz (8.333 ns), ``fabric_clk
 Clocks, scan shift mode            both 25 MHz (40 ns)
 Supply                             one domain, ``VDD`` and ``VSS`` on TopMetal1
 Signal pins                        283, on Metal3 (west, east, notch) and Metal4 (north)
-Power, workload                    32.96 mW (run 32, sign-off's power check)
+Power, workload                    48.51 mW (run 37, sign-off's power check)
 =================================  ==============================================================
 
 Placement on the chip
@@ -134,14 +135,14 @@ The chain is registered right behind the west pins and right before the east pin
 instances share ``core_clk``. The hop between two abutted instances is timed from the
 functional models alone in ``make check-pair`` (section 8.6), with the specification's
 uncertainties and 5% OCV between the two instances' trees. The worst slacks over the 74 hop
-pins are given below (estimate from the models), for run 32 and run 24.
+pins are given below (estimate from the models), for run 37 and run 32.
 
 =======  ===================  ===================  ===================  ===================
-Corner   Setup, run 32 (ns)   Hold, run 32 (ns)    Setup, run 24 (ns)   Hold, run 24 (ns)
+Corner   Setup, run 37 (ns)   Hold, run 37 (ns)    Setup, run 32 (ns)   Hold, run 32 (ns)
 =======  ===================  ===================  ===================  ===================
-slow     4.692                0.987                3.930                1.554
-typ      6.032                0.534                5.567                0.935
-fast     6.774                0.293                6.467                0.601
+slow     4.789                0.784                4.692                0.987
+typ      6.049                0.465                6.032                0.534
+fast     6.750                0.278                6.774                0.293
 =======  ===================  ===================  ===================  ===================
 
 Clocks and resets
@@ -171,21 +172,21 @@ Insertion delay and skew
 The chain hop times as in section 3.3 only while each instance's own tree stays inside its
 model and the chip brings ``core_clk`` to neighbouring instances with little skew. The
 specification limits the macro's insertion delay to 2.7 ns and its skew to 0.6 ns over all
-``core_clk`` sinks at every corner. The measured trees of run 32 and run 24 (late arrivals
+``core_clk`` sinks at every corner. The measured trees of run 37 and run 32 (late arrivals
 with the 5% derate, SRAM clock pins included, from ``check-clock``) are given below, in ns.
-Both meet the limits at every corner, and run 32 has 0.47 ns of insertion to spare at the
+Both meet the limits at every corner, and run 37 has 0.62 ns of insertion to spare at the
 slow corner.
 
 =======  =====================  =================  =====================  =================
-Corner   Insertion, run 32      Skew, run 32       Insertion, run 24      Skew, run 24
+Corner   Insertion, run 37      Skew, run 37       Insertion, run 32      Skew, run 32
 =======  =====================  =================  =====================  =================
-slow     2.228                  0.311              2.510                  0.395
-typ      1.490                  0.222              1.701                  0.318
-fast     1.069                  0.177              1.221                  0.260
+slow     2.083                  0.312              2.228                  0.311
+typ      1.391                  0.272              1.490                  0.222
+fast     0.984                  0.231              1.069                  0.177
 =======  =====================  =================  =====================  =================
 
 A skew between the clock pins of two neighbouring instances adds to the hop one for one.
-It must stay under the fast corner's hold slack of the hop, 0.293 ns in run 32 (estimate),
+It must stay under the fast corner's hold slack of the hop, 0.278 ns in run 37 (estimate),
 with the clock of the east instance late. The chip's clock tree should take each
 instance's clock pin as a sink with the insertion of the models.
 
@@ -203,14 +204,16 @@ asynchronously and release it synchronously to ``fabric_clk``. Its release is ti
 recovery and removal checks, which the models carry as setup and hold arcs against
 ``fabric_clk``. The pin also reaches the enable of a register clock gate as data, and its
 arcs hold the larger of the two kinds of check. The arcs for a rising ``fabric_rst_n`` in
-the functional models are given below (run 32, estimate from the models).
+the functional models of run 37 are given below at ideal input and clock edges, the first
+point of each table (estimate from the models). A slower edge on ``fabric_clk`` raises the hold
+requirement, by 0.16 ns at 0.33 ns of slew at the slow corner.
 
 =======  ==============  ==============
 Corner   Setup (ns)      Hold (ns)
 =======  ==============  ==============
-slow     1.980           0.098
-typ      1.130           0.084
-fast     0.706           0.074
+slow     2.053           -0.042
+typ      1.178           -0.021
+fast     0.727           -0.008
 =======  ==============  ==============
 
 With ``test_mode`` high, ``core_rst_n`` bypasses the synchronizer and reaches every flop's
@@ -234,16 +237,16 @@ Static IR-drop budget
 In a hierarchy the IR-drop limit is shared out between the levels, since their drops add.
 The macro's share is 2% of the supply on each rail (21.6 mV at 1.08 V), taken from the
 TopMetal1 pins to the cells. The chip's grid, from its pads to the TopMetal1 pins, must
-stay within the chip's own limit less this share. The macro's static drop in run 32 is
-given below, from sign-off's ``ir`` check with the workload's power (32.96 mW) and with
+stay within the chip's own limit less this share. The macro's static drop in run 37 is
+given below, from sign-off's ``ir`` check with the workload's power (48.51 mW) and with
 ideal supplies on every TopMetal1 pin shape in place of the chip's straps, so it is an
 estimate.
 
 ======  ==============  ======================  ======================  =========================
-Rail    Share (mV)      Drop of run 32 (mV)     Used of the share       Left of the share
+Rail    Share (mV)      Drop of run 37 (mV)     Used of the share       Left of the share
 ======  ==============  ======================  ======================  =========================
-VDD     21.6            1.54                    7.1%                    20.1 mV
-VSS     21.6            1.27                    5.9%                    20.3 mV
+VDD     21.6            0.70                    3.2%                    20.9 mV
+VSS     21.6            0.52                    2.4%                    21.1 mV
 ======  ==============  ======================  ======================  =========================
 
 The macro keeps its full share, so the chip must not count the unused part for its own
@@ -258,18 +261,19 @@ Chains
 
 Every flop is scanned. Eight chains are stitched by location after global placement, each
 inside one clock domain, and none ends on the first stage of a synchronizer. Each of the
-16 scan ports has its own port buffer at the pin. The chains of run 32 are listed below.
-Run 15 had 1,404 flops on each of chains 0 to 5 and 1,402 on chain 6.
+16 scan ports has its own port buffer at the pin. The chains of run 37 are listed below.
+Run 32 (release 1.1) had 1,406 flops on each of chains 0 to 5, 1,401 on chain 6 and 667 on
+chain 7.
 
 ========  ===================================  ============  ============
 Chain     Ports                                Clock         Length
 ========  ===================================  ============  ============
-0 to 5    ``scan_in[k]``, ``scan_out[k]``      core_clk      1,406 each
-6         ``scan_in[6]``, ``scan_out[6]``      core_clk      1,401
-7         ``scan_in[7]``, ``scan_out[7]``      fabric_clk    667
+0 to 5    ``scan_in[k]``, ``scan_out[k]``      core_clk      2,074 each
+6         ``scan_in[6]``, ``scan_out[6]``      core_clk      2,070
+7         ``scan_in[7]``, ``scan_out[7]``      fabric_clk    668
 ========  ===================================  ============  ============
 
-The 10,504 flops of run 32 shifted through all eight chains in the project's flush test.
+The 15,182 flops of run 37 shifted through all eight chains in the project's flush test.
 
 Modes and constraints
 ---------------------

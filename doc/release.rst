@@ -41,40 +41,64 @@ specification the throughput rule, its third condition and the frame-end bound.
 Status
 ------
 
-Run 36 (``make eco`` from a clean clone, then the sign-off command on commit baa0cd8) built
-the layout, and the sign-off command passed every check in two runs on its final database:
-28 checks with ``--only`` (every check but ``drc``, with ``--record``) and ``drc`` alone
-(the kit's deck, 8,864 s, no marker, density not checked). No single run gave SIGNOFF PASS,
-and the own checks and views were not run on this database, so release 1.3 is not yet
-signed off and ``v1.3`` is not set.
+Release 1.3 is commit bf0b936, tagged ``v1.3``, and it is signed off. Run 36
+(``make eco`` from a clean clone of commit 088f7e2) built the layout from synthesis. Run 37
+was ``make signoff`` of commit 316b5c4 on run 36's database, whose flow inputs are those of
+088f7e2: the sign-off command gave SIGNOFF PASS at level ``aru`` with 30 checks passed.
+Every own check passed in the run except two, which passed on the same outputs after a fix
+of the Makefile or of a bad input. ``check-em`` had run beside the command before its IR step wrote the
+currents and failed on the missing file; run again on the command's output once it had
+ended, it passed, and ``make signoff`` now starts the checks that read the command's output
+after it (commit 549f35b). ``check-clock`` now also checks the trunk's rule (commit
+ca84181); that check and its bad input were run on run 36's database after run 37.
+``check-views-bad`` failed in run 37 because its bad twin model raised a load point that
+the new twin load no longer reaches; commit bf0b936 picks the point from the twin's load,
+and the check then passed on run 37's views.
+``runs/37_release_1_3_signoff.rst`` records the run.
 
 Results
 -------
 
 ===================================  ===================  ===================
-Figure                               Release 1.1, run 32  Release 1.3, run 36
+Figure                               Release 1.1, run 32  Release 1.3, run 37
 ===================================  ===================  ===================
 Setup, slow corner, mode ``func``    +0.111 ns            +0.109 ns
 Hold, fast corner                    +0.072 ns            +0.072 ns
+Recovery, slow corner                +4.701 ns            +5.184 ns
 Cells after synthesis                60,177               63,662
+Flip-flops                           10,504               15,182
 Cell area                            1.384 mm2            1.805 mm2
+Largest SRAM output load             58.49 fF             62.1 fF
+Static IR drop, VDD                  0.128%               0.058%
 Power, workload                      32.96 mW             48.51 mW
+Core clock insertion, slow corner    2.228 ns             2.083 ns
+Core clock skew, slow corner         0.311 ns             0.312 ns
 DRC, the kit's deck                  no marker            no marker
 ===================================  ===================  ===================
 
-The figures are those of ``report.json`` of the two sign-off runs of run 36.
+The figures of run 37 are those of its ``report.json`` and of ``check-clock``. The worst
+setup path runs from ``u_centroid.phase[0]`` to ``u_centroid.job_spot[6]``. The kit's DRC
+deck ran 862 rules in 12,860 s beside another run; density was not checked, and the SRAMs
+are the kit's black boxes in DRC and LVS. One of 47,510 compare points of ``rtl`` rests on
+20,000 random cycles (``u_fit.round_constant[15]``) instead of a proof, and the four mutant
+survivors are those that the specification lists. ``check-views`` matched every arc of both
+modes at three corners within 0.92% (worst at 0.05 ns of input slew), and ``check-pair``
+closed the hop with 4.789 ns of setup slack at the slow corner and 0.278 ns of hold slack at
+the fast corner.
 
 Open items
 ----------
 
-* One clean ``make signoff`` with SIGNOFF PASS and every own check (``check-clock`` measures
-  the trunk with its rule), after which ``v1.3`` is tagged.
-* The density rule's two conditions alone do not keep the 64-slot queue from dropping runs;
-  the front-end specification gives the third condition and a counterexample. A full cure
-  needs about 228 run slots, beyond the cell ceiling of 66,000.
-* The registration bound can be exceeded by long forward chains at the frame end (44,455
-  cycles for a 580 x 5 frame in the model) or, outside the third condition, by one long run
-  at the end of the last line (40,609).
+* The input queue does not meet the throughput rule in its earlier form of two conditions:
+  with those alone, the 64-slot queue can still lose runs. The front-end
+  specification gives a third condition under which nothing is lost, and a counterexample
+  that meets the first two; a queue for every input of the two conditions needs about 228
+  run slots, beyond the cell ceiling of 66,000 in flops. The bench's two density frames,
+  which lost 43 and 246 runs before the repair, lose none.
+* The registration bound is not shown for every frame: long forward chains at the frame
+  end can take registration past 40,000 cycles (44,455 cycles for a 580 x 5 frame in the
+  model), and, outside the third condition, so can one long run at the end of the last
+  line (40,609). Both need a change of the RTL and a new layout.
 * The model's CYCLES upper bound leaves out the queue's transit and the queued work, so the
   first frame of the ``frames`` run does not read CYCLES.
 

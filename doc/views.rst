@@ -5,8 +5,8 @@ The macro is handed to chip integration as its GDS together with a LEF abstract,
 models of the functional and the scan shift mode at three corners, the routed netlist, the
 extracted parasitics, the constraints of both modes and the pin order. ``make views``
 writes all of them from the routed database ``6_final.odb`` and the parasitics of the
-sign-off run into ``build/views/``. The views of release 1.1 are those of run 32, and
-those of release 1.0 were run 24's. Every figure below comes from run 15's database (after
+sign-off run into ``build/views/``. The views of release 1.3 are those of run 37, those
+of release 1.1 are run 32's, and those of release 1.0 were run 24's. Every figure below comes from run 15's database (after
 the repair ECO) and the parasitics that its sign-off run extracted, written and checked
 with the models by mode, unless it names run 12, the first pass to GDS, where the scripts
 were first tried.
@@ -285,6 +285,29 @@ be run on another release's views. The check reads the models as they are and fa
 missing one. It does not depend on them, because make would otherwise write a released
 model again whenever a script is newer than it, and ``make views`` must be run first.
 
+Results on run 37
+~~~~~~~~~~~~~~~~~
+
+The worst errors of the check on run 37's database, parasitics and views (release 1.3) are
+given below, from ``check-views.log`` of that run. Every comparison passed. ``make views``
+took about 2 hours 10 minutes there for the six models, one session at a time with two
+threads, and ``make check-views`` about 1 hour 30 minutes, beside another build on the
+same machine.
+
+=======  =======  =======  =======  =======  =======  ==========================================
+Mode     Corner   sdc      twin     load     slew     Worst arc at the slew
+=======  =======  =======  =======  =======  =======  ==========================================
+func     slow     0.02%    0.03%    0.05%    0.92%    ``pix_frame_start`` setup, falling
+func     typ      0.00%    0.01%    0.07%    0.60%    ``pix_frame_start`` setup, rising
+func     fast     0.00%    0.00%    0.09%    0.36%    ``scan_in[2]`` setup, falling
+shift    slow     0.02%    0.03%    0.05%    0.92%    ``pix_frame_start`` setup, falling
+shift    typ      0.01%    0.01%    0.07%    0.60%    ``pix_frame_start`` setup, rising
+shift    fast     0.00%    0.00%    0.09%    0.36%    ``scan_in[2]`` setup, falling
+=======  =======  =======  =======  =======  =======  ==========================================
+
+In run 37's models the pin capacitance of ``chain_in_valid`` is 8.2 fF at the slow corner,
+below the SDC's 10 fF on the chain outputs, where run 32's lay above it.
+
 Results on run 32
 ~~~~~~~~~~~~~~~~~
 
@@ -451,6 +474,13 @@ at 20 fF changed                                28.08%
 a load of 50 fF and a slew of 96.6 ps           ``points.py`` fails, each value lying on a
                                                 point
 ==============================================  ============================================
+
+The point of ``chain_out_valid`` that the twin's bad input raises is the point of the load
+axis next to the twin's load on the side away from the SDC's 10 fF
+(``scripts/views/twin_point.py``). On run 32's models that was 20 fF, as above. On run
+37's models the twin's load is 8.2 fF and the point is 5 fF; there ``twin`` failed on that
+arc, late and early, by 10.24%, the ``sdc`` comparison of the same model passed, and the
+rest of ``make check-views-bad`` passed too.
 
 The sample netlist holds two registers and three port-to-port paths, two of them longer
 than the register paths at the same ports, so the comparison of combinational arcs and

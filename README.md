@@ -9,24 +9,30 @@ configures the unit over an AHB-Lite slave.
 
 ![Routed ARU macro, clock nets](runs/layout_routed.png)
 
-The picture shows the clock nets of run 32, the signed-off build, over its clock buffers,
-gate copies and registers, without fill: the L-shaped outline with the notch for the sensor
-receiver in the south-west corner, the CM0/RL0 and CM1/RL1 rows of the cluster band east
-of the notch, the SP/UV row above the chain corridor, and the HT and CC macros on the
-north edge. The clock enters at the notch's inner corner. `runs/layout_placed.png` shows
-run 32's placement with the cells coloured by unit.
+The picture shows the clock nets of run 36, the signed-off build of release 1.3, over its
+clock buffers, gate copies and registers, without fill: the L-shaped outline with the notch
+for the sensor receiver in the south-west corner, the CM0/RL0 and CM1/RL1 rows of the
+cluster band east of the notch, the SP/UV row above the chain corridor, and the HT and CC
+macros on the north edge. The clock enters at the notch's inner corner, and the trunk runs
+east from there along the corridor. `runs/layout_placed.png` shows run 36's placement with
+the cells coloured by unit.
 
 ## Status
 
-Release 1.1 is **signed off** (tag `v1.1`). Release 1.3, the RTL of release 1.1 with the
-spot-count change and five repairs (`doc/release.rst`), is laid out anew from synthesis in
-run 36 and is **not yet signed off**: the sign-off command passed every check in two runs
-on its final database (28 checks, and `drc` alone with no marker), but no single run gave
-SIGNOFF PASS and the own checks were not run. Release 1.2, the spot-count ECO, was not
-signed off (6 DRC markers, run 34); its files stay in `eco/` outside the build and CI and
-run at commit 86d3727. Release 1.1 builds at tag `v1.1`. Run 36: setup +0.109 ns, hold
-+0.072 ns, 63,662 cells after synthesis, 71.1% placed utilization in the frozen outline.
-The picture and the table below are still those of run 32.
+Release 1.3 is **signed off** at commit bf0b936 (tag `v1.3`): the RTL of release 1.1 with
+the spot-count change and five repairs (`doc/release.rst`), laid out anew from synthesis in
+run 36. Run 37, `make signoff` on run 36's database, gave SIGNOFF PASS at level `aru` (30
+checks). Every own check passed in it except two, which passed on the same outputs after a
+fix: `check-em` had run before the sign-off command wrote its currents, and the bad twin
+model of `check-views-bad` raised a load point that the new twin load no longer reaches. Two items of the repairs stay open
+and are listed in `doc/release.rst`: the input queue loses runs on some input that meets
+the two conditions of the throughput rule but not its third, and long forward chains at a
+frame's end can take registration past 40,000 cycles.
+
+Release 1.1 (commit f403b09, tag `v1.1`) stays signed off and buildable, and `make signoff`
+signs it off after the current design. Release 1.2, the spot-count ECO, was not signed off
+(6 DRC markers, run 34); its files stay in `eco/` outside the build and CI and run at commit
+86d3727.
 
 ## RTL freeze
 
@@ -41,34 +47,38 @@ changed RTL gives 59,694 standard cells, of them 10,502 flip-flops, and eight SR
 outline is unchanged (run 17). A second change, commit 44bf8fd, registers the decode of
 the fit's start value one stage earlier, because run 22's worst setup path ran through it,
 and synthesis then gives 60,177 standard cells with 10,504 flip-flops (run 24). Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. Release 1.3 changes the
+RTL for the spot-count change and the repairs listed in `doc/release.rst`, each with the
+bench run that fails before it (commits 4271bf7, a5a875f and 0b7cb25), and synthesis then
+gives 63,662 standard cells with 15,182 flip-flops, in the same bounding box (run 36).
 
 ## Targets and measured results
 
 The targets of the specification are listed below with the measured figure and the run
-that gave it. Runs are recorded in `runs/`. Run 32 is `make signoff` from a clean checkout
-of commit f403b09.
+that gave it. Runs are recorded in `runs/`. Run 36 built release 1.3 with `make eco` from
+synthesis, and run 37 is `make signoff` of commit 316b5c4 on run 36's database.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | met at +0.111 ns, with recovery (+4.701 ns) and the gating checks | run 32 |
-| Hold | 50 ps uncertainty, also at the fast corner | met at every corner, +0.072 ns at the fast corner | run 32 |
-| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 32 |
-| Scan shift | 25 MHz on both clocks | setup and hold met (+26.470 ns and +0.072 ns) | run 32 |
-| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 32 |
-| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,906 in the workload; worst case 37,293 at `STARS` = 32 and 22,945 at `STARS` = 24, every `STARS` value within 40,000 | bench `workload`, model run `python3 -m model.aru` |
-| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 32 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 60,177 after synthesis (10,504 flops) | run 32 |
-| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, 52.9% at the floorplan | run 18 |
-| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | slow 2.228 ns and 0.311 ns; typical 1.490 ns and 0.222 ns; fast 1.069 ns and 0.177 ns | run 32 |
-| Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 58.49 fF against 64 fF | run 32 |
-| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 32 |
-| Static IR drop | under 2% per rail | 0.128% on VDD, 0.106% on VSS | run 32 |
-| Power | no target; workload activity at the signed-off period | 32.96 mW | run 32 |
-| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (104 min; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 32 |
-| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 32 |
-| Models within 3% | boundary timing at each corner | every arc in both modes at three corners: 0.00% at the SDC's loads, 0.07% at the twin's pin capacitance and at 0.035 pF, 0.40% at 0.05 ns input slew | models of fd243d3 on run 32's database |
-| Abutted pair | west-east hop closes from the models | setup 4.649 ns (slow), hold 0.318 ns (fast) | models of fd243d3 on run 32's database |
+| Core clock | 120 MHz (8.333 ns) at the slow corner, 5% OCV, 250 ps setup uncertainty | met at +0.109 ns, with recovery (+5.184 ns) and the gating checks | run 37 |
+| Hold | 50 ps uncertainty, also at the fast corner | met at every corner, +0.072 ns at the fast corner | run 37 |
+| Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 37 |
+| Scan shift | 25 MHz on both clocks | setup and hold met (+26.382 ns and +0.072 ns) | run 37 |
+| Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 37 |
+| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,969 in the workload; worst case 37,548 at `STARS` = 32 and 23,200 at `STARS` = 24 for frames within the limits of the front-end specification; **not met** for frames with long forward chains at the frame end (44,455 cycles in the model) | bench `workload`, run 37; model run `python3 -m model.aru` |
+| Input throughput | nothing dropped under the front-end specification's throughput rule | no run dropped in the bench runs, the two density frames included; runs are lost on input that meets the rule's first two conditions but not its third | bench `frames`, run 37; `python3 -m model.frontend` |
+| Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 37 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis (15,182 flops) | run 37 |
+| Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, the box of RTL freeze; the current netlist fills it to 60.9% at the floorplan and 71.1% placed | run 36 |
+| Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | `core_clk` slow 2.083 ns and 0.312 ns; typical 1.391 ns and 0.272 ns; fast 0.984 ns and 0.231 ns; the trunk's 10 nets routed on their double-width rule | run 37 |
+| Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 62.1 fF against 64 fF | run 37 |
+| Pins | chain on Metal3 at equal west and east offsets | held by `scripts/check_floorplan.py` on the placed and routed database | run 37 |
+| Static IR drop | under 2% per rail | 0.058% on VDD, 0.044% on VSS | run 37 |
+| Power | no target; workload activity at the signed-off period | 48.51 mW | run 37 |
+| DRC, LVS, antennas | clean | the kit's DRC deck finds no marker (862 rules, 12,860 s; density not checked, the SRAMs are the kit's black boxes); LVS and antennas pass | run 37 |
+| Liberty and LEF views | three corners, abstract with the notch | written by `make views` for modes `func` and `shift`, ports equal to the RTL top's | run 37 |
+| Models within 3% | boundary timing at each corner | every arc in both modes at three corners: worst 0.02% at the SDC's loads, 0.03% at the twin's pin capacitance, 0.09% at 0.035 pF, 0.92% at 0.05 ns input slew | run 37 |
+| Abutted pair | west-east hop closes from the models | setup 4.789 ns (slow), hold 0.278 ns (fast) | run 37 |
 
 ## Density
 
@@ -121,7 +131,7 @@ targets:
 | `make cts`, `route`, `gds` | the flow on to those stages, with eight threads |
 | `make eco` | the repair ECO on the routed database in five rounds, in `build/flow/results/ihp-sg13g2/aru/eco` |
 | `make pictures` | the placement coloured by unit and the routed clock nets, reduced into `runs/` (needs ImageMagick) |
-| `make signoff` | the flow to the repair ECO, then `signoff run` on `signoff/aru.toml` beside the own checks and views; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the flow to the repair ECO, then `signoff run` on `signoff/aru.toml` with the own checks and views, then the same for release 1.1 from commit f403b09 in `build/released/`; `RELEASED=` leaves release 1.1 out, and `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | the hand-off views in `build/views` (LEF, Liberty of both modes at three corners, netlist, SPEF, SDC, pin order) |
 | `make check-views`, `check-pair` | the models against the routed macro, and two abutted instances from the models |
 | `make check-floorplan-bad` | shows the floorplan check failing on a damaged database |

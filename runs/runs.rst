@@ -43,8 +43,10 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 32     clean make signoff of f403b09, PASS    sign-off        +0.111      0            +0.072      0          0      1.38 cells
 33     spot-count ECO on run 32 (1.2)         sign-off        +0.111      0            +0.072      0          n/a    1.39 cells
 34     clean make signoff of 318bd18 (both)   sign-off        +0.111      0            +0.072      0          6      1.39 cells
-35     repaired RTL, three starts            global route    -1.769      -1,428       n/a         0          n/a    n/a
-36     release 1.3 layout                    sign-off        +0.109      0            +0.072      0          0      1.80 cells
+35     repaired RTL, three starts             global route    -1.769      -1,428       n/a         0          n/a    n/a
+36     release 1.3 layout                     sign-off        +0.109      0            +0.072      0          0      1.80 cells
+37     make signoff of 316b5c4 on 36, PASS    sign-off        +0.109      0            +0.072      0          0      1.80 cells
+38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -64,7 +66,13 @@ routed database and every sign-off check but the DRC deck, coverage and mutants.
 clean ``make signoff`` with the kit's deck, and the first to give SIGNOFF PASS at level
 ``aru``. Run 33 is the spot-count ECO of release 1.2 on run 32's database, signed off with
 ``signoff/aru_eco.toml`` in every check but the DRC deck. Run 34 is a clean ``make signoff`` of both releases, whose
-figures are release 1.2's; it stopped before the own checks.
+figures are release 1.2's; it stopped before the own checks. Run 35 is three starts of the
+release 1.3 RTL that each stopped at a fault of the flow or RTL. Run 36 built release 1.3
+from synthesis, and the sign-off command passed on it in two runs (every check but the DRC
+deck, then the deck alone). Run 37 is ``make signoff`` on run 36's database, the first
+SIGNOFF PASS of release 1.3. Run 38 is ``make signoff-released`` of release 1.1 from an
+empty folder, beside run 37; its figures are the ECO's own extraction at the start of round
+5, and it was stopped during the DRC deck.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

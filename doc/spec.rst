@@ -219,13 +219,17 @@ because three pairs cannot fill a bin of five candidates. A line has at most 255
 away, which add 765 cycles, and the rest of the margin at ``STARS`` = 32 covers 843 forward
 steps in the frame end's sweep.
 
-Frames outside these limits can miss the bound. The merge's section gives two frames that meet the first two conditions of its throughput
-rule. In the first, which meets the third condition as well, forward chains at the frame
-end bring the close entry 8,281 cycles after the last pixel, and registration at
-``STARS`` = 32 can take 44,455 cycles. In the second, one run of 2,566 cycles at the end of
-the last line brings the close entry 4,435 cycles after the last pixel, and registration can
-take 40,609 cycles. Both figures are the merge's figure from ``python3 -m model.frontend``
-added to the other three phases at ``STARS`` = 32.
+Frames outside these limits can miss the bound. In a 2048 x 2 frame of the merge's section,
+which meets the first two conditions of its throughput rule, one run of 2,566 cycles at the
+end of the last line brings the close entry 4,435 cycles after the last pixel, and
+registration at ``STARS`` = 32 can take 40,609 cycles. The forward steps of the frame end's
+sweep are bounded by none of the three conditions. They come from runs of the last line that
+join two clusters that earlier runs of that line have each reached, and more than 843 of
+them, with 255 labels merged away in the last line, take registration at ``STARS`` = 32 past
+the bound. The 580 x 5 frame of teeth under a bar in
+the merge's section gives its close entry 721 cycles after the last pixel, 36,895 cycles of
+registration. The figures are the merge's figure from ``python3 -m model.frontend`` added to
+the other three phases at ``STARS`` = 32.
 
 The requirement accepts builds from 24 to 40 stars. The worst case of such a build is its
 worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own bound below
@@ -290,7 +294,10 @@ Run               Contents
                   1 and 2, each one more than the last registered frame, then two frames
                   that meet the throughput rule with work late in the line (a 2048 x 9
                   frame whose full rows touch the 64 runs of the row above, and a 512 x 16
-                  frame of 200 bars at one pair every 16 cycles) with no run dropped
+                  frame of 200 bars at one pair every 16 cycles) with no run dropped, and
+                  a 1040 x 9 frame after a core reset whose last row joins a bar's cluster
+                  to 127 clusters that the row has not reached, at one pair every 64
+                  cycles, with registration within the model's bound
 ``spotreset``     41 spot reads of a list that is no longer valid, each met by a core reset
                   0 to 300 ns after its address phase (1.9 ns steps from 110 to 169 ns),
                   every one ending with ERROR, then 12 first registrations after a short

@@ -34,6 +34,10 @@ REGISTRATION_BOUND = 40000
 # close token, on top of the merge's sweep of the last line
 DRAIN_BASE = 64
 
+# From the frame-end close entry to the centroid unit's start, where the
+# queue model gives the close entry for the frame's own pixel timing
+CLOSE_TO_START = 8
+
 STATUS_RESULT_VALID = 1 << 16
 STATUS_LIST_VALID = 1 << 17
 STATUS_CORE_RESET = 1 << 18
@@ -127,6 +131,8 @@ class FrameResult:
     registration: Registration = None
     completed: bool = False
     last_runs: int = 0
+    pair_timing: tuple = None
+    close_cycles: int = 0
 
 
 # ----------------------------------------------------------------------------
@@ -222,6 +228,9 @@ class Aru:
         pixel = {key: config[key] for key in ("width", "height", "threshold", "background")}
         closes, drops = frontend.close_stream(rows, pixel)
         result.last_runs = len(frontend.line_runs(rows[pixel["height"] - 1], pixel["height"] - 1, pixel))
+        if result.pair_timing is not None:
+            clock = frontend.pair_clock(pixel, *result.pair_timing)
+            result.close_cycles = frontend.cycles(rows, pixel, clock)
         records = [record for kind, record in closes if kind == frontend.CLOSE_CLUSTER]
         table, entries, spots_dropped = centroid.frame_table(records, MAX_STARS)
         self.runs_dropped += drops["runs_dropped"]
@@ -302,10 +311,11 @@ class Aru:
 
         low: every vector ready at the frame-end token and no drain.
         high: the merge's sweep of the last line at its cost from the
-        specification (4 cycles, then 6 for each run, a close included), every
-        star still to divide at the token, each vector ready as the centroid
-        unit's cycles function counts it, and a fixed allowance for the
-        pipelines in between.
+        specification (4 cycles, then 6 for each run, a close included), or,
+        where the bench gave the frame's pixel timing and it is larger, the
+        queue model's frame-end close entry, every star still to divide at the
+        token, each vector ready as the centroid unit's cycles function counts
+        it, and a fixed allowance for the pipelines in between.
         """
         step = config["angle_step"]
         begin = 1 if self.vote.clean[parity] else 258
@@ -318,7 +328,7 @@ class Aru:
             ready.append(elapsed)
         _, late = vote.schedule(self.vote, vectors, star_count, parity, previous_valid, step, ready,
                                 begin=begin)
-        drain = DRAIN_BASE + 4 + 6 * result.last_runs
+        drain = max(DRAIN_BASE + 4 + 6 * result.last_runs, result.close_cycles + CLOSE_TO_START)
         high = drain + centroid.centroid_cycles() + max(late, elapsed)
         return low, high
 

@@ -513,6 +513,8 @@ class Run:
             assert merge_keeps_up(frame, result.config, line_blank, pair_gap, pair_idle), \
                 f"{self.script.name}: the merge may fall behind in frame {result.number}"
         self.line_blanks.append(line_blank)
+        if pair_gap <= 1:
+            result.pair_timing = (pair_idle if pair_gap else 0, line_blank)
         self.script.frame(frame, line_blank, gap_before, pair_gap, pair_idle, note)
         return result
 
@@ -1482,6 +1484,7 @@ def frames():
     run.core_reset_release()
     run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
     density(run)
+    chains(run)
     return finish(run)
 
 
@@ -1512,16 +1515,51 @@ def density(run):
     describe("density grid", result.registration)
     assert result.drops["runs_dropped"] == 0 and len(result.records) == 1
 
-    # CYCLES is left out: the model's upper bound counts only the sweep of
-    # the last line, while here the last line's run is combined with the 64
-    # runs of the line above after the last pixel
-    run.read_results(cycles=False)
+    run.read_results()
 
     run.step("200 bars, one pair every 16 cycles")
     run.frame(density_bars(), line_blank=40, gap_before=40, pair_gap=1, pair_idle=15, counted=True)
     result = run.frame_end()
     describe("density bars", result.registration)
     assert result.drops["runs_dropped"] == 0 and len(result.records) == 200 and result.spots_dropped == 0
+    run.read_results()
+
+
+CHAIN_WIDTH = 1040
+CHAIN_TEETH = 128
+
+
+def chained_bar():
+    """31 stars above a bar. Under the bar hang a block and 128 teeth, with a
+    pixel between every two teeth in the last-but-one row. In the last row
+    129 single pixels lie under the block, and a run under each pixel between
+    two teeth reaches the next tooth, so each of these 127 runs joins the
+    bar's cluster to a cluster that no run of the row has reached yet."""
+    stars = [scene.Boxes(4 + 32 * k, k % 3, 1, 1, value=3000 + 20 * k) for k in range(31)]
+    teeth = 260 + 6 * (CHAIN_TEETH - 1)
+    return scene.Frame(CHAIN_WIDTH, 9, 0, 0, 0x7400, stars + [
+        scene.Boxes(0, 4, teeth + 1, 1, value=40),
+        scene.Boxes(0, 5, 258, 3, value=40),
+        scene.Boxes(260, 5, 1, 3, CHAIN_TEETH, 1, 6, 0, 40),
+        scene.Boxes(263, 7, 1, 1, CHAIN_TEETH - 1, 1, 6, 0, 40),
+        scene.Boxes(0, 8, 1, 1, 129, 1, 2, 0, 40),
+        scene.Boxes(262, 8, 5, 1, CHAIN_TEETH - 1, 1, 6, 0, 40)])
+
+
+def chains(run):
+    run.step("core reset, configuration of the chained frame committed during it")
+    run.core_reset_assert()
+    run.configure(width=CHAIN_WIDTH, height=9, threshold=10, background=0, stars=32)
+    run.commit()
+    run.core_reset_release()
+    run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
+
+    run.step("127 runs of the last row each join the bar to a new cluster, one pair every 64 cycles")
+    run.frame(chained_bar(), line_blank=4, gap_before=40, pair_gap=1, pair_idle=63, counted=True)
+    result = run.frame_end()
+    describe("chained bar", result.registration)
+    assert result.drops["runs_dropped"] == 0 and len(result.records) == 32
+    assert result.registration.cycles_high <= aru.REGISTRATION_BOUND, result.registration.cycles_high
     run.read_results()
 
 

@@ -170,6 +170,10 @@ class ClusterMerge:
         if label not in self.free:
             self.free.append(label)
 
+    def continued(self, label):
+        """The cluster has a run in the current row already."""
+        return self.parity[label] == self.row & 1
+
     def resolve(self, label, count=True):
         while label in self.forward:
             label = self.forward[label]
@@ -180,7 +184,7 @@ class ClusterMerge:
         """Cycles of the merge state machine for one run, from its previous-line pointer."""
         self.cost += 2
         survivor = None
-        merged_here = set()
+        merged_here = {}
         while True:
             if not self.prev_loaded:
                 if self.prev_index == len(self.previous):
@@ -197,17 +201,20 @@ class ClusterMerge:
             if prev_start > end_x + 1:
                 return
             label = self.resolve(prev_label)
-            if label in merged_here:
+            while label in merged_here:
                 self.cost += 2
-                label = survivor
+                label = merged_here[label]
             if label == survivor:
                 self.cost += 3
             else:
                 self.cost += 9
                 if survivor is None:
                     survivor = label
+                elif self.continued(label) and not self.continued(survivor):
+                    merged_here[survivor] = label
+                    survivor = label
                 else:
-                    merged_here.add(label)
+                    merged_here[label] = survivor
             if prev_end > end_x:
                 return
             # the next entry was read while this one was combined
@@ -232,10 +239,12 @@ class ClusterMerge:
             accumulator = combine(accumulator, self.records[label])
             if survivor is None:
                 survivor = label
-            else:
-                del self.records[label]
-                self.forward[label] = survivor
-                self.merged_now.append(label)
+                continue
+            if self.continued(label) and not self.continued(survivor):
+                label, survivor = survivor, label
+            del self.records[label]
+            self.forward[label] = survivor
+            self.merged_now.append(label)
         if survivor is None:
             survivor = self.allocate()
             if survivor is None:
@@ -591,7 +600,7 @@ def self_test():
     spots = [int(x % 8 == 0) for x in range(width)]
     _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 4435)
     _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 166, 1598, depth=228)
-    _queue_check("queue, chains at frame end", chained_frame(242, 14), 4, 15, 0, 8281)
+    _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 721)
     print("model.frontend self-test passed")
 
 
@@ -599,9 +608,9 @@ def chained_frame(runs, steps):
     """A block hanging from a bar with single pixels below it in the last row,
     and to its right steps + 1 teeth with a pixel between every two in the
     last-but-one row. Each last-row run over such a pixel and the next tooth
-    merges the bar's cluster into a new one, so the label of each of the
-    first runs resolves through steps forward pointers in the frame end's
-    sweep."""
+    joins the bar's cluster, which the row has already reached, to the
+    pixel's cluster, which it has not, so the bar's label survives and no
+    forward chain grows."""
     block = 2 * runs + 2
     width = block + 6 * steps + 10
     frame = [[0] * width for _ in range(5)]

@@ -317,6 +317,9 @@ module cluster_merge
     logic [7:0]  lookup_label;
     logic [7:0]  survivor;
     logic        survivor_valid;
+    logic        survivor_continued;
+    logic        lookup_continued;
+    logic        survivor_switch;
     logic        prefetched;
 
     logic [8:0]  head_now;
@@ -341,6 +344,12 @@ module cluster_merge
     assign sweep_index_1 = previous_index + 9'd1;
     assign sweep_index_2 = previous_index + 9'd2;
     assign sweep_close   = (cm_parity != row[0]) && !(last_closed_valid && lookup_label == last_closed);
+
+    // A cluster that a run of this row already continued keeps its label
+    // when a run joins it to one that no run of this row has reached yet.
+    // Its label may already hold forward pointers from this row's merges,
+    // and merging it away would lengthen those chains.
+    assign survivor_switch = lookup_continued & ~survivor_continued;
 
     // Cluster accumulator. The moments are two bits wider than the record
     // so that a merge sums exactly and saturates once at the end.
@@ -396,6 +405,10 @@ module cluster_merge
         late_is_acc     <= (acc_origin_y > cm_origin_y) ||
                            ((acc_origin_y == cm_origin_y) && (acc_origin_x > cm_origin_x));
     end
+
+    always_ff @(posedge clk)
+        if (state == RUN_RESOLVE)
+            lookup_continued <= cm_parity == row[0];
 
     assign sum_total = {1'b0, acc_sum} + {1'b0, record_sum};
 
@@ -532,8 +545,9 @@ module cluster_merge
                 if (survivor_valid) begin
                     cm_access      = 1'b1;
                     cm_write       = 1'b1;
+                    cm_address     = survivor_switch ? survivor : lookup_label;
                     cm0_write_data = {55'd0, head_now};
-                    cm1_write_data = {survivor, 1'b1, 55'd0};
+                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, 55'd0};
                 end
 
             RUN_FINISH:
@@ -597,35 +611,36 @@ module cluster_merge
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            state             <= IDLE;
-            row               <= '0;
-            rl_select         <= 1'b0;
-            previous_count    <= '0;
-            current_count     <= '0;
-            previous_index    <= '0;
-            previous_loaded   <= 1'b0;
-            survivor_valid    <= 1'b0;
-            head_now          <= '0;
-            head_previous     <= '0;
-            free_head         <= '0;
-            walk_second       <= 1'b0;
-            abort_phase       <= 1'b0;
-            aborting          <= 1'b0;
-            frame_flag        <= 1'b0;
-            line_dropped      <= 1'b0;
-            overrun_flag      <= 1'b0;
-            last_closed_valid <= 1'b0;
-            prefetched        <= 1'b0;
-            close_valid       <= 1'b0;
-            close_kind        <= '0;
-            close_label       <= '0;
-            close_sum         <= '0;
-            last_closed       <= '0;
-            lookup_label      <= '0;
-            survivor          <= '0;
-            runs_dropped      <= 1'b0;
-            clusters_dropped  <= 1'b0;
-            line_overrun      <= 1'b0;
+            state              <= IDLE;
+            row                <= '0;
+            rl_select          <= 1'b0;
+            previous_count     <= '0;
+            current_count      <= '0;
+            previous_index     <= '0;
+            previous_loaded    <= 1'b0;
+            survivor_valid     <= 1'b0;
+            head_now           <= '0;
+            head_previous      <= '0;
+            free_head          <= '0;
+            walk_second        <= 1'b0;
+            abort_phase        <= 1'b0;
+            aborting           <= 1'b0;
+            frame_flag         <= 1'b0;
+            line_dropped       <= 1'b0;
+            overrun_flag       <= 1'b0;
+            last_closed_valid  <= 1'b0;
+            prefetched         <= 1'b0;
+            close_valid        <= 1'b0;
+            close_kind         <= '0;
+            close_label        <= '0;
+            close_sum          <= '0;
+            last_closed        <= '0;
+            lookup_label       <= '0;
+            survivor           <= '0;
+            survivor_continued <= 1'b0;
+            runs_dropped       <= 1'b0;
+            clusters_dropped   <= 1'b0;
+            line_overrun       <= 1'b0;
         end else begin
             runs_dropped     <= run_rejected;
             clusters_dropped <= 1'b0;
@@ -716,11 +731,16 @@ module cluster_merge
                     state <= COMBINE_DONE;
 
                 COMBINE_DONE: begin
-                    if (survivor_valid) begin
-                        head_now <= {1'b1, lookup_label};
+                    if (!survivor_valid) begin
+                        survivor           <= lookup_label;
+                        survivor_valid     <= 1'b1;
+                        survivor_continued <= lookup_continued;
+                    end else if (survivor_switch) begin
+                        head_now           <= {1'b1, survivor};
+                        survivor           <= lookup_label;
+                        survivor_continued <= 1'b1;
                     end else begin
-                        survivor       <= lookup_label;
-                        survivor_valid <= 1'b1;
+                        head_now <= {1'b1, lookup_label};
                     end
                     state <= RUN_NEXT;
                 end

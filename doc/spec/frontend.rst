@@ -163,7 +163,10 @@ A run (s, e) of row y touches a run (s', e') of row y - 1 when e' >= s - 1 and s
    already part of the accumulator, nothing happens. Otherwise the accumulator and the
    cluster's record are combined. The first cluster combined gives its label to the
    accumulator (the survivor). Every later cluster combined is merged away: its label is
-   marked as forwarded to the survivor.
+   marked as forwarded to the survivor. The one exception is a cluster that a run of row y
+   has already reached (its parity bit equals that of y) while the survivor is one that no
+   run of row y has reached yet. That cluster becomes the survivor instead, and the old
+   survivor is merged away into it.
 3. If no run touched, a new label is taken from the pool.
 4. The accumulator is written to CM at the survivor's label, and the run is appended to the
    current run list with that label.
@@ -173,17 +176,22 @@ starts only after that write, so consecutive runs of one cluster never read a st
 Only the survivor's record is out of date while a run is handled, and every lookup that
 resolves to the survivor is skipped in step 2, so the stale copy is never used.
 
-A label that is merged away keeps no record. Its CM word holds the forward pointer
-(bits 127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in
-the same line (bits 8:0). Run lists written before the merge still carry the old label, in
-the previous line's list and in the part of the current line's list already written, and
-such a run can be visited again in the next line. Resolution therefore follows forward
-pointers until it reaches a label without the flag. A chain grows only when a survivor is
-itself merged away later in the same or the next line, and every step of a chain costs two
-cycles. A label merged away during line y is still referenced by the run lists of lines
-y - 1 and y, so it returns to the pool at the line end of line y + 1, after the close
-sweep that reads the list of line y. Labels of a chain are therefore never reused while a
-chain can lead through them.
+A label that is merged away keeps no record. Its CM word holds the forward pointer (bits
+127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in the
+same line (bits 8:0). Run lists written before the merge still carry the old label, in the
+previous line's list and in the part of the current line's list already written, and such a
+run can be visited again in the next line. Resolution therefore follows forward pointers
+until it reaches a label without the flag, and every step of a chain costs two cycles. A
+chain grows when a label that others already point to is merged away. Labels point to a
+cluster of row y only through the merges of row y and of the row before it. The survivor
+rule of step 2 keeps a cluster that row y has reached, and with it the pointers of row y's
+merges, whenever the other cluster is one that row y has not reached. A chain therefore
+grows by more than the first step only when one run joins two clusters that earlier runs of
+its row have each reached, and when the survivor changes after the run has already merged
+other clusters into the old one, which adds one step for those. A label merged away during
+line y is still referenced by the run lists of lines y - 1 and y, so it returns to the pool
+at the line end of line y + 1, after the close sweep that reads the list of line y. Labels
+of a chain are therefore never reused while a chain can lead through them.
 
 Closing
 -------
@@ -351,17 +359,19 @@ the close entry follows the last pixel by at most 66 + 2 + 786 + 520 = 1,374 cyc
 label merged away during the last line adds 3 cycles and each forward step of the frame
 end's sweep 2.
 
-The three conditions do not bound the forward steps of the frame end's sweep. A 580 x 5 frame
-at one pair every 16 cycles with 4 cycles of blanking meets all three and still brings the
-close entry 8,281 cycles after the last pixel. In it a block 484 pixels wide hangs from a bar
-in rows 1 to 3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from
-the bar with a pixel between every two in row 3. Each run of row 4 over such a pixel and the
-next tooth merges the bar's cluster into a new one, so the labels of the 242 pixels resolve
-through 14 forward steps each when the frame end sweeps row 4. Frames that meet only the
-first two conditions can also take longer through Q. In a 2048 x 2 frame at one pair every
-four cycles, a last line lit in full over 256 separate pixels of the line before gives one
-run of 2,566 cycles at the line's end, and the close entry follows the last pixel by 4,435
-cycles (same model run).
+The three conditions do not bound the forward steps of the frame end's sweep, which come
+from runs of the last line that join two clusters that earlier runs of that line have each
+reached. Other merges add at most one step to a chain. In a 580 x 5 frame at one pair every
+16 cycles with 4 cycles of blanking, a block 484 pixels wide hangs from a bar in rows 1 to
+3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from the bar
+with a pixel between every two in row 3. Each run of row 4 over such a pixel and the next
+tooth joins the bar's cluster, which the pixels under the block have reached, to the pixel's
+cluster, so the bar keeps its label and the close entry follows the last pixel by 721 cycles
+(same model run). The 1040 x 9 frame of the ``frames`` bench run has 127 such runs in its
+last row. Frames that meet only the first two conditions can also take longer through Q. In
+a 2048 x 2 frame at one pair every four cycles, a last line lit in full over 256 separate
+pixels of the line before gives one run of 2,566 cycles at the line's end, and the close
+entry follows the last pixel by 4,435 cycles (same model run).
 
 ``cycles`` in the reference model gives this figure for a frame. With the pixel timing it
 runs the queue model, and without it gives the bound for a frame that meets all three

@@ -1,0 +1,66 @@
+==========================================
+ Run 39: survivor rule of the cluster merge
+==========================================
+
+This run checked one change of ``rtl/cluster_merge.sv`` on RTL and after synthesis, on
+2026-12-24 from 22:30. No layout was made.
+
+Cause
+-----
+
+A run that touches several clusters of the line above keeps the label of the first one that
+it combines and marks every later one as forwarded to it. A run of the last row that joins a
+pixel of the row above (a cluster that no run of the last row has reached) to the cluster of
+a bar (reached by earlier runs of the row) therefore moved the bar's label behind a new
+pointer, and 127 such runs put it behind 127. The frame end's sweep then resolved the 256
+runs of the last row through that chain at two cycles a step. In the 1040 x 9 frame of the
+``frames`` bench run (31 stars above a bar with a block and 128 teeth under it) the queue
+model gives the frame-end close entry 100,464 cycles after the last pixel.
+
+Fix
+---
+
+When a run combines a cluster that an earlier run of its row has reached (its parity bit is
+that of the row) while its survivor is a cluster that no run of the row has reached, that
+cluster becomes the survivor and the old survivor is merged into it. The state machine takes
+the parity of each resolved cluster into a flop in the resolve cycle and keeps one for the
+survivor. The merge's write in the last combine step goes to the old survivor's label
+instead of the new cluster's, so the cycle count of the table is unchanged. The record is
+the same either way, because the combination order is the run list's x order.
+
+Results
+-------
+
+The queue model (``python3 -m model.frontend`` and the case writer) gives these close
+entries, in cycles after the last pixel.
+
+============================================  ==========  ==========
+Frame                                         Before      After
+============================================  ==========  ==========
+580 x 5, 15 teeth, one pair every 16 cycles   8,281       721
+1040 x 9, 127 teeth, one pair every 64 cycles 100,464     1,738
+============================================  ==========  ==========
+
+``signoff run signoff/aru.toml --only design,bench`` passed on the changed RTL with every
+case file written anew (16 of 16 bench items, 44 s). The ``frames`` run's last frame is the
+1040 x 9 frame, and its registration is published within the model's bound of 16,797
+cycles. With the same case files and the RTL of release 1.3 the run fails::
+
+    fail run/test=frames: BENCH FAIL frames step 10 cycle 429573: poll of 0x040: 0x00110001
+    after 2920 reads, waiting for 0x00030000 (mask 0x0003ffff)
+
+The cluster unit testbench passed with aborts (seed 1) and without them (seed 3, 98,248
+merge cycles equal to the model's). ``make synth`` gives 63,677 standard cells with 15,184
+flip-flops, 15 cells and 2 flip-flops more than release 1.3.
+
+The model's upper bound on ``CYCLES`` now takes the queue model's close entry for the
+frame's own pixel timing where that is larger than its fixed allowance, so the ``frames``
+run reads ``CYCLES`` for its 2048 x 9 frame as well.
+
+Not run
+-------
+
+Coverage, mutants and the netlist checks were not run here. The layout was not built, so no
+timing or area figure of the changed RTL exists. The input queue's loss on input that meets
+the throughput rule's first two conditions, and the registration bound for frames outside
+the front-end specification's limits, are unchanged.

@@ -221,15 +221,15 @@ steps in the frame end's sweep.
 
 Frames outside these limits can miss the bound. In a 2048 x 2 frame of the merge's section,
 which meets the first two conditions of its throughput rule, one run of 2,566 cycles at the
-end of the last line brings the close entry 4,435 cycles after the last pixel, and
-registration at ``STARS`` = 32 can take 40,609 cycles. The forward steps of the frame end's
+end of the last line brings the close entry 3,925 cycles after the last pixel, and
+registration at ``STARS`` = 32 can take 40,099 cycles. The forward steps of the frame end's
 sweep are bounded by none of the three conditions. They come from runs of the last line that
 join two clusters that earlier runs of that line have each reached, and more than 843 of
 them, with 255 labels merged away in the last line, take registration at ``STARS`` = 32 past
-the bound. The 580 x 5 frame of teeth under a bar in
-the merge's section gives its close entry 721 cycles after the last pixel, 36,895 cycles of
-registration. The figures are the merge's figure from ``python3 -m model.frontend`` added to
-the other three phases at ``STARS`` = 32.
+the bound. The 580 x 5 frame of teeth under a bar in the merge's section gives its close
+entry 693 cycles after the last pixel, 36,867 cycles of registration. The figures are the
+merge's figure from ``python3 -m model.frontend`` added to the other three phases at
+``STARS`` = 32.
 
 The requirement accepts builds from 24 to 40 stars. The worst case of such a build is its
 worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own bound below

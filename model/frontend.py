@@ -174,6 +174,16 @@ class ClusterMerge:
         """The cluster has a run in the current row already."""
         return self.parity[label] == self.row & 1
 
+    def sweep_resolve(self, label):
+        """The sweep's resolution: None for a cluster that a run of this row
+        merged away, which the row therefore continues."""
+        while label in self.forward:
+            if label in self.merged_now:
+                return None
+            label = self.forward[label]
+            self.cost += 2
+        return label
+
     def resolve(self, label, count=True):
         while label in self.forward:
             label = self.forward[label]
@@ -262,7 +272,10 @@ class ClusterMerge:
             self.cost += 2 + 2 * len(self.previous)
         last_closes = False
         for _, _, raw in self.previous:
-            label = self.resolve(raw)
+            label = self.sweep_resolve(raw)
+            if label is None:
+                last_closes = False
+                continue
             last_closes = self.parity[label] != parity
             if last_closes:
                 self.closes.append((CLOSE_CLUSTER, dict(self.records[label])))
@@ -596,11 +609,11 @@ def self_test():
     dots = [0] * width
     for column in [0, 1, 2, 3] + list(range(15, 1008, 16)):
         dots[2 * column] = 1
-    _queue_check("queue, 2048 x 3", [dots, full, dots], 64, 0, 1, 1066, depth=63)
+    _queue_check("queue, 2048 x 3", [dots, full, dots], 64, 0, 0, 948, depth=54)
     spots = [int(x % 8 == 0) for x in range(width)]
-    _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 4435)
-    _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 166, 1598, depth=228)
-    _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 721)
+    _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 3925)
+    _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 134, 1536, depth=196)
+    _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 693)
     print("model.frontend self-test passed")
 
 

@@ -117,8 +117,9 @@ module cluster_merge
     // RL word: {2'b0, label[29:22], end_x[21:11], start_x[10:0]}
     // CM0: {moment_x[17:0], sum, origin_y, origin_x}
     // CM1: {forward label[63:56], forwarded[55], parity[54], moment_y[53:18], moment_x[35:18]}
-    // A merged label keeps only its forward pointer and, in CM0[8:0], the
-    // next entry of the merged list of its line.
+    // A merged label keeps only its forward pointer, the parity of the row
+    // whose run merged it and, in CM0[8:0], the next entry of the merged list
+    // of its line.
 
     logic        rl_select;
     logic        rl_previous_read;
@@ -351,6 +352,12 @@ module cluster_merge
     // and merging it away would lengthen those chains.
     assign survivor_switch = lookup_continued & ~survivor_continued;
 
+    // A label merged away by a run of the swept row belongs to a cluster that
+    // row continues, so the sweep passes over it without following the chain
+    logic sweep_follow;
+
+    assign sweep_follow = cm_forwarded & (cm_parity != row[0]);
+
     // Cluster accumulator. The moments are two bits wider than the record
     // so that a merge sums exactly and saturates once at the end.
     logic [10:0]        acc_origin_x;
@@ -531,7 +538,7 @@ module cluster_merge
 
             // The next run's record is read while this one is decided
             SWEEP_CHECK:
-                if (cm_forwarded) begin
+                if (sweep_follow) begin
                     cm_access  = 1'b1;
                     cm_address = cm_forward;
                 end else if (sweep_index_1 != previous_count) begin
@@ -547,7 +554,7 @@ module cluster_merge
                     cm_write       = 1'b1;
                     cm_address     = survivor_switch ? survivor : lookup_label;
                     cm0_write_data = {55'd0, head_now};
-                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, 55'd0};
+                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, row[0], 54'd0};
                 end
 
             RUN_FINISH:
@@ -783,7 +790,7 @@ module cluster_merge
                     state <= SWEEP_CHECK;
 
                 SWEEP_CHECK:
-                    if (cm_forwarded) begin
+                    if (sweep_follow) begin
                         lookup_label <= cm_forward;
                         state        <= SWEEP_CM_WAIT;
                     end else begin

@@ -1,9 +1,9 @@
-==========================================
- Run 39: survivor rule of the cluster merge
-==========================================
+================================================
+ Run 39: survivor and sweep rules of the merge
+================================================
 
-This run checked one change of ``rtl/cluster_merge.sv`` on RTL and after synthesis, on
-2026-12-24 from 22:30. No layout was made.
+This run checked two changes of ``rtl/cluster_merge.sv`` on RTL and the first after
+synthesis, on 2026-12-24 from 22:30. No layout was made.
 
 Cause
 -----
@@ -28,34 +28,49 @@ survivor. The merge's write in the last combine step goes to the old survivor's 
 instead of the new cluster's, so the cycle count of the table is unchanged. The record is
 the same either way, because the combination order is the run list's x order.
 
+The second change concerns the line end. Its sweep followed the pointer of every label that
+the swept row's own runs had merged away, two cycles a step, only to find a cluster that the
+row continues. The merge now writes the row's parity into bit 118 of the word it marks as
+forwarded, and the sweep passes over a forwarded label whose bit equals the row's parity.
+At the line end after a run over 256 clusters this halves the sweep.
+
 Results
 -------
 
-The queue model (``python3 -m model.frontend`` and the case writer) gives these close
-entries, in cycles after the last pixel.
+The queue model (``python3 -m model.frontend`` and the case writer) gives these figures.
+"Before" is release 1.3, "survivor" the first change alone and "after" both.
 
-============================================  ==========  ==========
-Frame                                         Before      After
-============================================  ==========  ==========
-580 x 5, 15 teeth, one pair every 16 cycles   8,281       721
-1040 x 9, 127 teeth, one pair every 64 cycles 100,464     1,738
-============================================  ==========  ==========
+==============================================  ==========  ==========  ==========
+Frame, figure                                   Before      Survivor    After
+==============================================  ==========  ==========  ==========
+580 x 5, 15 teeth: close entry (cycles)         8,281       721         693
+1040 x 9, 127 teeth: close entry (cycles)       100,464     1,738       1,484
+2048 x 2, one run over 256: close entry         4,435       4,435       3,925
+2048 x 3, 67 dots: runs dropped                 1           1           0
+256 clusters then a dense row: runs dropped     166         166         134
+Same, run slots needed                          228         228         196
+==============================================  ==========  ==========  ==========
 
-``signoff run signoff/aru.toml --only design,bench`` passed on the changed RTL with every
-case file written anew (16 of 16 bench items, 44 s). The ``frames`` run's last frame is the
-1040 x 9 frame, and its registration is published within the model's bound of 16,797
-cycles. With the same case files and the RTL of release 1.3 the run fails::
+``signoff run signoff/aru.toml --only design,bench`` passed on the RTL of each change with
+every case file written anew (16 of 16 bench items). The ``frames`` run's last frame is the
+1040 x 9 frame, and its registration is published within the model's bound of 16,655
+cycles. With the case files of the first change and the RTL of release 1.3 the run fails::
 
     fail run/test=frames: BENCH FAIL frames step 10 cycle 429573: poll of 0x040: 0x00110001
     after 2920 reads, waiting for 0x00030000 (mask 0x0003ffff)
 
-The cluster unit testbench passed with aborts (seed 1) and without them (seed 3, 98,248
-merge cycles equal to the model's). ``make synth`` gives 63,677 standard cells with 15,184
-flip-flops, 15 cells and 2 flip-flops more than release 1.3.
+The cluster unit testbench passed on the final RTL with aborts (seed 1), without them
+(seed 3, 97,456 merge cycles equal to the model's) and in its stress mode (seed 5).
+``make synth`` of the first change gives 63,677 standard cells with 15,184 flip-flops, 15
+cells and 2 flip-flops more than release 1.3.
 
 The model's upper bound on ``CYCLES`` now takes the queue model's close entry for the
 frame's own pixel timing where that is larger than its fixed allowance, so the ``frames``
 run reads ``CYCLES`` for its 2048 x 9 frame as well.
+
+A 2048 x 3 frame of 250 dots, a full row and 160 dots, at one pair every four
+cycles, still loses 99 runs in the queue model: row 1's run takes 2,506 cycles at the end of
+its line and its line end 506, and the frame needs 161 run slots.
 
 Not run
 -------

@@ -47,7 +47,7 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 36     release 1.3 layout                     sign-off        +0.109      0            +0.072      0          0      1.80 cells
 37     make signoff of 316b5c4 on 36, PASS    sign-off        +0.109      0            +0.072      0          0      1.80 cells
 38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          n/a    n/a
-39     merge survivor rule, RTL only          synthesis       n/a         n/a          n/a         n/a        n/a    n/a
+39     merge survivor and sweep rules     synthesis       n/a         n/a          n/a         n/a        n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed

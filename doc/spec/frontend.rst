@@ -177,37 +177,40 @@ Only the survivor's record is out of date while a run is handled, and every look
 resolves to the survivor is skipped in step 2, so the stale copy is never used.
 
 A label that is merged away keeps no record. Its CM word holds the forward pointer (bits
-127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in the
-same line (bits 8:0). Run lists written before the merge still carry the old label, in the
-previous line's list and in the part of the current line's list already written, and such a
-run can be visited again in the next line. Resolution therefore follows forward pointers
-until it reaches a label without the flag, and every step of a chain costs two cycles. A
-chain grows when a label that others already point to is merged away. Labels point to a
-cluster of row y only through the merges of row y and of the row before it. The survivor
-rule of step 2 keeps a cluster that row y has reached, and with it the pointers of row y's
-merges, whenever the other cluster is one that row y has not reached. A chain therefore
-grows by more than the first step only when one run joins two clusters that earlier runs of
-its row have each reached, and when the survivor changes after the run has already merged
-other clusters into the old one, which adds one step for those. A label merged away during
-line y is still referenced by the run lists of lines y - 1 and y, so it returns to the pool
-at the line end of line y + 1, after the close sweep that reads the list of line y. Labels
-of a chain are therefore never reused while a chain can lead through them.
+127:120), a forwarded flag (bit 119), the parity of the row whose run merged it (bit 118)
+and the next entry of a list of labels merged in the same line (bits 8:0). Run lists written
+before the merge still carry the old label, in the previous line's list and in the part of
+the current line's list already written, and such a run can be visited again in the next
+line. Resolution therefore follows forward pointers until it reaches a label without the
+flag, and every step of a chain costs two cycles. A chain grows when a label that others
+already point to is merged away. Labels point to a cluster of row y only through the merges
+of row y and of the row before it. The survivor rule of step 2 keeps a cluster that row y
+has reached, and with it the pointers of row y's merges, whenever the other cluster is one
+that row y has not reached. A chain therefore grows by more than the first step only when
+one run joins two clusters that earlier runs of its row have each reached, and when the
+survivor changes after the run has already merged other clusters into the old one, which
+adds one step for those. A label merged away during line y is still referenced by the run
+lists of lines y - 1 and y, so it returns to the pool at the line end of line y + 1, after
+the close sweep that reads the list of line y. Labels of a chain are therefore never reused
+while a chain can lead through them.
 
 Closing
 -------
 
 Bit 118 of every live record holds the parity of the last row that added a run to the
-cluster. At the line end of row y the merge sweeps the previous line's run list (row
-y - 1) in x order. Each run's label is resolved, and the cluster is closed if its parity
-differs from the parity of y, which means that row y did not continue it. Closing sends a
-close entry and sets the parity to that of y, so later runs of the same cluster in the
-sweep pass over it. The sweep reads the record of the next run while it decides on the
-current one, so that read can return a mark that is about to be written. The state machine
-therefore also compares the resolved label with the label closed last and passes over it
-on a match. The close order is the x order of each closed cluster's leftmost run in row
-y - 1. It depends neither on label numbers nor on the centroid unit's
-timing. After the sweep, the labels merged away during line y - 1 return to the pool and
-the run lists swap.
+cluster. At the line end of row y the merge sweeps the previous line's run list (row y - 1)
+in x order. Each run's label is resolved, and the cluster is closed if its parity differs
+from the parity of y, which means that row y did not continue it. A label that a run of row
+y merged away belongs to a cluster that row y continues, so the sweep passes over it without
+following its pointer: the word of a merged label keeps the parity of the row that merged it
+in bit 118. Closing sends a close entry and sets the parity to that of y, so later runs of
+the same cluster in the sweep pass over it. The sweep reads the record of the next run while
+it decides on the current one, so that read can return a mark that is about to be written.
+The state machine therefore also compares the resolved label with the label closed last and
+passes over it on a match. The close order is the x order of each closed cluster's leftmost
+run in row y - 1. It depends neither on label numbers nor on the centroid unit's timing.
+After the sweep, the labels merged away during line y - 1 return to the pool and the run
+lists swap.
 
 A frame end is handled as the line end of an empty row ``height``: every cluster still
 open has a run in the last row and is closed, in x order of its leftmost run there. A
@@ -316,19 +319,18 @@ more than 785 cycles beyond its transit, 849 in all, and a wait that short spans
 end at most. Lines shorter than 850 cycles can bring more line ends into one wait, and each
 of them lowers the limit on the wait by 77 cycles.
 
-Inputs that meet the first two conditions but not the third can drop runs. A 2048 x 3
-frame at one pair a cycle with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0,
-2, 4 and 6 and at every 32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the
-second condition) and whose row 1 is lit in full, loses one run. Row 1's single run combines
-the 67 clusters above it and arrives at the end of its line, 686 cycles of work followed by
-a line end of 272, and the runs of row 2 fill the queue before the merge reaches them. The
-work of the three lines is 201, 680 and 1,079 cycles of the 1,088-cycle line period. The
-queue would need 63 run slots for this frame. The depth needed grows by one slot for about
-every 16 cycles of late work, and the first two conditions bound late work only by the line
-period. A row whose single run covers 256 separate clusters, at one pair every four cycles,
-followed by a row of runs at the limit of the second condition, needs 228 run slots and
-loses 166 runs with 62. The figures are those of the queue model in
-``python3 -m model.frontend``.
+Inputs that meet the first two conditions but not the third can drop runs. A row whose
+single run covers 256 separate clusters, at one pair every four cycles, followed by a row of
+runs at the limit of the second condition, needs 196 run slots and loses 134 runs with 62.
+The depth needed grows by one slot for about every 16 cycles of late work, and the first two
+conditions bound late work only by the line period. A 2048 x 3 frame at one pair a cycle
+with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at every
+32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the second condition) and
+whose row 1 is lit in full, meets the first two conditions only and loses nothing. Row 1's
+single run combines the 67 clusters above it and arrives at the end of its line, 676 cycles
+of work followed by a line end of 140, and the runs of row 2 fill 54 slots before the merge
+reaches them. The work of the three lines is 201, 680 and 947 cycles of the 1,088-cycle line
+period. The figures are those of the queue model in ``python3 -m model.frontend``.
 
 The two frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
 frame, the single run of every even row after the first touches the 64 runs of the row
@@ -366,12 +368,12 @@ reached. Other merges add at most one step to a chain. In a 580 x 5 frame at one
 3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from the bar
 with a pixel between every two in row 3. Each run of row 4 over such a pixel and the next
 tooth joins the bar's cluster, which the pixels under the block have reached, to the pixel's
-cluster, so the bar keeps its label and the close entry follows the last pixel by 721 cycles
+cluster, so the bar keeps its label and the close entry follows the last pixel by 693 cycles
 (same model run). The 1040 x 9 frame of the ``frames`` bench run has 127 such runs in its
 last row. Frames that meet only the first two conditions can also take longer through Q. In
 a 2048 x 2 frame at one pair every four cycles, a last line lit in full over 256 separate
 pixels of the line before gives one run of 2,566 cycles at the line's end, and the close
-entry follows the last pixel by 4,435 cycles (same model run).
+entry follows the last pixel by 3,925 cycles (same model run).
 
 ``cycles`` in the reference model gives this figure for a frame. With the pixel timing it
 runs the queue model, and without it gives the bound for a frame that meets all three

@@ -613,6 +613,9 @@ def self_test():
     spots = [int(x % 8 == 0) for x in range(width)]
     _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 3925)
     _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 134, 1536, depth=196)
+    sparse_dots = [int(x % 8 == 0 and x <= 1992) for x in range(width)]
+    sparse_half = [int(x % 8 == 0 and x <= 1272) for x in range(width)]
+    _queue_check("queue, 250 and 160 dots", [sparse_dots, full, sparse_half], 12, 3, 99, 950, depth=161)
     _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 693)
     print("model.frontend self-test passed")
 

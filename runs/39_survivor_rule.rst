@@ -70,7 +70,8 @@ run reads ``CYCLES`` for its 2048 x 9 frame as well.
 
 A 2048 x 3 frame of 250 dots, a full row and 160 dots, at one pair every four
 cycles, still loses 99 runs in the queue model: row 1's run takes 2,506 cycles at the end of
-its line and its line end 506, and the frame needs 161 run slots.
+its line and its line end 506, and the frame needs 161 run slots. The model's self-test
+checks these figures.
 
 Not run
 -------

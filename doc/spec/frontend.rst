@@ -321,16 +321,23 @@ of them lowers the limit on the wait by 77 cycles.
 
 Inputs that meet the first two conditions but not the third can drop runs. A row whose
 single run covers 256 separate clusters, at one pair every four cycles, followed by a row of
-runs at the limit of the second condition, needs 196 run slots and loses 134 runs with 62.
-The depth needed grows by one slot for about every 16 cycles of late work, and the first two
-conditions bound late work only by the line period. A 2048 x 3 frame at one pair a cycle
-with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at every
-32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the second condition) and
-whose row 1 is lit in full, meets the first two conditions only and loses nothing. Row 1's
-single run combines the 67 clusters above it and arrives at the end of its line, 676 cycles
-of work followed by a line end of 140, and the runs of row 2 fill 54 slots before the merge
-reaches them. The work of the three lines is 201, 680 and 947 cycles of the 1,088-cycle line
-period. The figures are those of the queue model in ``python3 -m model.frontend``.
+runs at the limit of the second condition, needs 196 run slots and loses 134 runs with 62. A
+2048 x 3 frame at one pair every four cycles with 12 cycles of blanking, whose row 0 holds
+250 single pixels 8 pixels apart, row 1 one run over the whole line and row 2 160 single
+pixels 8 pixels apart, loses 99 runs and needs 161 slots. Row 1's run combines the 250
+clusters above it in 2,506 cycles at the end of its line, and its line end takes 506 more. A
+slot is 81 flip-flops and a clock gate, and with 63,677 of the 66,000 standard cells that
+the specification allows used after synthesis (run 39), the queue could grow to 92 slots at
+most. The depth needed grows by one slot for about every 16 cycles of late work, and the
+first two conditions bound late work only by the line period. A 2048 x 3 frame at one pair a
+cycle with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at
+every 32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the second condition)
+and whose row 1 is lit in full, meets the first two conditions only and loses nothing. Row
+1's single run combines the 67 clusters above it and arrives at the end of its line, 676
+cycles of work followed by a line end of 140, and the runs of row 2 fill 54 slots before the
+merge reaches them. The work of the three lines is 201, 680 and 947 cycles of the
+1,088-cycle line period. The figures are those of the queue model in ``python3 -m
+model.frontend``.
 
 The two frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
 frame, the single run of every even row after the first touches the 64 runs of the row

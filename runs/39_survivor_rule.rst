@@ -61,8 +61,17 @@ cycles. With the case files of the first change and the RTL of release 1.3 the r
 
 The cluster unit testbench passed on the final RTL with aborts (seed 1), without them
 (seed 3, 97,456 merge cycles equal to the model's) and in its stress mode (seed 5).
-``make synth`` of the first change gives 63,677 standard cells with 15,184 flip-flops, 15
-cells and 2 flip-flops more than release 1.3.
+``make synth`` gives 63,677 standard cells with 15,184 flip-flops for the first change and
+63,602 with 15,184 for both (the synthesis of the CI run below), against 63,662 with 15,182
+for release 1.3.
+
+``.ci/run`` on a clean clone of commit d3eb9d3 (both changes) passed in 28 minutes: design,
+bench, coverage and mutants (the four survivors that the specification lists), the unit
+testbenches, the assertion runs, the flow to placement with its constraint checks, the
+reset release checks, the early sign-off and the floorplan script (70.9% utilization over
+the L, 8 chains). The clone had no locked limits beside it, so ``lock`` was not applicable.
+After placement the repair ended at -0.333 ns with ideal clocks and estimated parasitics,
+worst in ``u_fit``, against -0.326 ns for release 1.3 (run 36).
 
 The model's upper bound on ``CYCLES`` now takes the queue model's close entry for the
 frame's own pixel timing where that is larger than its fixed allowance, so the ``frames``

@@ -326,8 +326,8 @@ runs at the limit of the second condition, needs 196 run slots and loses 134 run
 250 single pixels 8 pixels apart, row 1 one run over the whole line and row 2 160 single
 pixels 8 pixels apart, loses 99 runs and needs 161 slots. Row 1's run combines the 250
 clusters above it in 2,506 cycles at the end of its line, and its line end takes 506 more. A
-slot is 81 flip-flops and a clock gate, and with 63,677 of the 66,000 standard cells that
-the specification allows used after synthesis (run 39), the queue could grow to 92 slots at
+slot is 81 flip-flops and a clock gate, and with 63,602 of the 66,000 standard cells that
+the specification allows used after synthesis (run 39), the queue could grow to 93 slots at
 most. The depth needed grows by one slot for about every 16 cycles of late work, and the
 first two conditions bound late work only by the line period. A 2048 x 3 frame at one pair a
 cycle with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at

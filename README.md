@@ -78,7 +78,7 @@ synthesis, and run 37 is `make signoff` of commit 316b5c4 on run 36's database.
 | Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,969 in the workload; worst case 37,548 at `STARS` = 32 and 23,200 at `STARS` = 24 for frames within the limits of the front-end specification; **not met** for some frames outside them (40,099 cycles in the model for a long run at the end of the last line, and more for many runs in the last row that each join two clusters the row has reached) | bench `workload`, run 37; model runs `python3 -m model.aru` and `python3 -m model.frontend` on the RTL of run 39 |
 | Input throughput | nothing dropped under the front-end specification's throughput rule | no run dropped in the bench runs, the two density frames included; runs are lost on input that meets the rule's first two conditions but not its third | bench `frames`, run 37; `python3 -m model.frontend` |
 | Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 37 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis (15,182 flops) | run 37 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis (15,182 flops); 63,602 (15,184 flops) for the RTL of this commit | runs 37 and 39 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, the box of RTL freeze; the current netlist fills it to 60.9% at the floorplan and 71.1% placed | run 36 |
 | Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | `core_clk` slow 2.083 ns and 0.312 ns; typical 1.391 ns and 0.272 ns; fast 0.984 ns and 0.231 ns; the trunk's 10 nets routed on their double-width rule | run 37 |
 | Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 62.1 fF against 64 fF | run 37 |

@@ -48,33 +48,35 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 37     make signoff of 316b5c4 on 36, PASS    sign-off        +0.109      0            +0.072      0          0      1.80 cells
 38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          n/a    n/a
 39     merge survivor and sweep rules     synthesis       n/a         n/a          n/a         n/a        n/a    n/a
+40     merge rules, placement and GRT     global route    -0.64       -26.59       n/a         0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
-layout with taps and diodes. DRC is the router's count up to run 13 and the kit's deck in run 15. In run 12 the kit's
-deck was stopped before its main rules finished, and in run 13 before its extra rules
-finished. Runs 10 to 12
-used the RTL and floorplan from before runs 05 and 09. Timing from run 13 on is the sign-off
-run's, on extracted parasitics, except run 23, whose figures are the ECO's own extraction
-at the start of its first round. Run 24 is the release run of version 1.0, and its DRC is
-the kit's deck. Runs 25 and 26 ran sign-off's timing checks (and, for run 25, every other
-check but the DRC deck and the RTL-level ones). Run 27 is a clean ``make signoff`` with the kit's deck. Run 28 ran
-the ECO of commit 3a45e43 on run 27's routed database and every sign-off check but the DRC
-deck, coverage and mutants; the kit's deck ran on its layout afterwards. Run 29 is a clean
-``make signoff`` with the kit's deck. Run 30's figures are the ECO's own extraction at the
-start of round 4, where it was stopped. Run 31 ran the ECO of commit 164f933 on run 30's
-routed database and every sign-off check but the DRC deck, coverage and mutants. Run 32 is a
-clean ``make signoff`` with the kit's deck, and the first to give SIGNOFF PASS at level
-``aru``. Run 33 is the spot-count ECO of release 1.2 on run 32's database, signed off with
-``signoff/aru_eco.toml`` in every check but the DRC deck. Run 34 is a clean ``make signoff`` of both releases, whose
+layout with taps and diodes. DRC is the router's count up to run 13 and the kit's deck in
+run 15. In run 12 the kit's deck was stopped before its main rules finished, and in run 13
+before its extra rules finished. Runs 10 to 12 used the RTL and floorplan from before runs
+05 and 09. Timing from run 13 on is the sign-off run's, on extracted parasitics, except run
+23, whose figures are the ECO's own extraction at the start of its first round. Run 24 is
+the release run of version 1.0, and its DRC is the kit's deck. Runs 25 and 26 ran sign-off's
+timing checks (and, for run 25, every other check but the DRC deck and the RTL-level ones).
+Run 27 is a clean ``make signoff`` with the kit's deck. Run 28 ran the ECO of commit 3a45e43
+on run 27's routed database and every sign-off check but the DRC deck, coverage and mutants;
+the kit's deck ran on its layout afterwards. Run 29 is a clean ``make signoff`` with the
+kit's deck. Run 30's figures are the ECO's own extraction at the start of round 4, where it
+was stopped. Run 31 ran the ECO of commit 164f933 on run 30's routed database and every
+sign-off check but the DRC deck, coverage and mutants. Run 32 is a clean ``make signoff``
+with the kit's deck, and the first to give SIGNOFF PASS at level ``aru``. Run 33 is the
+spot-count ECO of release 1.2 on run 32's database, signed off with ``signoff/aru_eco.toml``
+in every check but the DRC deck. Run 34 is a clean ``make signoff`` of both releases, whose
 figures are release 1.2's; it stopped before the own checks. Run 35 is three starts of the
 release 1.3 RTL that each stopped at a fault of the flow or RTL. Run 36 built release 1.3
 from synthesis, and the sign-off command passed on it in two runs (every check but the DRC
 deck, then the deck alone). Run 37 is ``make signoff`` on run 36's database, the first
 SIGNOFF PASS of release 1.3. Run 38 is ``make signoff-released`` of release 1.1 from an
 empty folder, beside run 37; its figures are the ECO's own extraction at the start of round
-5, and it was stopped during the DRC deck. Run 39 checked a change of the cluster merge on
-RTL and through synthesis only.
+5, and it was stopped during the DRC deck. Run 39 checked two changes of the cluster merge
+on RTL and through synthesis only, and run 40 took them to global routing; its timing is
+that of global-routing parasitics with propagated clocks.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

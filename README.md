@@ -35,6 +35,8 @@ to one that no run of that row has reached, the first keeps its label, so a row 
 builds no forward chain. A line end's sweep passes over a label that a run of the swept row
 merged away without following its pointer. The `frames` bench run holds a 1040 x 9 frame of
 127 such runs, whose registration ends within the model's bound of 16,655 cycles (run 39).
+The changed RTL was taken to global routing without overflow (run 40), where the merge's
+worst path meets by 0.07 ns and the design's worst setup slack is -0.64 ns before repair.
 The input queue still loses runs on some input that meets the throughput rule's first two
 conditions, and the registration bound is still missed for some frames outside the
 front-end specification's limits.

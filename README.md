@@ -39,7 +39,9 @@ The changed RTL was taken to global routing without overflow (run 40), where the
 worst path meets by 0.07 ns and the design's worst setup slack is -0.64 ns before repair.
 The input queue still loses runs on some input that meets the throughput rule's first two
 conditions, and the registration bound is still missed for some frames outside the
-front-end specification's limits.
+front-end specification's limits. For the frames of the front-end specification that lose
+runs, the queue would need 161 and 196 slots, while the 66,000-cell ceiling leaves room for
+93 (run 39). `make signoff` on this commit builds the changed RTL from synthesis.
 
 Release 1.1 (commit f403b09, tag `v1.1`) stays signed off and buildable, and `make signoff`
 signs it off after the current design. Release 1.2, the spot-count ECO, was not signed off

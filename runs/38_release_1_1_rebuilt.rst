@@ -49,3 +49,18 @@ stopped for this record, so ``drc``, ``goals`` and ``record`` and the own checks
 What it shows: ``make signoff-released`` takes release 1.1 from git and runs its own flow
 and sign-off from an empty folder, and the flow repeats run 32's ECO rounds. Run 32 remains
 the sign-off of release 1.1.
+
+DRC deck afterwards
+-------------------
+
+On 2026-12-24 from 22:44 the deck alone ran again on the layout that this run left under
+``build/released/f403b09/``, with ``signoff run signoff/aru.toml --only drc -j 6`` and its
+own ``--out``, beside runs 39 and 40::
+
+    PASS  drc          3 of 3 items passed, 13356 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, ...
+            note: density was not checked
+
+Every check that this run reached has therefore passed on the rebuilt release 1.1, ``lock``
+aside, in two invocations of the command. ``goals``, ``record`` and the own checks of the
+release were not run on it, so it is still no verdict of its own.

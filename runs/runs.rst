@@ -46,7 +46,7 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 35     repaired RTL, three starts             global route    -1.769      -1,428       n/a         0          n/a    n/a
 36     release 1.3 layout                     sign-off        +0.109      0            +0.072      0          0      1.80 cells
 37     make signoff of 316b5c4 on 36, PASS    sign-off        +0.109      0            +0.072      0          0      1.80 cells
-38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          n/a    n/a
+38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          0      n/a
 39     merge survivor and sweep rules     synthesis       n/a         n/a          n/a         n/a        n/a    n/a
 40     merge rules, placement and GRT     global route    -0.64       -26.59       n/a         0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
@@ -74,9 +74,10 @@ from synthesis, and the sign-off command passed on it in two runs (every check b
 deck, then the deck alone). Run 37 is ``make signoff`` on run 36's database, the first
 SIGNOFF PASS of release 1.3. Run 38 is ``make signoff-released`` of release 1.1 from an
 empty folder, beside run 37; its figures are the ECO's own extraction at the start of round
-5, and it was stopped during the DRC deck. Run 39 checked two changes of the cluster merge
-on RTL and through synthesis only, and run 40 took them to global routing; its timing is
-that of global-routing parasitics with propagated clocks.
+5; it was stopped during the DRC deck, which later passed alone on its layout. Run 39
+checked two changes of the cluster merge on RTL and through synthesis only, and run 40 took
+them to global routing; its timing is that of global-routing parasitics with propagated
+clocks.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

@@ -1485,6 +1485,7 @@ def frames():
     run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
     density(run)
     chains(run)
+    caps(run)
     return finish(run)
 
 
@@ -1546,21 +1547,60 @@ def chained_bar():
         scene.Boxes(262, 8, 5, 1, CHAIN_TEETH - 1, 1, 6, 0, 40)])
 
 
-def chains(run):
-    run.step("core reset, configuration of the chained frame committed during it")
+def last_row_frame(run, name, frame, pair_idle, step, **config):
+    """A frame after a core reset, with its configuration committed during the
+    reset, one pair every pair_idle + 1 cycles and 4 cycles of blanking; its
+    registration must end within the specification's bound."""
+    run.step(f"core reset, configuration of the {name} frame committed during it")
     run.core_reset_assert()
-    run.configure(width=CHAIN_WIDTH, height=9, threshold=10, background=0, stars=32)
+    run.configure(height=9, threshold=10, background=0, stars=32, **config)
     run.commit()
     run.core_reset_release()
     run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
 
-    run.step("127 runs of the last row each join the bar to a new cluster, one pair every 64 cycles")
-    run.frame(chained_bar(), line_blank=4, gap_before=40, pair_gap=1, pair_idle=63, counted=True)
+    run.step(step)
+    run.frame(frame, line_blank=4, gap_before=40, pair_gap=1, pair_idle=pair_idle, counted=True)
     result = run.frame_end()
-    describe("chained bar", result.registration)
+    describe(f"{name} bar", result.registration)
     assert result.drops["runs_dropped"] == 0 and len(result.records) == 32
     assert result.registration.cycles_high <= aru.REGISTRATION_BOUND, result.registration.cycles_high
     run.read_results()
+
+
+def chains(run):
+    last_row_frame(run, "chained", chained_bar(), 63,
+                   "127 runs of the last row each join the bar to a new cluster, one pair every 64 cycles",
+                   width=CHAIN_WIDTH)
+
+
+CAP_WIDTH = 688
+CAP_GAPS = 85
+
+
+def capped_bar():
+    """31 stars above a bar. Under the bar hang a block and 85 teeth, with a
+    cap between every two teeth that stands on two feet in the last-but-one
+    row. In the last row 86 single pixels lie under the block, and between
+    every two teeth a pixel lies under the cap's left foot and a run reaches
+    from its right foot to the next tooth. Each of these 85 runs joins the
+    cap's cluster to the bar's, and the row has reached both before it."""
+    stars = [scene.Boxes(4 + 22 * k, k % 3, 1, 1, value=3000 + 20 * k) for k in range(31)]
+    return scene.Frame(CAP_WIDTH, 9, 0, 0, 0x7500, stars + [
+        scene.Boxes(0, 4, 683, 1, value=40),
+        scene.Boxes(0, 5, 172, 3, value=40),
+        scene.Boxes(178, 5, 1, 3, CAP_GAPS, 1, 6, 0, 40),
+        scene.Boxes(174, 6, 3, 1, CAP_GAPS, 1, 6, 0, 40),
+        scene.Boxes(174, 7, 1, 1, CAP_GAPS, 1, 6, 0, 40),
+        scene.Boxes(176, 7, 1, 1, CAP_GAPS, 1, 6, 0, 40),
+        scene.Boxes(0, 8, 1, 1, 86, 1, 2, 0, 40),
+        scene.Boxes(174, 8, 1, 1, CAP_GAPS, 1, 6, 0, 40),
+        scene.Boxes(176, 8, 2, 1, CAP_GAPS, 1, 6, 0, 40)])
+
+
+def caps(run):
+    last_row_frame(run, "capped", capped_bar(), 127,
+                   "85 runs of the last row each join two clusters the row has reached, one pair every 128 cycles",
+                   width=CAP_WIDTH, center_x=344 * 512, center_y=4 * 512, focal_length=614400, angle_step=921)
 
 
 # ----------------------------------------------------------------------------

@@ -175,14 +175,10 @@ class ClusterMerge:
         return self.parity[label] == self.row & 1
 
     def sweep_resolve(self, label):
-        """The sweep's resolution: None for a cluster that a run of this row
-        merged away, which the row therefore continues."""
-        while label in self.forward:
-            if label in self.merged_now:
-                return None
-            label = self.forward[label]
-            self.cost += 2
-        return label
+        """The sweep's resolution: None for a label merged away. The root of
+        its cluster at the end of the swept row is the label of that row's
+        last run into the cluster, where the sweep decides."""
+        return None if label in self.forward else label
 
     def resolve(self, label, count=True):
         while label in self.forward:
@@ -337,7 +333,7 @@ def merge_tokens(tokens, merge=None):
 
 def sweep_cycles(runs, merged=0, frame_end=False, closes_last=True):
     """Cycles of a line end, or of a frame end, that sweeps a list of runs
-    entries, with no forward step and close_ready high."""
+    entries and returns merged labels to the pool, with close_ready high."""
     cost = 4 + 3 * merged + int(frame_end)
     if runs:
         cost += 2 + 2 * runs + int(closes_last)
@@ -617,6 +613,7 @@ def self_test():
     sparse_half = [int(x % 8 == 0 and x <= 1272) for x in range(width)]
     _queue_check("queue, 250 and 160 dots", [sparse_dots, full, sparse_half], 12, 3, 99, 950, depth=161)
     _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 693)
+    _queue_check("queue, capped teeth", capped_teeth_frame(), 4, 127, 0, 1358)
     print("model.frontend self-test passed")
 
 
@@ -643,6 +640,37 @@ def chained_frame(runs, steps):
         frame[3][block + 6 * tooth + 3] = 1
         for x in range(block + 6 * tooth + 2, block + 6 * tooth + 7):
             frame[4][x] = 1
+    return frame
+
+
+def capped_teeth_frame():
+    """688 x 9: 31 dots in rows 0 to 2, a bar in row 4, and under it a block
+    and 85 teeth in rows 5 to 7 with a cap between every two teeth standing on
+    two feet in row 7. Row 8 has 86 pixels under the block, and between every
+    two teeth a pixel under the cap's left foot and a run from its right foot
+    to the next tooth. Each such run joins two clusters that the row has
+    reached, the cap's and the bar's, so the bar's label is merged into the
+    cap's and a forward chain from the block's label grows by one step a gap."""
+    width = 688
+    frame = [[0] * width for _ in range(9)]
+    for k in range(31):
+        frame[k % 3][4 + 22 * k] = 1
+    for x in range(683):
+        frame[4][x] = 1
+    for y in (5, 6, 7):
+        for x in range(172):
+            frame[y][x] = 1
+        for tooth in range(1, 86):
+            frame[y][172 + 6 * tooth] = 1
+    for x in range(0, 171, 2):
+        frame[8][x] = 1
+    for gap in range(85):
+        for x in range(174 + 6 * gap, 177 + 6 * gap):
+            frame[6][x] = 1
+        for x in (174 + 6 * gap, 176 + 6 * gap):
+            frame[7][x] = 1
+        for x in (174 + 6 * gap, 176 + 6 * gap, 177 + 6 * gap):
+            frame[8][x] = 1
     return frame
 
 

@@ -117,9 +117,8 @@ module cluster_merge
     // RL word: {2'b0, label[29:22], end_x[21:11], start_x[10:0]}
     // CM0: {moment_x[17:0], sum, origin_y, origin_x}
     // CM1: {forward label[63:56], forwarded[55], parity[54], moment_y[53:18], moment_x[35:18]}
-    // A merged label keeps only its forward pointer, the parity of the row
-    // whose run merged it and, in CM0[8:0], the next entry of the merged list
-    // of its line.
+    // A merged label keeps only its forward pointer and, in CM0[8:0], the
+    // next entry of the merged list of its line.
 
     logic        rl_select;
     logic        rl_previous_read;
@@ -344,7 +343,8 @@ module cluster_merge
 
     assign sweep_index_1 = previous_index + 9'd1;
     assign sweep_index_2 = previous_index + 9'd2;
-    assign sweep_close   = (cm_parity != row[0]) && !(last_closed_valid && lookup_label == last_closed);
+    assign sweep_close   = !cm_forwarded && (cm_parity != row[0]) &&
+                           !(last_closed_valid && lookup_label == last_closed);
 
     // A cluster that a run of this row already continued keeps its label
     // when a run joins it to one that no run of this row has reached yet.
@@ -352,11 +352,10 @@ module cluster_merge
     // and merging it away would lengthen those chains.
     assign survivor_switch = lookup_continued & ~survivor_continued;
 
-    // A label merged away by a run of the swept row belongs to a cluster that
-    // row continues, so the sweep passes over it without following the chain
-    logic sweep_follow;
-
-    assign sweep_follow = cm_forwarded & (cm_parity != row[0]);
+    // The sweep passes over every label that has been merged away. The root
+    // of its cluster at the end of the swept row is the label of the last run
+    // of that row that reached the cluster, since that run's walk ends with the
+    // cluster's survivor, so the decision is taken at that run's entry.
 
     // Cluster accumulator. The moments are two bits wider than the record
     // so that a merge sums exactly and saturates once at the end.
@@ -538,10 +537,7 @@ module cluster_merge
 
             // The next run's record is read while this one is decided
             SWEEP_CHECK:
-                if (sweep_follow) begin
-                    cm_access  = 1'b1;
-                    cm_address = cm_forward;
-                end else if (sweep_index_1 != previous_count) begin
+                if (sweep_index_1 != previous_count) begin
                     cm_access           = 1'b1;
                     cm_address          = rl_previous_data[29:22];
                     rl_previous_read    = sweep_index_2 != previous_count;
@@ -554,7 +550,7 @@ module cluster_merge
                     cm_write       = 1'b1;
                     cm_address     = survivor_switch ? survivor : lookup_label;
                     cm0_write_data = {55'd0, head_now};
-                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, row[0], 54'd0};
+                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, 55'd0};
                 end
 
             RUN_FINISH:
@@ -789,28 +785,24 @@ module cluster_merge
                 SWEEP_CM_WAIT:
                     state <= SWEEP_CHECK;
 
-                SWEEP_CHECK:
-                    if (sweep_follow) begin
-                        lookup_label <= cm_forward;
-                        state        <= SWEEP_CM_WAIT;
-                    end else begin
-                        if (sweep_close) begin
-                            close_valid       <= 1'b1;
-                            close_kind        <= CLOSE_CLUSTER;
-                            close_label       <= lookup_label;
-                            close_sum         <= cm_sum;
-                            last_closed       <= lookup_label;
-                            last_closed_valid <= 1'b1;
-                        end
-                        lookup_label   <= rl_previous_data[29:22];
-                        previous_index <= sweep_index_1;
-                        if (sweep_close)
-                            state <= SWEEP_CLOSE;
-                        else if (sweep_index_1 != previous_count)
-                            state <= SWEEP_CM_WAIT;
-                        else
-                            state <= FREE_READ;
+                SWEEP_CHECK: begin
+                    if (sweep_close) begin
+                        close_valid       <= 1'b1;
+                        close_kind        <= CLOSE_CLUSTER;
+                        close_label       <= lookup_label;
+                        close_sum         <= cm_sum;
+                        last_closed       <= lookup_label;
+                        last_closed_valid <= 1'b1;
                     end
+                    lookup_label   <= rl_previous_data[29:22];
+                    previous_index <= sweep_index_1;
+                    if (sweep_close)
+                        state <= SWEEP_CLOSE;
+                    else if (sweep_index_1 != previous_count)
+                        state <= SWEEP_CM_WAIT;
+                    else
+                        state <= FREE_READ;
+                end
 
                 SWEEP_CLOSE:
                     if (close_ready) begin

@@ -177,12 +177,12 @@ Only the survivor's record is out of date while a run is handled, and every look
 resolves to the survivor is skipped in step 2, so the stale copy is never used.
 
 A label that is merged away keeps no record. Its CM word holds the forward pointer (bits
-127:120), a forwarded flag (bit 119), the parity of the row whose run merged it (bit 118)
-and the next entry of a list of labels merged in the same line (bits 8:0). Run lists written
+127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in the
+same line (bits 8:0). Run lists written
 before the merge still carry the old label, in the previous line's list and in the part of
 the current line's list already written, and such a run can be visited again in the next
-line. Resolution therefore follows forward pointers until it reaches a label without the
-flag, and every step of a chain costs two cycles. A chain grows when a label that others
+line. A run's resolution therefore follows forward pointers until it reaches a label
+without the flag, and every step of a chain costs two cycles. A chain grows when a label that others
 already point to is merged away. Labels point to a cluster of row y only through the merges
 of row y and of the row before it. The survivor rule of step 2 keeps a cluster that row y
 has reached, and with it the pointers of row y's merges, whenever the other cluster is one
@@ -199,21 +199,27 @@ Closing
 
 Bit 118 of every live record holds the parity of the last row that added a run to the
 cluster. At the line end of row y the merge sweeps the previous line's run list (row y - 1)
-in x order. Each run's label is resolved, and the cluster is closed if its parity differs
-from the parity of y, which means that row y did not continue it. A label that a run of row
-y merged away belongs to a cluster that row y continues, so the sweep passes over it without
-following its pointer: the word of a merged label keeps the parity of the row that merged it
-in bit 118. Closing sends a close entry and sets the parity to that of y, so later runs of
-the same cluster in the sweep pass over it. The sweep reads the record of the next run while
-it decides on the current one, so that read can return a mark that is about to be written.
-The state machine therefore also compares the resolved label with the label closed last and
-passes over it on a match. The close order is the x order of each closed cluster's leftmost
-run in row y - 1. It depends neither on label numbers nor on the centroid unit's timing.
+in x order and reads each run's CM word. The sweep passes over a label that has been merged
+away and follows no forward pointer. The walk of a run ends with the survivor of every
+cluster that it reached, and the run's entry carries that label, so the last run of row y - 1
+that reached a cluster carries the label that the cluster has at the end of row y - 1. The
+sweep decides on the cluster at the first run that carries that label. A cluster is closed
+there if its record's parity differs from the parity of y, which means that row y did not
+continue it. A cluster that a run of row y merged away is continued by row y and is never
+closed, since its label is merged away. Closing sends a close entry and sets the parity to
+that of y, so later runs of the same cluster in the sweep pass over it. The sweep reads the
+record of the next run while it decides on the current one, so that read can return a mark
+that is about to be written. The state machine therefore also compares the label with the
+label closed last and passes over it on a match. The close order is the x order of the first
+run in row y - 1 that carries each closed cluster's label at the end of row y - 1. It
+depends neither on label numbers nor on the centroid unit's timing, and a sweep costs two
+cycles a run whatever the chains are.
 After the sweep, the labels merged away during line y - 1 return to the pool and the run
 lists swap.
 
 A frame end is handled as the line end of an empty row ``height``: every cluster still
-open has a run in the last row and is closed, in x order of its leftmost run there. A
+open has a run in the last row and is closed, in x order of the first run there that
+carries its label. A
 frame-end close entry follows. A frame abort returns every label in either run list and
 in both merged lists to the pool without closing anything and sends a frame-abort close
 entry. Clusters already closed keep their labels until the centroid unit reads or
@@ -339,7 +345,7 @@ merge reaches them. The work of the three lines is 201, 680 and 947 cycles of th
 1,088-cycle line period. The figures are those of the queue model in ``python3 -m
 model.frontend``.
 
-The two frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
+The two density frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
 frame, the single run of every even row after the first touches the 64 runs of the row
 above and arrives at the end of the line, 268 cycles followed by a line end of 134, and a
 token waits at most 464 cycles. In the 512 x 16 frame of 200 bars at one pair every 16
@@ -357,27 +363,31 @@ is taken when the line end is done, and the frame-end close entry is transferred
 frame end's last cycle. With ``close_ready`` high the close entry therefore follows
 ``last_pixel`` by C cycles::
 
-    C = 66 + n + Q + (7 + 2P' + 3M' + 2F') + (8 + 2P + 3M + 2F)
+    C = 66 + n + Q + (7 + 2P' + 3M') + (8 + 2P + 3M)
 
-for P' runs in the last-but-one line and P in the last, M' and M labels merged away during
-these two lines and F' and F forward steps in the two sweeps. A sweep whose list ends in a
-cluster that stays open costs one cycle less. The third condition holds for the stretch that
-ends with the frame end, so Q and the last line end together take at most 786 cycles. With
-256 runs in the last line and no label merged away in it and no forward step in its sweep,
-the close entry follows the last pixel by at most 66 + 2 + 786 + 520 = 1,374 cycles. Each
-label merged away during the last line adds 3 cycles and each forward step of the frame
-end's sweep 2.
+for P' runs in the last-but-one line and P in the last, and M' and M labels merged away
+during these two lines. A sweep whose list ends in a cluster that stays open costs one cycle
+less. The third condition holds for the stretch that ends with the frame end, so Q and the
+last line end together take at most 786 cycles. With 256 runs in the last line and no label
+merged away in it, the close entry follows the last pixel by at most 66 + 2 + 786 + 520 =
+1,374 cycles. Each label merged away during the last line adds 3 cycles, and a line merges
+at most 255 labels away, so for every frame that meets the three conditions the close entry
+follows the last pixel by at most 2,139 cycles (``close_cycles()`` in ``model/aru.py``).
 
-The three conditions do not bound the forward steps of the frame end's sweep, which come
-from runs of the last line that join two clusters that earlier runs of that line have each
-reached. Other merges add at most one step to a chain. In a 580 x 5 frame at one pair every
+Forward chains cost only the runs that follow them. A run of the last line that joins two
+clusters that earlier runs of that line have each reached lengthens the chain of every label
+that points to the one merged away, and the sweep passes over all of these labels. In a
+688 x 9 frame at one pair every 128 cycles with 4 cycles of blanking, 85 runs of the last
+row each join a cap between two teeth to the cluster of a bar, which 86 pixels under a block
+of the bar have reached, so the chain from the block's label grows to 85 steps. Its close
+entry follows the last pixel by 1,358 cycles (same model run). In a 580 x 5 frame at one pair every
 16 cycles with 4 cycles of blanking, a block 484 pixels wide hangs from a bar in rows 1 to
 3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from the bar
 with a pixel between every two in row 3. Each run of row 4 over such a pixel and the next
 tooth joins the bar's cluster, which the pixels under the block have reached, to the pixel's
 cluster, so the bar keeps its label and the close entry follows the last pixel by 693 cycles
-(same model run). The 1040 x 9 frame of the ``frames`` bench run has 127 such runs in its
-last row. Frames that meet only the first two conditions can also take longer through Q. In
+(same model run). The ``frames`` bench run holds the 688 x 9 frame, and a 1040 x 9 frame
+with 127 runs of the second kind in its last row. Frames that meet only the first two conditions can also take longer through Q. In
 a 2048 x 2 frame at one pair every four cycles, a last line lit in full over 256 separate
 pixels of the line before gives one run of 2,566 cycles at the line's end, and the close
 entry follows the last pixel by 3,925 cycles (same model run).

@@ -32,16 +32,20 @@ frame's end can take registration past 40,000 cycles.
 The RTL of this commit differs from release 1.3 in two rules of the cluster merge, and it
 has not been laid out. When a run joins a cluster that an earlier run of its row has reached
 to one that no run of that row has reached, the first keeps its label, so a row of such runs
-builds no forward chain. A line end's sweep passes over a label that a run of the swept row
-merged away without following its pointer. The `frames` bench run holds a 1040 x 9 frame of
-127 such runs, whose registration ends within the model's bound of 16,655 cycles (run 39).
-The changed RTL was taken to global routing without overflow (run 40), where the merge's
-worst path meets by 0.07 ns and the design's worst setup slack is -0.64 ns before repair.
-The input queue still loses runs on some input that meets the throughput rule's first two
-conditions, and the registration bound is still missed for some frames outside the
-front-end specification's limits. For the frames of the front-end specification that lose
-runs, the queue would need 161 and 196 slots, while the 66,000-cell ceiling leaves room for
-93 (run 39). `make signoff` on this commit builds the changed RTL from synthesis.
+builds no forward chain. A line end's sweep passes over every label that has been merged
+away and follows no forward pointer, since the last run of the swept row that reached a
+cluster carries the cluster's label. The `frames` bench run holds a 1040 x 9 frame of 127
+runs of the first kind and a 688 x 9 frame whose last row builds a forward chain of 85 steps;
+both register within the model's bound of 16,655 cycles (runs 39 and 41). The 688 x 9 frame
+fails on the RTL before the sweep rule. Every frame within the front-end specification's
+limits now registers within the bound. The input queue still loses runs on some input that
+meets the throughput rule's first two conditions, and the registration bound is still missed
+for some frames outside the front-end specification's limits, through one long run at the
+end of the last line. For the frames of the front-end specification that lose runs, the
+queue would need 161 and 196 slots, while the 66,000-cell ceiling leaves room for 93 (run
+39). The RTL of commit d3eb9d3, which differs from this one only in the sweep, was taken to
+global routing without overflow (run 40).
+`make signoff` on this commit builds the changed RTL from synthesis.
 
 Release 1.1 (commit f403b09, tag `v1.1`) stays signed off and buildable, and `make signoff`
 signs it off after the current design. Release 1.2, the spot-count ECO, was not signed off
@@ -79,7 +83,7 @@ synthesis, and run 37 is `make signoff` of commit 316b5c4 on run 36's database.
 | Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 37 |
 | Scan shift | 25 MHz on both clocks | setup and hold met (+26.382 ns and +0.072 ns) | run 37 |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 37 |
-| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,969 in the workload; worst case 37,548 at `STARS` = 32 and 23,200 at `STARS` = 24 for frames within the limits of the front-end specification; **not met** for some frames outside them (40,099 cycles in the model for a long run at the end of the last line, and more for many runs in the last row that each join two clusters the row has reached) | bench `workload`, run 37; model runs `python3 -m model.aru` and `python3 -m model.frontend` on the RTL of run 39 |
+| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,969 in the workload; worst case 38,313 at `STARS` = 32 and 23,965 at `STARS` = 24 for every frame within the limits of the front-end specification; **not met** for some frames outside them (40,099 cycles in the model for a long run at the end of the last line) | bench `workload`, run 37; model runs `python3 -m model.aru` and `python3 -m model.frontend` on the RTL of run 41 |
 | Input throughput | nothing dropped under the front-end specification's throughput rule | no run dropped in the bench runs, the two density frames included; runs are lost on input that meets the rule's first two conditions but not its third | bench `frames`, run 37; `python3 -m model.frontend` |
 | Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 37 |
 | Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis (15,182 flops); 63,602 (15,184 flops) for the RTL of this commit | runs 37 and 39 |

@@ -187,15 +187,15 @@ frame's last pixel at N = 32, and this scales with N squared." N is therefore ch
 when the macro is sized, and a build with ``MAX_STARS`` = N must finish every registration
 within 40,000 x (N / 32)^2 cycles at every ``STARS`` value from 3 to N. A bound scaled with
 the register value could not be met, because at ``STARS`` = 3 it would be 351 cycles, less
-than the up to 2,139 cycles from the last pixel to the frame-end close entry alone, which do
+than the up to 1,373 cycles from the last pixel to the frame-end close entry alone, which do
 not depend on N. This macro is built with ``MAX_STARS`` = 32, so its bound is 40,000 cycles.
 
 Each line of the worst case is the worst case of its unit from the unit's section and the
 reference model, with every angle bin full and every star's division still pending. The
 first line is the frame-end bound of the cluster merge's section on input queue and
 throughput, for a frame that meets the three conditions given there, with 256 runs in the
-last line and 255 labels merged away in it. No sweep follows a forward pointer, so the first
-line holds for every such frame. The lines add up
+last line. Merged labels cost a line end nothing and no sweep follows a forward pointer, so
+the first line holds for every such frame. The lines add up
 because each phase starts when the one before it delivers. Voting starts at the second
 vector and takes 63 cycles a pair, but with vectors 129 cycles apart it waits for the third
 and the fourth vector, so the voting line is 101 + 63 P cycles for P pairs and N of 4 or
@@ -206,28 +206,29 @@ vectors 129 cycles apart. The table below gives the worst case of this build at 
 ==============================================  =======  =======  =======  =======  =======  =======
 Phase (cycles), ``STARS`` value                 3        8        16       24       31       32
 ==============================================  =======  =======  =======  =======  =======  =======
-Last pixel to the frame-end close entry         2,139    2,139    2,139    2,139    2,139    2,139
+Last pixel to the frame-end close entry         1,373    1,373    1,373    1,373    1,373    1,373
 Registration start to the second vector         414      579      843      1,107    1,338    1,371
 Voting from the second vector, full bins        287      1,865    7,661    17,489   29,396   31,349
 Fit: scan, triangle, matrix, 24 squarings       2,797    2,878    3,038    3,230    3,448    3,454
-Total                                           5,637    7,461    13,681   23,965   36,321   38,313
-Margin to the bound of 40,000                   34,363   32,539   26,319   16,035   3,679    1,687
+Total                                           4,871    6,695    12,915   23,199   35,555   37,547
+Margin to the bound of 40,000                   35,129   33,305   27,085   16,801   4,445    2,453
 ==============================================  =======  =======  =======  =======  =======  =======
 
 For such frames every ``STARS`` value meets the bound, and the worst case is at ``STARS`` =
-``MAX_STARS``, 4.2% inside it. At ``STARS`` = 3 the full-bin voting line is an upper bound,
+``MAX_STARS``, 6.1% inside it. At ``STARS`` = 3 the full-bin voting line is an upper bound,
 because three pairs cannot fill a bin of five candidates.
 
-Frames outside these limits can miss the bound. In a 2048 x 2 frame of the merge's section,
-which meets the first two conditions of its throughput rule, one run of 2,566 cycles at the
-end of the last line brings the close entry 3,925 cycles after the last pixel, and
-registration at ``STARS`` = 32 can take 40,099 cycles. Within the limits, the 688 x 9 frame
-of capped teeth in the merge's section, whose last row builds a forward chain of 85 steps,
-gives its close entry 1,358 cycles after the last pixel, 37,532 cycles of registration, and
-the 580 x 5 frame of teeth under a bar gives 693 cycles, 36,867 cycles of registration. The
-figures are the
-merge's figure from ``python3 -m model.frontend`` added to the other three phases at
-``STARS`` = 32.
+Frames that meet only the first two conditions of the throughput rule are not covered by
+this bound. The 2048 x 2 frame of the merge's section, whose last line is one run over 256
+separate clusters at one pair every four cycles, brings the close entry 858 cycles after the
+last pixel, 37,032 cycles of registration at ``STARS`` = 32. By the count of the largest
+terms of the work at a line's end in the merge's section, which is not a proof, a frame can
+miss the bound only if the runs and line ends after its last pixel take more than about
+1,200 forward steps, which none of the frames of the merge's section comes near. The 688 x 9 frame of capped
+teeth gives its close entry 596 cycles after the last pixel, 36,770 cycles of registration,
+and the 580 x 5 frame of teeth under a bar 370 cycles, 36,544 cycles of registration. The
+figures are the merge's figure from ``python3 -m model.frontend`` added to the other three
+phases at ``STARS`` = 32.
 
 The requirement accepts builds from 24 to 40 stars. The worst case of such a build is its
 worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own bound below
@@ -236,17 +237,17 @@ worst case at ``STARS`` = ``MAX_STARS``, which is compared with that build's own
 ====================================  ===========  ===========  ===========
 ``MAX_STARS`` of the build            24           32           40
 ====================================  ===========  ===========  ===========
-Worst case (cycles)                   23,965       38,313       56,725
+Worst case (cycles)                   23,199       37,547       55,959
 Bound (cycles)                        22,500       40,000       62,500
-Margin (cycles)                       -1,465       1,687        5,775
+Margin (cycles)                       -699         2,453        6,541
 ====================================  ===========  ===========  ===========
 
-A build with ``MAX_STARS`` = 24 would miss its bound by 1,465 cycles (6.5%) in the worst
-case, so 24 is not a valid size for this architecture. With 40 runs in the last line and no
-label merged away in it, the merge's figure is 942 cycles (``close_cycles(40, merged=0)`` in
-``model/aru.py``), and that build still misses its bound by 268 cycles. The sum of the unit
-figures without the waits for the third and fourth vector is 67 cycles shorter at every N
-from 4 up, and at 24 it misses the bound by 1,398 cycles.
+A build with ``MAX_STARS`` = 24 would miss its bound by 699 cycles (3.1%) in the worst
+case, so 24 is not a valid size for this architecture. With 40 runs in the last line the
+merge's figure is 941 cycles (``close_cycles(40)`` in ``model/aru.py``), and that build
+still misses its bound by 267 cycles. The sum of the unit figures without the waits for the
+third and fourth vector is 67 cycles shorter at every N from 4 up, and at 24 it misses the
+bound by 632 cycles.
 
 Verification
 ============
@@ -297,7 +298,10 @@ Run               Contents
                   to 127 clusters that the row has not reached, at one pair every 64
                   cycles, and a 688 x 9 frame after a core reset whose last row joins the
                   bar's cluster to 85 caps that the row has already reached, at one pair
-                  every 128 cycles, each with registration within the model's bound
+                  every 128 cycles, each with registration within the model's bound, and a
+                  2048 x 3 frame at one pair every four cycles whose full middle row covers
+                  250 single pixels and is followed by 160 runs at the limit of the
+                  run-density condition, with no run dropped
 ``spotreset``     41 spot reads of a list that is no longer valid, each met by a core reset
                   0 to 300 ns after its address phase (1.9 ns steps from 110 to 169 ns),
                   every one ending with ERROR, then 12 first registrations after a short

@@ -58,20 +58,18 @@ def registration_bound(stars):
 # Worst case of registration
 # ----------------------------------------------------------------------------
 
-# 256 runs in each of the last two lines, and 255 labels merged away in the
-# last line, the most that a line can merge away
+# 256 runs in each of the last two lines
 LAST_LINE_RUNS = 256
-LAST_LINE_MERGED = 255
 
 
-def close_cycles(runs=LAST_LINE_RUNS, previous_runs=LAST_LINE_RUNS, merged=LAST_LINE_MERGED):
+def close_cycles(runs=LAST_LINE_RUNS, previous_runs=LAST_LINE_RUNS):
     """Last pixel to the frame-end close entry for a frame that meets the
     throughput rule: two runs in the last pair, the frame end taken at the
-    end of the longest wait the rule allows, and its sweep with a close and
-    merged labels of the last line returned to the pool. A sweep takes no
-    forward step."""
+    end of the longest wait the rule allows, and its sweep closing every
+    cluster. Merged labels return to the pool at no cost, and a sweep takes
+    no forward step."""
     return frontend.close_bound(frontend.sweep_cycles(previous_runs),
-                                frontend.sweep_cycles(runs, merged=merged, frame_end=True))
+                                frontend.sweep_cycles(runs))
 
 
 def worst_case(stars):

@@ -294,38 +294,14 @@ def merge_keeps_up(frame, config, line_blank, pair_gap=0, pair_idle=0):
 def density_rule(frame, config, line_blank, pair_gap=0, pair_idle=0):
     """True when the frame meets both conditions of the specification's
     throughput rule, with the merge cycles that the model counts for each run
-    and line end and the pair times of the pixel driver."""
+    and line end and the pair times of the pixel driver (a pair every
+    pair_idle + 1 cycles, or every cycle without pair_gap)."""
+    assert pair_gap <= 1
     rows = scene.render(frame)
-    width = min(config["width"], frame.width)
-    height = min(config["height"], frame.height)
-    pixel = {"width": width, "height": height, "threshold": config["threshold"],
-             "background": config["background"]}
-    idle = max(pair_idle, 1) if pair_gap else 0
-
-    def pair_time(pair):
-        return pair + (pair // pair_gap) * idle if pair_gap else pair
-
-    period = pair_time(width // 2 - 1) + 1 + line_blank
-    merge = frontend.ClusterMerge()
-    line_end = 0
-    for y in range(height):
-        runs = frontend.line_runs(rows[y], y, pixel)
-        start = merge.cost
-        for run in runs:
-            merge.token((frontend.RUN,) + run)
-        if merge.cost - start + line_end > period:
-            return False
-
-        times = [pair_time(end // 2) for _, _, end, _, _ in runs]
-        for i in range(len(times)):
-            for j in range(i + 1, len(times)):
-                if j - i + 1 > 4 + (times[j] - times[i]) / 16:
-                    return False
-
-        start = merge.cost
-        merge.token((frontend.LINE_END,))
-        line_end = merge.cost - start
-    return True
+    pixel = {"width": min(config["width"], frame.width), "height": min(config["height"], frame.height),
+             "threshold": config["threshold"], "background": config["background"]}
+    clock = frontend.pair_clock(pixel, pair_idle if pair_gap else 0, line_blank)
+    return frontend.meets_two_conditions(rows, pixel, clock)
 
 
 class Run:
@@ -861,8 +837,9 @@ SATURATED_HEIGHT = 18
 
 
 def saturated_frame():
-    """A block whose moments about its top-left origin saturate high, and one
-    whose origin is its top-right pixel, so that they saturate low."""
+    """Two blocks whose sums saturate, with a pixel between them. The x
+    moments about the frame's origin saturate with the sums; the y moments
+    stay below their limit."""
     return scene.Frame(SATURATED_WIDTH, SATURATED_HEIGHT, 100, 0, 0x5A5A, [
         scene.Boxes(0, 0, SATURATED_WIDTH, 8, value=4000),
         scene.Boxes(SATURATED_WIDTH - 1, 10, 1, 1, value=4000),
@@ -943,7 +920,7 @@ def limits():
     assert registration.result_code == 2
     run.read_results(spots=False)
 
-    run.step("sums and moments saturate in both directions")
+    run.step("sums and x moments saturate")
     blob = run.frame(saturated_frame(), gap_before=40)
     run.wait_line(blob, 4)
     run.configure(width=camera.width, height=camera.height)
@@ -1217,8 +1194,8 @@ def shapes():
                scene.Boxes(38, 4, 1, 6, value=900), scene.Boxes(31, 10, 7, 1, value=900)]
     dots = scene.Boxes(72, 1, 1, 1, 13, 32, 4, 3, 200)
     last_pair = [scene.Boxes(124, 20, 2, 3, value=600), scene.Boxes(127, 20, 1, 3, value=600)]
-    # First x moment -1 with a sum above 1024: the rounded quotient crosses
-    # from negative to 0, so x is exactly the origin column
+    # x moment -1 about column 22 with a sum above 1024: the rounded x is
+    # exactly column 22
     lean = [scene.Boxes(22, 1, 1, 1, value=2000), scene.Boxes(23, 1, 1, 1, value=100),
             scene.Boxes(21, 2, 1, 1, value=101)]
     comb = drawing(44, 2, COMB, 800)
@@ -1486,6 +1463,7 @@ def frames():
     density(run)
     chains(run)
     caps(run)
+    full_row(run)
     return finish(run)
 
 
@@ -1547,28 +1525,31 @@ def chained_bar():
         scene.Boxes(262, 8, 5, 1, CHAIN_TEETH - 1, 1, 6, 0, 40)])
 
 
-def last_row_frame(run, name, frame, pair_idle, step, **config):
+def last_row_frame(run, name, frame, pair_idle, step, line_blank=4, records=32, **config):
     """A frame after a core reset, with its configuration committed during the
-    reset, one pair every pair_idle + 1 cycles and 4 cycles of blanking; its
-    registration must end within the specification's bound."""
+    reset, one pair every pair_idle + 1 cycles and line_blank cycles of
+    blanking; no run may be dropped, and its registration must end within the
+    specification's bound."""
     run.step(f"core reset, configuration of the {name} frame committed during it")
     run.core_reset_assert()
-    run.configure(height=9, threshold=10, background=0, stars=32, **config)
+    settings = {"height": 9, "threshold": 10, "background": 0, "stars": 32}
+    settings.update(config)
+    run.configure(**settings)
     run.commit()
     run.core_reset_release()
     run.script.poll(aru.host.STATUS, 0, aru.STATUS_CORE_RESET_PENDING, note="core out of reset, snapshot fetched")
 
     run.step(step)
-    run.frame(frame, line_blank=4, gap_before=40, pair_gap=1, pair_idle=pair_idle, counted=True)
+    run.frame(frame, line_blank=line_blank, gap_before=40, pair_gap=1, pair_idle=pair_idle, counted=True)
     result = run.frame_end()
-    describe(f"{name} bar", result.registration)
-    assert result.drops["runs_dropped"] == 0 and len(result.records) == 32
+    describe(name, result.registration)
+    assert result.drops["runs_dropped"] == 0 and len(result.records) == records
     assert result.registration.cycles_high <= aru.REGISTRATION_BOUND, result.registration.cycles_high
     run.read_results()
 
 
 def chains(run):
-    last_row_frame(run, "chained", chained_bar(), 63,
+    last_row_frame(run, "chained bar", chained_bar(), 63,
                    "127 runs of the last row each join the bar to a new cluster, one pair every 64 cycles",
                    width=CHAIN_WIDTH)
 
@@ -1598,9 +1579,25 @@ def capped_bar():
 
 
 def caps(run):
-    last_row_frame(run, "capped", capped_bar(), 127,
+    last_row_frame(run, "capped bar", capped_bar(), 127,
                    "85 runs of the last row each join two clusters the row has reached, one pair every 128 cycles",
                    width=CAP_WIDTH, center_x=344 * 512, center_y=4 * 512, focal_length=614400, angle_step=921)
+
+
+def dots_full_row():
+    """Row 0 a dot every 8 pixels up to x = 1992 (250 runs), row 1 lit in
+    full (one run over the 250 clusters, at the end of its line), row 2 a dot
+    every 8 pixels up to x = 1272 (160 runs at the limit of the run-density
+    condition, while the merge still works on row 1)."""
+    return scene.Frame(2048, 3, 0, 0, 0x7600, [scene.Boxes(0, 0, 1, 1, 250, 1, 8, 0, 5),
+                                               scene.Boxes(0, 1, 2048, 1, value=5),
+                                               scene.Boxes(0, 2, 1, 1, 160, 1, 8, 0, 5)])
+
+
+def full_row(run):
+    last_row_frame(run, "full-row", dots_full_row(), 3,
+                   "a full row over 250 dots, then 160 dots, one pair every 4 cycles",
+                   line_blank=12, records=1, width=2048, height=3, threshold=0, stars=3)
 
 
 # ----------------------------------------------------------------------------

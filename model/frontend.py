@@ -6,7 +6,7 @@
 frontend_tokens(frame, config)  token stream of pixel_frontend for one frame
 merge_tokens(tokens)            close stream and drop counts of cluster_merge
 close_stream(frame, config)     both of the above in one call
-combine(a, b)                   record merge with origin translation and saturation
+combine(a, b)                   record merge by saturating addition
 timed_tokens(frame, config, c)  the token stream with the cycle of every token
 merge_queue(timed)              cycle model of the input queue and the merge
 cycles(frame, config[, c])      cycles from last_pixel to the frame-end close entry,
@@ -18,7 +18,6 @@ result: each close entry carries the record fields instead.
 
 SUM_MAX = (1 << 24) - 1
 MOMENT_MAX = (1 << 35) - 1
-MOMENT_MIN = -(1 << 35)
 LABELS = 256
 RUN_LIST_DEPTH = 256
 
@@ -39,7 +38,7 @@ LATE_WORK_LIMIT = WAIT_LIMIT - QUEUE_TRANSIT
 
 # last_pixel to the arrival of the last line end when the last pair ends no run,
 # and from there to the frame-end close entry without the waits and the work
-CLOSE_OFFSET = 3 + QUEUE_TRANSIT - 1
+CLOSE_OFFSET = 3 + QUEUE_TRANSIT
 
 
 # ----------------------------------------------------------------------------
@@ -65,7 +64,7 @@ def line_runs(row_pixels, row, config):
                 total = 0
                 moment = 0
             total += value
-            moment += value * (x - start)
+            moment += value * x
         elif start is not None:
             runs.append((row, start, x - 1, total, moment))
             start = None
@@ -89,29 +88,22 @@ def frontend_tokens(frame, config):
 # Cluster records
 # ----------------------------------------------------------------------------
 
-def saturate_moment(value):
-    return min(max(value, MOMENT_MIN), MOMENT_MAX)
-
-
 def run_record(row, start_x, total, moment):
-    return {"origin_x": start_x, "origin_y": row, "sum": total,
-            "moment_x": moment, "moment_y": 0}
+    """The record of one run. Moments are taken about the frame's origin, so
+    the origin fields are 0."""
+    return {"origin_x": 0, "origin_y": 0, "sum": total,
+            "moment_x": moment, "moment_y": total * row}
 
 
 def combine(a, b):
-    """Merge two records: the origin earlier in raster order is kept."""
-    if (a["origin_y"], a["origin_x"]) < (b["origin_y"], b["origin_x"]):
-        early, late = a, b
-    else:
-        early, late = b, a
-    dx = late["origin_x"] - early["origin_x"]
-    dy = late["origin_y"] - early["origin_y"]
+    """Merge two records: every field adds and saturates. The parts are not
+    negative, so the result is the saturated total in any order."""
     return {
-        "origin_x": early["origin_x"],
-        "origin_y": early["origin_y"],
-        "sum": min(early["sum"] + late["sum"], SUM_MAX),
-        "moment_x": saturate_moment(early["moment_x"] + late["moment_x"] + late["sum"] * dx),
-        "moment_y": saturate_moment(early["moment_y"] + late["moment_y"] + late["sum"] * dy),
+        "origin_x": 0,
+        "origin_y": 0,
+        "sum": min(a["sum"] + b["sum"], SUM_MAX),
+        "moment_x": min(a["moment_x"] + b["moment_x"], MOMENT_MAX),
+        "moment_y": min(a["moment_y"] + b["moment_y"], MOMENT_MAX),
     }
 
 
@@ -130,18 +122,31 @@ def record_word(record):
 # ----------------------------------------------------------------------------
 
 class ClusterMerge:
-    """Token-order model of cluster_merge.
+    """Cycle model of cluster_merge, token by token.
 
     Closed labels are assumed to return to the pool at once (a centroid unit
-    that reads every record before the next run needs a label). Merged labels
-    return after the following line end, as in the RTL.
+    that reads every record before the next run needs a label), and
+    close_ready is assumed high. Merged labels return at the end of the line
+    after the one that merged them, as in the RTL.
+
+    A run's walk and a line end's sweep are simulated cycle by cycle with the
+    RTL's rules: the previous line's list is read one entry a cycle into a
+    queue of three, a CM lookup is read every cycle that its port is free and
+    its word arrives two cycles later, a forwarded word reads its pointer at
+    once and drops the lookup read in the cycle before, which is read again
+    in the next free cycle, and a merge or a close writes CM in the cycle in
+    which its word arrives.
     """
+
+    RANK_MAX = 31
+    CLOSE_QUEUE = 4
 
     def __init__(self):
         self.free = list(range(LABELS))
         self.records = {}
         self.forward = {}
         self.parity = {}
+        self.rank = {}
         self.closes = []
         self.runs_dropped = 0
         self.clusters_dropped = 0
@@ -151,13 +156,17 @@ class ClusterMerge:
 
     def reset_frame(self):
         self.row = 0
-        self.prev_index = 0
-        self.prev_loaded = False
         self.previous = []
         self.current = []
         self.merged_now = []
         self.merged_previous = []
         self.line_dropped = False
+        self.restart_list()
+
+    def restart_list(self):
+        self.list_index = 0
+        self.queue = []
+        self.flights = [None, None]
 
     def allocate(self):
         if not self.free:
@@ -170,62 +179,34 @@ class ClusterMerge:
         if label not in self.free:
             self.free.append(label)
 
-    def continued(self, label):
-        """The cluster has a run in the current row already."""
-        return self.parity[label] == self.row & 1
-
-    def sweep_resolve(self, label):
-        """The sweep's resolution: None for a label merged away. The root of
-        its cluster at the end of the swept row is the label of that row's
-        last run into the cluster, where the sweep decides."""
-        return None if label in self.forward else label
-
-    def resolve(self, label, count=True):
+    def resolve(self, label):
         while label in self.forward:
             label = self.forward[label]
-            self.cost += 2 if count else 0
         return label
 
-    def run_cost(self, start_x, end_x):
-        """Cycles of the merge state machine for one run, from its previous-line pointer."""
-        self.cost += 2
-        survivor = None
-        merged_here = {}
-        while True:
-            if not self.prev_loaded:
-                if self.prev_index == len(self.previous):
-                    self.cost += 1
-                    return
-                self.cost += 3
-                self.prev_loaded = True
-            prev_start, prev_end, prev_label = self.previous[self.prev_index]
-            self.cost += 1
-            if prev_end + 1 < start_x:
-                self.prev_loaded = False
-                self.prev_index += 1
-                continue
-            if prev_start > end_x + 1:
-                return
-            label = self.resolve(prev_label)
-            while label in merged_here:
-                self.cost += 2
-                label = merged_here[label]
-            if label == survivor:
-                self.cost += 3
-            else:
-                self.cost += 9
-                if survivor is None:
-                    survivor = label
-                elif self.continued(label) and not self.continued(survivor):
-                    merged_here[survivor] = label
-                    survivor = label
-                else:
-                    merged_here[label] = survivor
-            if prev_end > end_x:
-                return
-            # the next entry was read while this one was combined
-            self.prev_index += 1
-            self.prev_loaded = self.prev_index < len(self.previous)
+    # One cycle of the list reader: pop, then a read if there is room, then
+    # the word read two cycles ago enters the queue
+    def list_cycle(self, pop):
+        if pop:
+            self.queue.pop(0)
+        inflight = sum(1 for f in self.flights if f is not None)
+        read = None
+        if self.list_index != len(self.previous) and len(self.queue) + inflight < 3:
+            read = self.list_index
+            self.list_index += 1
+        landing = self.flights[1]
+        self.flights = [read, self.flights[0]]
+        if landing is not None:
+            self.queue.append(landing)
+
+    def list_done(self):
+        return not self.queue and self.list_index == len(self.previous) and self.flights == [None, None]
+
+    def land_flights(self):
+        for index in reversed(self.flights):
+            if index is not None:
+                self.queue.append(index)
+        self.flights = [None, None]
 
     def run(self, start_x, end_x, total, moment):
         if len(self.current) == RUN_LIST_DEPTH:
@@ -233,52 +214,136 @@ class ClusterMerge:
             self.runs_dropped += 1
             self.line_dropped = True
             return
-        self.run_cost(start_x, end_x)
         accumulator = run_record(self.row, start_x, total, moment)
         survivor = None
-        for prev_start, prev_end, prev_label in self.previous:
-            if prev_end + 1 < start_x or prev_start > end_x + 1:
-                continue
-            label = self.resolve(prev_label, count=False)
-            if label == survivor:
-                continue
-            accumulator = combine(accumulator, self.records[label])
-            if survivor is None:
-                survivor = label
-                continue
-            if self.continued(label) and not self.continued(survivor):
-                label, survivor = survivor, label
-            del self.records[label]
-            self.forward[label] = survivor
-            self.merged_now.append(label)
+        survivor_rank = 0
+        walk_done = False
+        lookup_1 = lookup_2 = None
+        replay = None
+        wrote = None
+        add = None
+        cycles = 1
+        while True:
+            cycles += 1
+            entry = self.previous[self.queue[0]] if self.queue else None
+            passed = entry is not None and entry[1] + 1 < start_x
+            beyond = entry is not None and entry[0] > end_x + 1
+            touches = entry is not None and not passed and not beyond
+            done_now = self.list_done()
+
+            arrival = lookup_2
+            stale = arrival is not None and wrote is not None and arrival == wrote
+            chain = arrival is not None and not stale and arrival in self.forward
+            found = arrival is not None and not chain
+            same = found and (stale or (survivor is not None and arrival == survivor))
+            merge = found and not same and survivor is not None
+
+            read = None
+            pop = False
+            port_free = False
+            if chain:
+                read = self.forward[arrival]
+            elif merge:
+                pass
+            elif replay is not None:
+                read = replay
+            else:
+                port_free = True
+                if not walk_done and touches:
+                    read = entry[2]
+                    pop = entry[1] <= end_x
+            if not walk_done and passed:
+                pop = True
+
+            # sequential part
+            next_add = None
+            if found and not same:
+                next_add = self.records[arrival]
+                if survivor is None:
+                    survivor, survivor_rank = arrival, self.rank[arrival]
+                else:
+                    rank = self.rank[arrival]
+                    if rank > survivor_rank:
+                        keep, lose, survivor_rank = arrival, survivor, rank
+                    else:
+                        keep, lose = survivor, arrival
+                        if rank == survivor_rank and survivor_rank != self.RANK_MAX:
+                            survivor_rank += 1
+                    self.forward[lose] = keep
+                    del self.records[lose]
+                    self.merged_now.append(lose)
+                    survivor = keep
+            next_replay = replay
+            if chain and lookup_1 is not None:
+                next_replay = lookup_1
+            elif port_free is False and not chain and not merge and replay is not None:
+                next_replay = None
+            next_lookup_2 = None if chain else lookup_1
+            idle_next = read is None and next_lookup_2 is None and next_replay is None and next_add is None
+            finishing = (walk_done or beyond or done_now) and idle_next
+            if not walk_done:
+                if port_free and touches and entry[1] > end_x:
+                    walk_done = True
+                elif beyond or done_now:
+                    walk_done = True
+            if add is not None:
+                accumulator = combine(accumulator, add)
+            add = next_add
+            wrote = lose if merge else None
+            replay = next_replay
+            lookup_2 = next_lookup_2
+            lookup_1 = read
+            self.list_cycle(pop)
+            if finishing:
+                break
+        # FINISH, then the words still in flight enter the queue before the next take
+        cycles += 1
+        self.land_flights()
+        self.cost += cycles
         if survivor is None:
             survivor = self.allocate()
             if survivor is None:
                 self.clusters_dropped += 1
                 return
+            survivor_rank = 0
         self.records[survivor] = accumulator
         self.parity[survivor] = self.row & 1
+        self.rank[survivor] = survivor_rank
         self.current.append((start_x, end_x, survivor))
 
-    def sweep(self, kind_after=None):
-        """Close the clusters of the previous line that did not continue."""
+    def sweep(self):
+        """A line end: close the clusters of the previous line that did not
+        continue, return the labels merged by the line before, swap the lists."""
         parity = self.row & 1
-        self.cost += 4 + 3 * len(self.merged_previous)
-        if self.previous:
-            self.cost += 2 + 2 * len(self.previous)
-        last_closes = False
-        for _, _, raw in self.previous:
-            label = self.sweep_resolve(raw)
-            if label is None:
-                last_closes = False
-                continue
-            last_closes = self.parity[label] != parity
-            if last_closes:
-                self.closes.append((CLOSE_CLUSTER, dict(self.records[label])))
-                self.parity[label] = parity
-                del self.records[label]
-                self.release(label)
-        self.cost += int(last_closes)
+        self.restart_list()
+        lookup_1 = lookup_2 = None
+        wrote = None
+        pending = 0
+        cycles = 1
+        while True:
+            cycles += 1
+            if self.list_done() and lookup_1 is None and lookup_2 is None:
+                break
+            arrival = lookup_2
+            close = (arrival is not None and arrival != wrote and arrival not in self.forward and
+                     self.parity[arrival] != parity)
+            read = None
+            pop = False
+            if close:
+                self.closes.append((CLOSE_CLUSTER, dict(self.records[arrival])))
+                self.parity[arrival] = parity
+                del self.records[arrival]
+                self.release(arrival)
+            elif self.queue and pending + (lookup_1 is not None) + (lookup_2 is not None) < self.CLOSE_QUEUE:
+                read = self.previous[self.queue[0]][2]
+                pop = True
+            pending = pending + int(close) - int(pending > 0)
+            wrote = arrival if close else None
+            lookup_2 = lookup_1
+            lookup_1 = read
+            self.list_cycle(pop)
+        # SWEEP_END
+        self.cost += cycles + 1
         for label in self.merged_previous:
             del self.forward[label]
             self.release(label)
@@ -290,17 +355,16 @@ class ClusterMerge:
         self.merged_now = []
         self.line_dropped = False
         self.row += 1
-        self.prev_index = 0
-        self.prev_loaded = False
+        self.restart_list()
 
     def frame_end(self):
         self.line_dropped = False
-        self.cost += 1
         self.sweep()
         self.closes.append((CLOSE_FRAME_END, None))
         self.reset_frame()
 
     def frame_abort(self):
+        self.cost += 4 + 3 * (len(self.previous) + len(self.current))
         for _, _, raw in self.previous + self.current:
             if raw in self.records:
                 del self.records[raw]
@@ -331,13 +395,21 @@ def merge_tokens(tokens, merge=None):
     return merge
 
 
-def sweep_cycles(runs, merged=0, frame_end=False, closes_last=True):
-    """Cycles of a line end, or of a frame end, that sweeps a list of runs
-    entries and returns merged labels to the pool, with close_ready high."""
-    cost = 4 + 3 * merged + int(frame_end)
-    if runs:
-        cost += 2 + 2 * runs + int(closes_last)
-    return cost
+def sweep_cycles(runs, closes=None):
+    """Cycles of a line end, or of a frame end, whose list holds runs entries
+    of separate clusters, closes of them not continued (all by default), with
+    close_ready high. The labels merged away return to the pool at no cost."""
+    closes = runs if closes is None else closes
+    merge = ClusterMerge()
+    merge.row = 1
+    merge.previous = [(2 * i, 2 * i, i) for i in range(runs)]
+    for i in range(runs):
+        merge.free.remove(i)
+        merge.records[i] = run_record(0, 2 * i, 1, 0)
+        merge.parity[i] = 0 if i < closes else 1
+        merge.rank[i] = 0
+    merge.sweep()
+    return merge.cost
 
 
 # ----------------------------------------------------------------------------
@@ -355,6 +427,33 @@ def pair_clock(config, pair_idle=0, line_blank=4):
 
 def last_pixel_cycle(config, pair_cycle):
     return pair_cycle(config["height"] - 1, (config["width"] & 0xFFE) // 2 - 1) + 2
+
+
+def meets_two_conditions(frame, config, pair_cycle):
+    """True when every line meets both conditions of the throughput rule with
+    this model's cycle counts: its runs plus the line end of the line before
+    fit in the line period, and at most 4 + t / 16 runs arrive in any t cycles
+    (each at the pair that shows its end)."""
+    last = (config["width"] & 0xFFE) // 2 - 1
+    period = pair_cycle(1, 0) - pair_cycle(0, 0)
+    merge = ClusterMerge()
+    line_end = 0
+    for row in range(config["height"]):
+        runs = line_runs(frame[row], row, config)
+        before = merge.cost
+        for run in runs:
+            merge.token((RUN,) + run)
+        if merge.cost - before + line_end > period:
+            return False
+        times = [pair_cycle(row, min((run[2] + 1) // 2, last)) for run in runs]
+        for i in range(len(times)):
+            for j in range(i + 1, len(times)):
+                if j - i + 1 > 4 + (times[j] - times[i]) / 16:
+                    return False
+        before = merge.cost
+        merge.token((LINE_END,))
+        line_end = merge.cost - before
+    return True
 
 
 def timed_tokens(frame, config, pair_cycle):
@@ -437,7 +536,7 @@ def merge_queue(timed, merge=None, slots=QUEUE_SLOTS):
             merge.token(token)
             free = cycle + merge.cost - before
             if token[0] == FRAME_END:
-                result.frame_closes.append(free - 1)
+                result.frame_closes.append(free)
 
         # Next arrival or take
         events = []
@@ -516,13 +615,12 @@ def brute_force(frame, config):
                             if 0 <= ny < height and 0 <= nx < width and lit[ny][nx] and not seen[ny][nx]:
                                 seen[ny][nx] = True
                                 stack.append((ny, nx))
-                oy, ox = min(pixels)
-                clusters.append({
-                    "origin_x": ox, "origin_y": oy,
+                clusters.append(({
+                    "origin_x": 0, "origin_y": 0,
                     "sum": sum(value[py][px] for py, px in pixels),
-                    "moment_x": sum(value[py][px] * (px - ox) for py, px in pixels),
-                    "moment_y": sum(value[py][px] * (py - oy) for py, px in pixels),
-                })
+                    "moment_x": sum(value[py][px] * px for py, px in pixels),
+                    "moment_y": sum(value[py][px] * py for py, px in pixels),
+                }, min(pixels)))
     return clusters
 
 
@@ -532,12 +630,15 @@ def _check(name, text, expected_order=None):
     closes, drops = close_stream(frame, config)
     records = [record for kind, record in closes if kind == CLOSE_CLUSTER]
     assert closes[-1][0] == CLOSE_FRAME_END, name
-    key = lambda r: (r["origin_y"], r["origin_x"])
-    assert sorted(records, key=key) == sorted(brute_force(frame, config), key=key), name
+    key = lambda r: (r["sum"], r["moment_x"], r["moment_y"])
+    clusters = brute_force(frame, config)
+    assert sorted(records, key=key) == sorted([c for c, _ in clusters], key=key), name
+    first = {key(c): (x, y) for c, (y, x) in clusters}
+    order = [first[key(r)] for r in records]
     if expected_order is not None:
-        assert [(r["origin_x"], r["origin_y"]) for r in records] == expected_order, name
+        assert order == expected_order, name
     assert drops == {"runs_dropped": 0, "clusters_dropped": 0, "line_overruns": 0}, name
-    print(f"{name:28s} {len(records)} clusters, close order {[(r['origin_x'], r['origin_y']) for r in records]}")
+    print(f"{name:28s} {len(records)} clusters, close order (first pixel) {order}")
 
 
 def self_test():
@@ -599,21 +700,21 @@ def self_test():
     width = 2048
     full = [1] * width
     sparse = [int(x % 32 == 0) for x in range(width)]
-    _queue_check("queue, 2048 x 9", [full if y % 2 == 0 else sparse for y in range(9)], 64, 0, 0, 478)
+    _queue_check("queue, 2048 x 9", [full if y % 2 == 0 else sparse for y in range(9)], 64, 0, 0, 219)
     bars = [int(x % 2 == 0 and x <= 398) for x in range(512)]
-    _queue_check("queue, 512 x 16", [bars] * 16, 40, 15, 0, 880)
+    _queue_check("queue, 512 x 16", [bars] * 16, 40, 15, 0, 681)
     dots = [0] * width
     for column in [0, 1, 2, 3] + list(range(15, 1008, 16)):
         dots[2 * column] = 1
-    _queue_check("queue, 2048 x 3", [dots, full, dots], 64, 0, 0, 948, depth=54)
+    _queue_check("queue, 2048 x 3", [dots, full, dots], 64, 0, 0, 152, depth=17)
     spots = [int(x % 8 == 0) for x in range(width)]
-    _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 3925)
-    _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 134, 1536, depth=196)
+    _queue_check("queue, one run over 256", [spots, full], 4, 3, 0, 858)
+    _queue_check("queue, 256 then a dense line", [spots, full, spots], 12, 3, 0, 341, depth=53)
     sparse_dots = [int(x % 8 == 0 and x <= 1992) for x in range(width)]
     sparse_half = [int(x % 8 == 0 and x <= 1272) for x in range(width)]
-    _queue_check("queue, 250 and 160 dots", [sparse_dots, full, sparse_half], 12, 3, 99, 950, depth=161)
-    _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 693)
-    _queue_check("queue, capped teeth", capped_teeth_frame(), 4, 127, 0, 1358)
+    _queue_check("queue, 250 and 160 dots", [sparse_dots, full, sparse_half], 12, 3, 0, 245, depth=51)
+    _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 370)
+    _queue_check("queue, capped teeth", capped_teeth_frame(), 4, 127, 0, 596)
     print("model.frontend self-test passed")
 
 

@@ -51,6 +51,10 @@ module cluster_merge
     localparam int RUN_RESERVE  = 2;
     localparam int TOKEN_BITS   = 81;
 
+    // Saturation limits of a record: the sum in 24 bits, each moment in 35
+    localparam logic [23:0] SUM_MAX    = 24'hFF_FFFF;
+    localparam logic [34:0] MOMENT_MAX = 35'h7_FFFF_FFFF;
+
     // ------------------------------------------------------------------------
     // Input queue
     // ------------------------------------------------------------------------
@@ -115,10 +119,10 @@ module cluster_merge
     // ------------------------------------------------------------------------
 
     // RL word: {2'b0, label[29:22], end_x[21:11], start_x[10:0]}
-    // CM0: {moment_x[17:0], sum, origin_y, origin_x}
-    // CM1: {forward label[63:56], forwarded[55], parity[54], moment_y[53:18], moment_x[35:18]}
-    // A merged label keeps only its forward pointer and, in CM0[8:0], the
-    // next entry of the merged list of its line.
+    // CM0: {5'b0, moment_x[58:24], sum[23:0]}
+    // CM1: {forward label[63:56], forwarded[55], parity[54], 14'b0, rank[39:35], moment_y[34:0]}
+    // Moments are taken about the frame's origin, so records add without a
+    // translation. A merged label keeps only its forward pointer.
 
     logic        rl_select;
     logic        rl_previous_read;
@@ -179,8 +183,8 @@ module cluster_merge
     logic [63:0] cm0_read_data;
     logic [63:0] cm1_read_data;
 
-    // Record reads take the cycles in which the merge state cannot use
-    // CM, a plain decode of the state, so the grant is not a long path.
+    // Record reads take the cycles in which the merge state cannot use CM, a
+    // plain decode of the state, so the grant is not a long path.
     logic read_hold;
     logic cm_reserved;
 
@@ -206,27 +210,24 @@ module cluster_merge
         .read_data  (cm1_read_data)
     );
 
-    logic [10:0] cm_origin_x;
-    logic [10:0] cm_origin_y;
     logic [23:0] cm_sum;
-    logic [35:0] cm_moment_x;
-    logic [35:0] cm_moment_y;
+    logic [34:0] cm_moment_x;
+    logic [34:0] cm_moment_y;
+    logic [4:0]  cm_rank;
     logic        cm_parity;
     logic        cm_forwarded;
     logic [7:0]  cm_forward;
-    logic [8:0]  cm_next;
 
-    assign cm_origin_x  = cm0_read_data[10:0];
-    assign cm_origin_y  = cm0_read_data[21:11];
-    assign cm_sum       = cm0_read_data[45:22];
-    assign cm_moment_x  = {cm1_read_data[17:0], cm0_read_data[63:46]};
-    assign cm_moment_y  = cm1_read_data[53:18];
+    assign cm_sum       = cm0_read_data[23:0];
+    assign cm_moment_x  = cm0_read_data[58:24];
+    assign cm_moment_y  = cm1_read_data[34:0];
+    assign cm_rank      = cm1_read_data[39:35];
     assign cm_parity    = cm1_read_data[54];
     assign cm_forwarded = cm1_read_data[55];
     assign cm_forward   = cm1_read_data[63:56];
-    assign cm_next      = cm0_read_data[8:0];
 
-    // Record port
+    // Record port: the origin fields are 0, since the moments are taken
+    // about the frame's origin
     logic [1:0] record_stage;
 
     always_ff @(posedge clk or negedge rst_n)
@@ -236,7 +237,7 @@ module cluster_merge
             record_stage <= {record_stage[0], record_grant};
 
     assign record_valid = record_stage[1];
-    assign record_data  = {10'd0, cm1_read_data[53:0], cm0_read_data};
+    assign record_data  = {10'd0, 1'b0, cm_moment_y, 1'b0, cm_moment_x, cm_sum, 22'd0};
 
     // ------------------------------------------------------------------------
     // Label pool
@@ -245,16 +246,24 @@ module cluster_merge
     logic       pool_allocate;
     logic       pool_free;
     logic [7:0] pool_free_label;
+    logic       pool_mark;
+    logic [7:0] pool_mark_label;
+    logic       pool_line_free;
+    logic       pool_abort_free;
     logic       pool_available;
     logic [7:0] pool_next;
     logic       pool_settling;
 
     merge_label_pool u_pool (
-        .clk          (clk),
-        .rst_n        (rst_n),
+        .clk           (clk),
+        .rst_n         (rst_n),
         .allocate      (pool_allocate),
         .free          (pool_free),
         .free_label    (pool_free_label),
+        .mark          (pool_mark),
+        .mark_label    (pool_mark_label),
+        .line_free     (pool_line_free),
+        .abort_free    (pool_abort_free),
         .read_free     (record_grant),
         .read_label    (record_label),
         .release_free  (release_valid),
@@ -269,35 +278,16 @@ module cluster_merge
     // Merge state
     // ------------------------------------------------------------------------
 
-    typedef enum logic [4:0] {
+    typedef enum logic [3:0] {
         IDLE,
-        RUN_CHECK,
-        RUN_RL_WAIT,
-        RUN_RL_DATA,
-        RUN_CM_WAIT,
-        RUN_RESOLVE,
-        COMBINE_ORIGIN,
-        COMBINE_X_LOW,
-        COMBINE_X_HIGH,
-        COMBINE_Y_LOW,
-        COMBINE_Y_HIGH,
-        COMBINE_DONE,
-        RUN_NEXT,
-        RUN_FINISH,
-        SWEEP_READ,
-        SWEEP_WAIT,
-        SWEEP_LABEL,
-        SWEEP_CM_WAIT,
-        SWEEP_CHECK,
-        SWEEP_CLOSE,
-        FREE_READ,
-        FREE_WAIT,
-        FREE_DATA,
-        SWAP,
-        FRAME_CLOSE,
+        WALK,
+        FINISH,
+        SWEEP,
+        SWEEP_END,
         ABORT_READ,
         ABORT_WAIT,
-        ABORT_DATA
+        ABORT_DATA,
+        ABORT_END
     } merge_state_t;
 
     (* fsm_encoding = "one-hot" *)
@@ -306,344 +296,422 @@ module cluster_merge
     logic [10:0] row;
     logic [8:0]  previous_count;
     logic [8:0]  current_count;
-    logic [8:0]  previous_index;
-    logic        previous_loaded;
-    logic [10:0] previous_start;
-    logic [10:0] previous_end;
-    logic [7:0]  previous_label;
-
-    logic [10:0] run_start;
-    logic [10:0] run_end;
-    logic [7:0]  lookup_label;
-    logic [7:0]  survivor;
-    logic        survivor_valid;
-    logic        survivor_continued;
-    logic        lookup_continued;
-    logic        survivor_switch;
-    logic        prefetched;
-
-    logic [8:0]  head_now;
-    logic [8:0]  head_previous;
-    logic [8:0]  free_head;
-    logic        walk_second;
-    logic        abort_phase;
-    logic        aborting;
     logic        frame_flag;
     logic        line_dropped;
     logic        overrun_flag;
+    logic        abort_phase;
+    logic [8:0]  abort_index;
 
-    // Close sweep: the record of run j is checked while run j + 1's record
-    // is read. A cluster closed at run j can come back at run j + 1 with its
-    // mark not yet written, so the last closed label is compared as well.
-    logic [8:0]  sweep_index_1;
-    logic [8:0]  sweep_index_2;
-    logic [7:0]  last_closed;
-    logic        last_closed_valid;
-    logic        sweep_close;
-
-    assign sweep_index_1 = previous_index + 9'd1;
-    assign sweep_index_2 = previous_index + 9'd2;
-    assign sweep_close   = !cm_forwarded && (cm_parity != row[0]) &&
-                           !(last_closed_valid && lookup_label == last_closed);
-
-    // A cluster that a run of this row already continued keeps its label
-    // when a run joins it to one that no run of this row has reached yet.
-    // Its label may already hold forward pointers from this row's merges,
-    // and merging it away would lengthen those chains.
-    assign survivor_switch = lookup_continued & ~survivor_continued;
-
-    // The sweep passes over every label that has been merged away. The root
-    // of its cluster at the end of the swept row is the label of the last run
-    // of that row that reached the cluster, since that run's walk ends with the
-    // cluster's survivor, so the decision is taken at that run's entry.
-
-    // Cluster accumulator. The moments are two bits wider than the record
-    // so that a merge sums exactly and saturates once at the end.
-    logic [10:0]        acc_origin_x;
-    logic [10:0]        acc_origin_y;
-    logic [23:0]        acc_sum;
-    logic signed [37:0] acc_moment_x;
-    logic signed [37:0] acc_moment_y;
-
-    // Translation of the later record: sum times origin offset, six bits of
-    // the offset a cycle. Every sum is exact in 38 bits and saturates to 36
-    // bits once, in a cycle of its own.
-    logic [23:0]        late_sum;
-    logic signed [5:0]  delta_x_high;
-    logic signed [11:0] delta_y;
-
-    logic               late_is_acc;
-    logic               origin_step;
-    logic               product_high;
-    logic               product_low;
-    logic               resolve_step;
-    logic [24:0]        sum_total;
-    logic signed [6:0]  multiplier_digit;
-    logic [37:0]        product_sum;
-    logic [37:0]        product_carry;
-    logic [37:0]        addend_x;
-    logic [37:0]        addend_y;
-    logic [37:0]        addend_carry;
-    logic signed [37:0] total_x;
-    logic signed [37:0] total_y;
-
-    // The sum is exact in 38 bits, and its top three bits tell an overflow of 36
-    function automatic logic signed [37:0] saturate_moment(input logic signed [37:0] value);
-        if (!value[37] && value[36:35] != 2'b00)
-            return 38'sh07_FFFF_FFFF;
-        else if (value[37] && value[36:35] != 2'b11)
-            return -38'sh08_0000_0000;
-        else
-            return value;
-    endfunction
-
-    // The record to combine is copied out of the CM read register in the
-    // resolve cycle, with the order of the two origins, and combined in the
-    // next one, so no wide select hangs on the wrapper's register.
-    logic [10:0]        record_origin_x;
-    logic [10:0]        record_origin_y;
-    logic [23:0]        record_sum;
-
-    always_ff @(posedge clk) begin
-        record_origin_x <= cm_origin_x;
-        record_origin_y <= cm_origin_y;
-        record_sum      <= cm_sum;
-        late_is_acc     <= (acc_origin_y > cm_origin_y) ||
-                           ((acc_origin_y == cm_origin_y) && (acc_origin_x > cm_origin_x));
-    end
-
-    always_ff @(posedge clk)
-        if (state == RUN_RESOLVE)
-            lookup_continued <= cm_parity == row[0];
-
-    assign sum_total = {1'b0, acc_sum} + {1'b0, record_sum};
-
-    // The offset digit for the next cycle's multiply is registered, so the
-    // multiplier starts at a flop
-    logic signed [11:0] delta_x_next;
-    logic signed [11:0] delta_y_next;
-    logic signed [6:0]  digit_next;
-
-    assign delta_x_next = late_is_acc ? $signed({1'b0, acc_origin_x} - {1'b0, record_origin_x})
-                                      : $signed({1'b0, record_origin_x} - {1'b0, acc_origin_x});
-    assign delta_y_next = late_is_acc ? $signed({1'b0, acc_origin_y} - {1'b0, record_origin_y})
-                                      : $signed({1'b0, record_origin_y} - {1'b0, acc_origin_y});
-
-    always_comb
-        case (state)
-            COMBINE_ORIGIN: digit_next = $signed({1'b0, delta_x_next[5:0]});
-            COMBINE_X_LOW:  digit_next = 7'(delta_x_high);
-            COMBINE_X_HIGH: digit_next = $signed({1'b0, delta_y[5:0]});
-            default:        digit_next = 7'($signed(delta_y[11:6]));
-        endcase
-
-    always_ff @(posedge clk)
-        multiplier_digit <= digit_next;
-
-    // Full-adder row: three vectors to a sum and a carry vector, modulo 2^38
-    function automatic logic [75:0] compress(input logic [37:0] a, input logic [37:0] b, input logic [37:0] c);
-        return {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
-    endfunction
-
-    // The product is kept in carry-save form, so the multiply is only the
-    // partial products and four full-adder rows, and its carries are
-    // resolved by the accumulator's adder in the next cycle. The digit's
-    // sign bit weighs -64, taken as the complement of the shifted sum plus
-    // one, and that one sits in bit 0 of the second partial product.
-    logic [37:0] partial [7];
-    logic [75:0] row_1;
-    logic [75:0] row_2;
-    logic [75:0] row_3;
-    logic [75:0] row_4;
-    logic [75:0] row_5;
-
-    always_comb begin
-        for (int i = 0; i < 6; i++)
-            partial[i] = multiplier_digit[i] ? 38'(late_sum) << i : 38'd0;
-        partial[1][0] = multiplier_digit[6];
-        partial[6]    = multiplier_digit[6] ? ~(38'(late_sum) << 6) : 38'd0;
-    end
-
-    assign row_1         = compress(partial[0], partial[1], partial[2]);
-    assign row_2         = compress(partial[3], partial[4], partial[5]);
-    assign row_3         = compress(row_1[37:0], row_1[75:38], row_2[37:0]);
-    assign row_4         = compress(row_2[75:38], partial[6], row_3[37:0]);
-    assign row_5         = compress(row_3[75:38], row_4[37:0], row_4[75:38]);
-    assign product_sum   = row_5[37:0];
-    assign product_carry = row_5[75:38];
-
-    // Accumulation: one more full-adder row, then the carry-propagate add
-    logic [75:0] gather_x;
-    logic [75:0] gather_y;
-
-    assign gather_x = compress(acc_moment_x, addend_x, addend_carry);
-    assign gather_y = compress(acc_moment_y, addend_y, addend_carry);
-    assign total_x  = gather_x[37:0] + gather_x[75:38];
-    assign total_y  = gather_y[37:0] + gather_y[75:38];
+    logic [10:0] run_start;
+    logic [10:0] run_end;
 
     // ------------------------------------------------------------------------
-    // Memory and pool controls
+    // Previous-line run list: a read a cycle into a queue of three entries
+    // ------------------------------------------------------------------------
+
+    // The walk and the sweep read the previous line's list in x order. A read
+    // is issued while the queue, the reads in flight and this cycle's pop
+    // leave room, and its word enters the queue two cycles later. Reads are
+    // issued only in the walk and the sweep, so every run starts its walk
+    // with the queue as the run before left it.
+    logic [29:0] queue_entry [3];
+    logic [1:0]  queue_count;
+    logic [8:0]  list_index;
+    logic        list_read;
+    logic        list_flight_1;
+    logic        list_flight_2;
+    logic        list_restart;
+    logic        queue_pop;
+    logic        list_done;
+
+    logic [10:0] entry_start;
+    logic [10:0] entry_end;
+    logic [7:0]  entry_label;
+    logic        entry_valid;
+
+    assign entry_start = queue_entry[0][10:0];
+    assign entry_end   = queue_entry[0][21:11];
+    assign entry_label = queue_entry[0][29:22];
+    assign entry_valid = queue_count != 2'd0;
+
+    assign list_read = ((state == WALK) || (state == SWEEP)) && (list_index != previous_count) &&
+                       ({1'b0, queue_count} + 3'(list_flight_1) + 3'(list_flight_2) - 3'(queue_pop) < 3'd3);
+    assign list_done = (queue_count == 2'd0) && (list_index == previous_count) && !list_flight_1 && !list_flight_2;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            queue_count   <= '0;
+            list_index    <= '0;
+            list_flight_1 <= 1'b0;
+            list_flight_2 <= 1'b0;
+        end else if (list_restart) begin
+            queue_count   <= '0;
+            list_index    <= '0;
+            list_flight_1 <= 1'b0;
+            list_flight_2 <= 1'b0;
+        end else begin
+            list_flight_1 <= list_read;
+            list_flight_2 <= list_flight_1;
+            if (list_read)
+                list_index <= list_index + 9'd1;
+            queue_count <= queue_count - 2'(queue_pop) + 2'(list_flight_2);
+        end
+
+    // Shift on a pop, and the arriving word goes behind the kept entries
+    logic [1:0] queue_fill;
+
+    assign queue_fill = queue_count - 2'(queue_pop);
+
+    always_ff @(posedge clk) begin
+        if (queue_pop) begin
+            queue_entry[0] <= queue_entry[1];
+            queue_entry[1] <= queue_entry[2];
+        end
+        if (list_flight_2)
+            queue_entry[queue_fill] <= rl_previous_data[29:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // CM lookups: a read a cycle, two in flight, answered in order
+    // ------------------------------------------------------------------------
+
+    // A lookup's word arrives two cycles after its read. A forwarded word
+    // sends a read of its pointer at once, and a lookup read in the cycle
+    // before is then dropped and read again in the next free cycle, so the
+    // words always arrive in the order of the run list. A merge or a close
+    // writes CM in the cycle in which its word arrives, and a lookup read in
+    // the cycle before that write sees the old word: a label written in the
+    // cycle before is therefore compared with every arriving label.
+    logic       lookup_1;
+    logic       lookup_2;
+    logic [7:0] lookup_label_1;
+    logic [7:0] lookup_label_2;
+    logic       replay;
+    logic [7:0] replay_label;
+    logic       wrote;
+    logic [7:0] wrote_label;
+
+    logic       lookup_read;
+    logic [7:0] lookup_read_label;
+    logic       chain_read;
+    logic       arrival;
+    logic       arrival_stale;
+
+    assign arrival       = lookup_2;
+    assign arrival_stale = wrote && (lookup_label_2 == wrote_label);
+    assign chain_read    = arrival && (state == WALK) && cm_forwarded && !arrival_stale;
+
+    // ------------------------------------------------------------------------
+    // Walk
+    // ------------------------------------------------------------------------
+
+    // The survivor is the cluster of higher rank. On equal ranks the cluster
+    // found first survives and its rank grows by one (union by rank). Ranks
+    // grow strictly along a chain, and a root of rank r has taken at least
+    // 2^r runs, so no chain in a frame is longer than 21 steps and the rank
+    // never reaches its limit of 31.
+    logic [7:0] survivor;
+    logic       survivor_valid;
+    logic [4:0] survivor_rank;
+    logic       walk_done;
+
+    logic       entry_passed;
+    logic       entry_beyond;
+    logic       entry_touches;
+    logic       touch_read;
+
+    assign entry_passed  = entry_valid && ({1'b0, entry_end} + 12'd1 < {1'b0, run_start});
+    assign entry_beyond  = entry_valid && ({1'b0, entry_start} > {1'b0, run_end} + 12'd1);
+    assign entry_touches = entry_valid && !entry_passed && !entry_beyond;
+
+    // Decision on an arriving word that is not forwarded
+    logic       found;
+    logic       found_same;
+    logic       found_first;
+    logic       found_wins;
+    logic       merge_write;
+    logic [7:0] merge_loser;
+    logic [7:0] merge_keeper;
+
+    assign found        = arrival && (state == WALK) && (!cm_forwarded || arrival_stale);
+    assign found_same   = arrival_stale || (survivor_valid && lookup_label_2 == survivor);
+    assign found_first  = found && !found_same && !survivor_valid;
+    assign found_wins   = cm_rank > survivor_rank;
+    assign merge_write  = found && !found_same && survivor_valid;
+    assign merge_loser  = found_wins ? survivor : lookup_label_2;
+    assign merge_keeper = found_wins ? lookup_label_2 : survivor;
+
+    // The record of a found cluster is copied out of the read register and
+    // added in the next cycle, so no wide adder hangs on the wrapper's register
+    logic        add_pending;
+    logic [23:0] add_sum;
+    logic [34:0] add_moment_x;
+    logic [34:0] add_moment_y;
+
+    logic [23:0] acc_sum;
+    logic [34:0] acc_moment_x;
+    logic [34:0] acc_moment_y;
+
+    logic [24:0] total_sum;
+    logic [35:0] total_x;
+    logic [35:0] total_y;
+
+    assign total_sum = {1'b0, acc_sum} + {1'b0, add_sum};
+    assign total_x   = {1'b0, acc_moment_x} + {1'b0, add_moment_x};
+    assign total_y   = {1'b0, acc_moment_y} + {1'b0, add_moment_y};
+
+    // The run's own moment about the row axis
+    logic [33:0] run_moment_y;
+
+    assign run_moment_y = head_sum * row;
+
+    // ------------------------------------------------------------------------
+    // Sweep
+    // ------------------------------------------------------------------------
+
+    // A cluster is closed at the first run of the swept list that carries
+    // its label. A label merged away is passed over: the last run of the
+    // swept row that reached a cluster carries the cluster's label at the end
+    // of that row, since a run's walk ends with the survivor of every cluster
+    // it reached.
+    logic sweep_close;
+
+    assign sweep_close = arrival && (state == SWEEP) && !arrival_stale && !cm_forwarded && (cm_parity != row[0]);
+
+    // Close entries wait in a queue of four. The sweep reads a word only
+    // while the queue has room for it and for the words in flight.
+    logic [33:0] close_entry [4];
+    logic [2:0]  close_count;
+    logic        close_push;
+    logic [33:0] close_push_data;
+    logic        close_pop;
+    logic        close_room;
+
+    assign close_valid = close_count != 3'd0;
+    assign close_kind  = close_entry[0][33:32];
+    assign close_label = close_entry[0][31:24];
+    assign close_sum   = close_entry[0][23:0];
+    assign close_pop   = close_valid & close_ready;
+    assign close_room  = close_count + 3'(lookup_1) + 3'(lookup_2) < 3'd4;
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            close_count <= '0;
+        else
+            close_count <= close_count + 3'(close_push) - 3'(close_pop);
+
+    logic [2:0] close_fill;
+
+    assign close_fill = close_count - 3'(close_pop);
+
+    always_ff @(posedge clk) begin
+        if (close_pop) begin
+            close_entry[0] <= close_entry[1];
+            close_entry[1] <= close_entry[2];
+            close_entry[2] <= close_entry[3];
+        end
+        if (close_push)
+            close_entry[close_fill[1:0]] <= close_push_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Memory, queue and pool controls
     // ------------------------------------------------------------------------
 
     logic [7:0] finish_label;
+    logic       finish_write;
 
     assign finish_label = survivor_valid ? survivor : pool_next;
+    assign finish_write = survivor_valid || pool_available;
 
     always_comb begin
         fifo_pop              = 1'b0;
-        rl_previous_read      = 1'b0;
+        queue_pop             = 1'b0;
+        list_restart          = 1'b0;
+        rl_previous_read      = list_read;
         rl_current_read       = 1'b0;
         rl_current_write      = 1'b0;
-        rl_previous_address   = previous_index[7:0];
-        rl_current_address    = previous_index[7:0];
+        rl_previous_address   = list_index[7:0];
+        rl_current_address    = current_count[7:0];
         rl_current_write_data = {2'b00, finish_label, run_end, run_start};
         cm_access             = 1'b0;
         cm_write              = 1'b0;
-        cm_address            = lookup_label;
-        cm0_write_data        = {acc_moment_x[17:0], acc_sum, acc_origin_y, acc_origin_x};
-        cm1_write_data        = {8'd0, 1'b0, row[0], acc_moment_y[35:0], acc_moment_x[35:18]};
+        cm_address            = entry_label;
+        cm0_write_data        = {5'd0, acc_moment_x, acc_sum};
+        cm1_write_data        = {8'd0, 1'b0, row[0], 14'd0, survivor_valid ? survivor_rank : 5'd0, acc_moment_y};
         cm0_mask              = '1;
         cm1_mask              = '1;
         pool_allocate         = 1'b0;
         pool_free             = 1'b0;
-        pool_free_label       = cm_next[7:0];
+        pool_free_label       = abort_phase ? rl_current_data[29:22] : rl_previous_data[29:22];
+        pool_mark             = 1'b0;
+        pool_mark_label       = merge_loser;
+        pool_line_free        = 1'b0;
+        pool_abort_free       = 1'b0;
+        lookup_read           = 1'b0;
+        lookup_read_label     = entry_label;
+        touch_read            = 1'b0;
+        close_push            = 1'b0;
+        close_push_data       = {CLOSE_CLUSTER, lookup_label_2, cm_sum};
 
         case (state)
-            IDLE:
-                fifo_pop = fifo_ready;
+            IDLE: begin
+                fifo_pop     = fifo_ready;
+                list_restart = fifo_ready && head_kind != KIND_RUN;
+            end
 
-            RUN_CHECK:
-                if (!previous_loaded) begin
-                    rl_previous_read = previous_index != previous_count;
-                end else if (!({1'b0, previous_end} + 12'd1 < {1'b0, run_start}) &&
-                             !({1'b0, previous_start} > {1'b0, run_end} + 12'd1)) begin
-                    cm_access  = 1'b1;
-                    cm_address = previous_label;
-                end
-
-            // The previous line's next run is read while a cluster is
-            // combined, when the run list will advance past this one
-            RUN_CM_WAIT:
-                if (!prefetched && previous_end <= run_end && sweep_index_1 != previous_count) begin
-                    rl_previous_read    = 1'b1;
-                    rl_previous_address = sweep_index_1[7:0];
-                end
-
-            RUN_RESOLVE:
-                if (cm_forwarded) begin
-                    cm_access  = 1'b1;
-                    cm_address = cm_forward;
-                end
-
-            // The next run's record is read while this one is decided
-            SWEEP_CHECK:
-                if (sweep_index_1 != previous_count) begin
-                    cm_access           = 1'b1;
-                    cm_address          = rl_previous_data[29:22];
-                    rl_previous_read    = sweep_index_2 != previous_count;
-                    rl_previous_address = sweep_index_2[7:0];
-                end
-
-            COMBINE_DONE:
-                if (survivor_valid) begin
+            WALK: begin
+                // An arriving word takes the port for its pointer or its merge
+                if (chain_read) begin
+                    cm_access         = 1'b1;
+                    cm_address        = cm_forward;
+                    lookup_read       = 1'b1;
+                    lookup_read_label = cm_forward;
+                end else if (merge_write) begin
                     cm_access      = 1'b1;
                     cm_write       = 1'b1;
-                    cm_address     = survivor_switch ? survivor : lookup_label;
-                    cm0_write_data = {55'd0, head_now};
-                    cm1_write_data = {survivor_switch ? lookup_label : survivor, 1'b1, 55'd0};
+                    cm_address     = merge_loser;
+                    cm0_mask       = '0;
+                    cm1_mask       = {9'h1FF, 55'd0};
+                    cm1_write_data = {merge_keeper, 1'b1, 55'd0};
+                    pool_mark      = 1'b1;
+                end else if (replay) begin
+                    cm_access         = 1'b1;
+                    cm_address        = replay_label;
+                    lookup_read       = 1'b1;
+                    lookup_read_label = replay_label;
+                end else if (!walk_done && entry_touches) begin
+                    cm_access   = 1'b1;
+                    cm_address  = entry_label;
+                    lookup_read = 1'b1;
+                    touch_read  = 1'b1;
+                    queue_pop   = entry_end <= run_end;
                 end
-
-            RUN_FINISH:
-                if (survivor_valid || pool_available) begin
-                    cm_access          = 1'b1;
-                    cm_write           = 1'b1;
-                    cm_address         = finish_label;
-                    rl_current_write   = 1'b1;
-                    rl_current_address = current_count[7:0];
-                    pool_allocate      = ~survivor_valid;
-                end
-
-            SWEEP_READ:
-                rl_previous_read = previous_index != previous_count;
-
-            SWEEP_LABEL: begin
-                cm_access           = 1'b1;
-                cm_address          = rl_previous_data[29:22];
-                rl_previous_read    = sweep_index_1 != previous_count;
-                rl_previous_address = sweep_index_1[7:0];
+                if (!walk_done && entry_passed)
+                    queue_pop = 1'b1;
             end
 
-            SWEEP_CLOSE:
-                if (close_ready) begin
+            FINISH:
+                if (finish_write) begin
+                    cm_access        = 1'b1;
+                    cm_write         = 1'b1;
+                    cm_address       = finish_label;
+                    rl_current_write = 1'b1;
+                    pool_allocate    = ~survivor_valid;
+                end
+
+            SWEEP: begin
+                if (sweep_close) begin
                     cm_access  = 1'b1;
                     cm_write   = 1'b1;
-                    cm_address = close_label;
+                    cm_address = lookup_label_2;
                     cm0_mask   = '0;
                     cm1_mask   = 64'd1 << 54;
+                    close_push = 1'b1;
+                end else if (entry_valid && close_room) begin
+                    cm_access   = 1'b1;
+                    cm_address  = entry_label;
+                    lookup_read = 1'b1;
+                    queue_pop   = 1'b1;
                 end
-
-            FREE_READ:
-                if (free_head[8]) begin
-                    cm_access  = 1'b1;
-                    cm_address = free_head[7:0];
-                end
-
-            FREE_DATA: begin
-                pool_free       = 1'b1;
-                pool_free_label = free_head[7:0];
             end
 
-            ABORT_READ:
-                if (previous_index != (abort_phase ? current_count : previous_count)) begin
-                    rl_previous_read = ~abort_phase;
-                    rl_current_read  = abort_phase;
+            SWEEP_END:
+                if (!frame_flag || close_count != 3'd4) begin
+                    list_restart    = 1'b1;
+                    pool_line_free  = 1'b1;
+                    close_push      = frame_flag;
+                    close_push_data = {CLOSE_FRAME_END, 32'd0};
                 end
 
-            ABORT_DATA: begin
-                pool_free       = 1'b1;
-                pool_free_label = abort_phase ? rl_current_data[29:22] : rl_previous_data[29:22];
+            ABORT_READ: begin
+                rl_previous_read    = ~abort_phase && abort_index != previous_count;
+                rl_previous_address = abort_index[7:0];
+                rl_current_read     = abort_phase && abort_index != current_count;
+                rl_current_address  = abort_index[7:0];
             end
+
+            ABORT_DATA:
+                pool_free = 1'b1;
+
+            ABORT_END:
+                if (close_count != 3'd4) begin
+                    list_restart    = 1'b1;
+                    pool_abort_free = 1'b1;
+                    close_push      = 1'b1;
+                    close_push_data = {CLOSE_FRAME_ABORT, 32'd0};
+                end
 
             default: ;
         endcase
     end
 
     // ------------------------------------------------------------------------
-    // Sequence
+    // Lookup pipeline
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            state              <= IDLE;
-            row                <= '0;
-            rl_select          <= 1'b0;
-            previous_count     <= '0;
-            current_count      <= '0;
-            previous_index     <= '0;
-            previous_loaded    <= 1'b0;
-            survivor_valid     <= 1'b0;
-            head_now           <= '0;
-            head_previous      <= '0;
-            free_head          <= '0;
-            walk_second        <= 1'b0;
-            abort_phase        <= 1'b0;
-            aborting           <= 1'b0;
-            frame_flag         <= 1'b0;
-            line_dropped       <= 1'b0;
-            overrun_flag       <= 1'b0;
-            last_closed_valid  <= 1'b0;
-            prefetched         <= 1'b0;
-            close_valid        <= 1'b0;
-            close_kind         <= '0;
-            close_label        <= '0;
-            close_sum          <= '0;
-            last_closed        <= '0;
-            lookup_label       <= '0;
-            survivor           <= '0;
-            survivor_continued <= 1'b0;
-            runs_dropped       <= 1'b0;
-            clusters_dropped   <= 1'b0;
-            line_overrun       <= 1'b0;
+            lookup_1    <= 1'b0;
+            lookup_2    <= 1'b0;
+            replay      <= 1'b0;
+            wrote       <= 1'b0;
+            add_pending <= 1'b0;
+        end else begin
+            // A pointer read drops the lookup read one cycle before it
+            lookup_1    <= lookup_read;
+            lookup_2    <= lookup_1 && !chain_read;
+            wrote       <= cm_write && ((state == WALK) || (state == SWEEP));
+            add_pending <= found && !found_same;
+            if (chain_read && lookup_1)
+                replay <= 1'b1;
+            else if ((state == WALK) && !chain_read && !merge_write && replay)
+                replay <= 1'b0;
+        end
+
+    always_ff @(posedge clk) begin
+        lookup_label_1 <= lookup_read_label;
+        lookup_label_2 <= lookup_label_1;
+        wrote_label    <= cm_address;
+        if (chain_read && lookup_1)
+            replay_label <= lookup_label_1;
+        add_sum      <= cm_sum;
+        add_moment_x <= cm_moment_x;
+        add_moment_y <= cm_moment_y;
+    end
+
+    // ------------------------------------------------------------------------
+    // State machine
+    // ------------------------------------------------------------------------
+
+    // The walk ends when no run of the list is left for it and its last word
+    // has arrived and been added
+    logic walk_idle_next;
+
+    assign walk_idle_next = !lookup_read && !(lookup_1 && !chain_read) && !(replay || (chain_read && lookup_1)) &&
+                            !(found && !found_same);
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n) begin
+            state            <= IDLE;
+            row              <= '0;
+            previous_count   <= '0;
+            current_count    <= '0;
+            rl_select        <= 1'b0;
+            frame_flag       <= 1'b0;
+            line_dropped     <= 1'b0;
+            overrun_flag     <= 1'b0;
+            abort_phase      <= 1'b0;
+            abort_index      <= '0;
+            run_start        <= '0;
+            run_end          <= '0;
+            survivor         <= '0;
+            survivor_valid   <= 1'b0;
+            survivor_rank    <= '0;
+            walk_done        <= 1'b0;
+            runs_dropped     <= 1'b0;
+            clusters_dropped <= 1'b0;
+            line_overrun     <= 1'b0;
         end else begin
             runs_dropped     <= run_rejected;
             clusters_dropped <= 1'b0;
@@ -658,226 +726,81 @@ module cluster_merge
                                     runs_dropped <= 1'b1;
                                     line_dropped <= 1'b1;
                                 end else begin
+                                    run_start      <= head_start;
+                                    run_end        <= head_end;
                                     survivor_valid <= 1'b0;
-                                    state          <= RUN_CHECK;
+                                    survivor_rank  <= '0;
+                                    walk_done      <= 1'b0;
+                                    state          <= WALK;
                                 end
                             KIND_LINE_END: begin
-                                overrun_flag   <= head_sum[0] | line_dropped;
-                                frame_flag     <= 1'b0;
-                                previous_index <= '0;
-                                state          <= SWEEP_READ;
+                                overrun_flag <= head_sum[0] | line_dropped;
+                                frame_flag   <= 1'b0;
+                                state        <= SWEEP;
                             end
                             KIND_FRAME_END: begin
-                                overrun_flag   <= 1'b0;
-                                frame_flag     <= 1'b1;
-                                previous_index <= '0;
-                                state          <= SWEEP_READ;
+                                overrun_flag <= 1'b0;
+                                frame_flag   <= 1'b1;
+                                state        <= SWEEP;
                             end
                             default: begin
-                                abort_phase    <= 1'b0;
-                                previous_index <= '0;
-                                state          <= ABORT_READ;
+                                abort_phase <= 1'b0;
+                                abort_index <= '0;
+                                state       <= ABORT_READ;
                             end
                         endcase
                     end
 
-                RUN_CHECK:
-                    if (!previous_loaded) begin
-                        state <= (previous_index == previous_count) ? RUN_FINISH : RUN_RL_WAIT;
-                    end else if ({1'b0, previous_end} + 12'd1 < {1'b0, run_start}) begin
-                        previous_loaded <= 1'b0;
-                        previous_index  <= previous_index + 9'd1;
-                    end else if ({1'b0, previous_start} > {1'b0, run_end} + 12'd1) begin
-                        state <= RUN_FINISH;
-                    end else begin
-                        lookup_label <= previous_label;
-                        state        <= RUN_CM_WAIT;
+                WALK: begin
+                    if (found_first) begin
+                        survivor       <= lookup_label_2;
+                        survivor_valid <= 1'b1;
+                        survivor_rank  <= cm_rank;
+                    end else if (merge_write) begin
+                        survivor <= merge_keeper;
+                        if (found_wins)
+                            survivor_rank <= cm_rank;
+                        else if (cm_rank == survivor_rank && survivor_rank != 5'd31)
+                            survivor_rank <= survivor_rank + 5'd1;
                     end
-
-                RUN_RL_WAIT:
-                    state <= RUN_RL_DATA;
-
-                RUN_RL_DATA: begin
-                    previous_loaded <= 1'b1;
-                    state           <= RUN_CHECK;
+                    if (!walk_done && !chain_read && !merge_write && !replay && entry_touches && entry_end > run_end)
+                        walk_done <= 1'b1;
+                    else if (!walk_done && (entry_beyond || list_done))
+                        walk_done <= 1'b1;
+                    if ((walk_done || entry_beyond || list_done) && walk_idle_next)
+                        state <= FINISH;
                 end
 
-                RUN_CM_WAIT: begin
-                    if (previous_end <= run_end && sweep_index_1 != previous_count)
-                        prefetched <= 1'b1;
-                    state <= RUN_RESOLVE;
-                end
-
-                RUN_RESOLVE:
-                    if (cm_forwarded) begin
-                        lookup_label <= cm_forward;
-                        state        <= RUN_CM_WAIT;
-                    end else if (survivor_valid && lookup_label == survivor) begin
-                        state <= RUN_NEXT;
-                    end else begin
-                        state <= COMBINE_ORIGIN;
-                    end
-
-                COMBINE_ORIGIN:
-                    state <= COMBINE_X_LOW;
-
-                COMBINE_X_LOW:
-                    state <= COMBINE_X_HIGH;
-
-                COMBINE_X_HIGH:
-                    state <= COMBINE_Y_LOW;
-
-                COMBINE_Y_LOW:
-                    state <= COMBINE_Y_HIGH;
-
-                COMBINE_Y_HIGH:
-                    state <= COMBINE_DONE;
-
-                COMBINE_DONE: begin
-                    if (!survivor_valid) begin
-                        survivor           <= lookup_label;
-                        survivor_valid     <= 1'b1;
-                        survivor_continued <= lookup_continued;
-                    end else if (survivor_switch) begin
-                        head_now           <= {1'b1, survivor};
-                        survivor           <= lookup_label;
-                        survivor_continued <= 1'b1;
-                    end else begin
-                        head_now <= {1'b1, lookup_label};
-                    end
-                    state <= RUN_NEXT;
-                end
-
-                RUN_NEXT: begin
-                    prefetched <= 1'b0;
-                    if (previous_end <= run_end) begin
-                        previous_loaded <= prefetched;
-                        previous_index  <= sweep_index_1;
-                        state           <= RUN_CHECK;
-                    end else begin
-                        state <= RUN_FINISH;
-                    end
-                end
-
-                RUN_FINISH: begin
-                    if (survivor_valid || pool_available)
+                FINISH: begin
+                    if (finish_write)
                         current_count <= current_count + 9'd1;
                     else
                         clusters_dropped <= 1'b1;
                     state <= IDLE;
                 end
 
-                SWEEP_READ: begin
-                    free_head         <= head_previous;
-                    walk_second       <= 1'b0;
-                    last_closed_valid <= 1'b0;
-                    state             <= (previous_index == previous_count) ? FREE_READ : SWEEP_WAIT;
-                end
+                SWEEP:
+                    if (list_done && !lookup_1 && !lookup_2)
+                        state <= SWEEP_END;
 
-                SWEEP_WAIT:
-                    state <= SWEEP_LABEL;
-
-                SWEEP_LABEL: begin
-                    lookup_label <= rl_previous_data[29:22];
-                    state        <= SWEEP_CM_WAIT;
-                end
-
-                SWEEP_CM_WAIT:
-                    state <= SWEEP_CHECK;
-
-                SWEEP_CHECK: begin
-                    if (sweep_close) begin
-                        close_valid       <= 1'b1;
-                        close_kind        <= CLOSE_CLUSTER;
-                        close_label       <= lookup_label;
-                        close_sum         <= cm_sum;
-                        last_closed       <= lookup_label;
-                        last_closed_valid <= 1'b1;
-                    end
-                    lookup_label   <= rl_previous_data[29:22];
-                    previous_index <= sweep_index_1;
-                    if (sweep_close)
-                        state <= SWEEP_CLOSE;
-                    else if (sweep_index_1 != previous_count)
-                        state <= SWEEP_CM_WAIT;
-                    else
-                        state <= FREE_READ;
-                end
-
-                SWEEP_CLOSE:
-                    if (close_ready) begin
-                        close_valid <= 1'b0;
-                        state       <= (previous_index != previous_count) ? SWEEP_CHECK : FREE_READ;
-                    end
-
-                FREE_READ:
-                    if (free_head[8]) begin
-                        state <= FREE_WAIT;
-                    end else if (aborting && !walk_second) begin
-                        free_head   <= head_now;
-                        walk_second <= 1'b1;
-                    end else if (aborting) begin
-                        close_valid <= 1'b1;
-                        close_kind  <= CLOSE_FRAME_ABORT;
-                        state       <= FRAME_CLOSE;
-                    end else begin
-                        state <= SWAP;
-                    end
-
-                FREE_WAIT:
-                    state <= FREE_DATA;
-
-                FREE_DATA: begin
-                    free_head <= cm_next;
-                    state     <= FREE_READ;
-                end
-
-                SWAP: begin
-                    rl_select       <= ~rl_select;
-                    previous_count  <= current_count;
-                    current_count   <= '0;
-                    head_previous   <= head_now;
-                    head_now        <= '0;
-                    previous_index  <= '0;
-                    previous_loaded <= 1'b0;
-                    row             <= row + 11'd1;
-                    line_dropped    <= 1'b0;
-                    line_overrun    <= overrun_flag;
-                    if (frame_flag) begin
-                        close_valid <= 1'b1;
-                        close_kind  <= CLOSE_FRAME_END;
-                        state       <= FRAME_CLOSE;
-                    end else begin
-                        state <= IDLE;
-                    end
-                end
-
-                FRAME_CLOSE:
-                    if (close_ready) begin
-                        close_valid     <= 1'b0;
-                        row             <= '0;
-                        previous_count  <= '0;
-                        current_count   <= '0;
-                        previous_index  <= '0;
-                        previous_loaded <= 1'b0;
-                        head_previous   <= '0;
-                        head_now        <= '0;
-                        aborting        <= 1'b0;
-                        line_dropped    <= 1'b0;
-                        state           <= IDLE;
+                SWEEP_END:
+                    if (!frame_flag || close_count != 3'd4) begin
+                        rl_select      <= ~rl_select;
+                        previous_count <= frame_flag ? 9'd0 : current_count;
+                        current_count  <= '0;
+                        row            <= frame_flag ? 11'd0 : row + 11'd1;
+                        line_dropped   <= 1'b0;
+                        line_overrun   <= overrun_flag;
+                        state          <= IDLE;
                     end
 
                 ABORT_READ:
-                    if (previous_index == (abort_phase ? current_count : previous_count)) begin
-                        previous_index <= '0;
-                        if (!abort_phase) begin
+                    if (abort_index == (abort_phase ? current_count : previous_count)) begin
+                        abort_index <= '0;
+                        if (!abort_phase)
                             abort_phase <= 1'b1;
-                        end else begin
-                            free_head   <= head_previous;
-                            walk_second <= 1'b0;
-                            aborting    <= 1'b1;
-                            state       <= FREE_READ;
-                        end
+                        else
+                            state <= ABORT_END;
                     end else begin
                         state <= ABORT_WAIT;
                     end
@@ -886,9 +809,18 @@ module cluster_merge
                     state <= ABORT_DATA;
 
                 ABORT_DATA: begin
-                    previous_index <= previous_index + 9'd1;
-                    state          <= ABORT_READ;
+                    abort_index <= abort_index + 9'd1;
+                    state       <= ABORT_READ;
                 end
+
+                ABORT_END:
+                    if (close_count != 3'd4) begin
+                        row            <= '0;
+                        previous_count <= '0;
+                        current_count  <= '0;
+                        line_dropped   <= 1'b0;
+                        state          <= IDLE;
+                    end
 
                 default:
                     state <= IDLE;
@@ -896,92 +828,24 @@ module cluster_merge
         end
 
     // ------------------------------------------------------------------------
-    // Datapath
+    // Accumulator
     // ------------------------------------------------------------------------
 
-    // The accumulator takes its source from flags registered one cycle
-    // ahead, because a decode of the state in front of the wide multiplexers
-    // is too slow once their select trees are built.
-    logic combine_begin;
-    logic take_head;
-    logic add_x;
-    logic add_y;
-    logic saturate_x;
-    logic saturate_y;
-    logic hold_x;
-    logic hold_y;
-
-    assign combine_begin = (state == RUN_RESOLVE) && !cm_forwarded && !(survivor_valid && lookup_label == survivor);
-    assign take_head     = (state == IDLE) && fifo_ready && head_kind == KIND_RUN;
-    assign hold_x        = !(take_head || add_x || saturate_x);
-    assign hold_y        = !(take_head || add_y || saturate_y);
-
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n) begin
-            origin_step  <= 1'b0;
-            add_x        <= 1'b0;
-            add_y        <= 1'b0;
-            saturate_x   <= 1'b0;
-            saturate_y   <= 1'b0;
-            product_high <= 1'b0;
-            resolve_step <= 1'b0;
-        end else begin
-            origin_step  <= combine_begin;
-            add_x        <= combine_begin || (state == COMBINE_X_LOW) || (state == COMBINE_X_HIGH);
-            add_y        <= combine_begin || (state == COMBINE_Y_LOW) || (state == COMBINE_Y_HIGH);
-            saturate_x   <= state == COMBINE_Y_LOW;
-            saturate_y   <= (state == COMBINE_DONE) ||
-                            ((state == RUN_RESOLVE) && !cm_forwarded && survivor_valid && lookup_label == survivor);
-            product_high <= (state == COMBINE_X_LOW) || (state == COMBINE_Y_LOW);
-            resolve_step <= state == RUN_CM_WAIT;
-        end
-
-    assign product_low = !product_high && !resolve_step;
-
-    always_ff @(posedge clk) begin
-        if (take_head) begin
-            run_start    <= head_start;
-            run_end      <= head_end;
-            acc_origin_x <= head_start;
-            acc_origin_y <= row;
+    // Every field saturates: the sums of non-negative parts are exact up to
+    // the limit, so the order of the additions does not matter.
+    always_ff @(posedge clk)
+        if ((state == IDLE) && fifo_ready && head_kind == KIND_RUN) begin
             acc_sum      <= {1'b0, head_sum};
-        end else if (origin_step) begin
-            acc_origin_x <= late_is_acc ? record_origin_x : acc_origin_x;
-            acc_origin_y <= late_is_acc ? record_origin_y : acc_origin_y;
-            acc_sum      <= sum_total[24] ? 24'hFF_FFFF : sum_total[23:0];
+            acc_moment_x <= 35'(head_moment);
+            acc_moment_y <= 35'(run_moment_y);
+        end else if (add_pending) begin
+            acc_sum      <= total_sum[24] ? SUM_MAX : total_sum[23:0];
+            acc_moment_x <= total_x[35] ? MOMENT_MAX : total_x[34:0];
+            acc_moment_y <= total_y[35] ? MOMENT_MAX : total_y[34:0];
         end
 
-        // The later origin is translated onto the earlier one
-        if (origin_step) begin
-            late_sum     <= late_is_acc ? acc_sum : record_sum;
-            delta_x_high <= delta_x_next[11:6];
-            delta_y      <= delta_y_next;
-        end
-
-        // The sources are exclusive, so an AND-OR keeps their selects parallel
-        acc_moment_x <= ({38{take_head}} & {4'd0, head_moment}) | ({38{add_x}} & total_x) |
-                        ({38{saturate_x}} & saturate_moment(acc_moment_x)) | ({38{hold_x}} & acc_moment_x);
-        acc_moment_y <= ({38{add_y}} & total_y) | ({38{saturate_y}} & saturate_moment(acc_moment_y)) |
-                        ({38{hold_y}} & acc_moment_y);
-
-        // Each adder takes a register: the record's moments in the origin
-        // step, else the product of the cycle before, shifted for a high digit
-        addend_x     <= ({38{resolve_step}} & 38'($signed(cm_moment_x))) |
-                        ({38{product_high}} & (product_sum << 6)) | ({38{product_low}} & product_sum);
-        addend_y     <= ({38{resolve_step}} & 38'($signed(cm_moment_y))) |
-                        ({38{product_high}} & (product_sum << 6)) | ({38{product_low}} & product_sum);
-        addend_carry <= ({38{product_high}} & (product_carry << 6)) | ({38{product_low}} & product_carry);
-
-        if (state == RUN_RL_DATA || (state == RUN_NEXT && prefetched && previous_end <= run_end)) begin
-            previous_start <= rl_previous_data[10:0];
-            previous_end   <= rl_previous_data[21:11];
-            previous_label <= rl_previous_data[29:22];
-        end
-    end
-
-    assign cm_reserved = (state == RUN_CHECK) || (state == RUN_RESOLVE) || (state == COMBINE_DONE) ||
-                         (state == RUN_FINISH) || (state == SWEEP_LABEL) || (state == SWEEP_CHECK) ||
-                         (state == SWEEP_CLOSE) || (state == FREE_READ);
+    assign cm_reserved = !((state == IDLE) || (state == ABORT_READ) || (state == ABORT_WAIT) ||
+                           (state == ABORT_DATA));
 
     assign busy = (state != IDLE) | (fifo_count != 7'd0) | close_valid | (|record_stage) | pool_settling |
                   runs_dropped | clusters_dropped | line_overrun;

@@ -11,6 +11,13 @@ module merge_label_pool (
     input  logic       free,
     input  logic [7:0] free_label,
 
+    // Labels merged away: marked by the line that merges them, returned
+    // together at the end of the line after it, or at an abort
+    input  logic       mark,
+    input  logic [7:0] mark_label,
+    input  logic       line_free,
+    input  logic       abort_free,
+
     // Centroid side: record read and release
     input  logic       read_free,
     input  logic [7:0] read_label,
@@ -24,6 +31,8 @@ module merge_label_pool (
 );
 
     logic [255:0] free_map;
+    logic [255:0] merged_now;
+    logic [255:0] merged_previous;
 
     // A release that meets a record read waits one cycle in a holding
     // register, and record reads are refused while it is full.
@@ -55,34 +64,60 @@ module merge_label_pool (
     logic       outer_held;
     logic [7:0] inner_held_label;
     logic [7:0] outer_held_label;
+    logic       mark_held;
+    logic [7:0] mark_held_label;
+    logic       line_free_held;
+    logic       abort_free_held;
 
     assign inner_label = allocate ? next_label : free_label;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n) begin
-            allocate_held <= 1'b0;
-            free_held     <= 1'b0;
-            outer_held    <= 1'b0;
+            allocate_held   <= 1'b0;
+            free_held       <= 1'b0;
+            outer_held      <= 1'b0;
+            mark_held       <= 1'b0;
+            line_free_held  <= 1'b0;
+            abort_free_held <= 1'b0;
         end else begin
-            allocate_held <= allocate;
-            free_held     <= free;
-            outer_held    <= outer_free;
+            allocate_held   <= allocate;
+            free_held       <= free;
+            outer_held      <= outer_free;
+            mark_held       <= mark;
+            line_free_held  <= line_free;
+            abort_free_held <= abort_free;
         end
 
     always_ff @(posedge clk) begin
         inner_held_label <= inner_label;
         outer_held_label <= outer_label;
+        mark_held_label  <= mark_label;
     end
 
     always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            free_map <= '1;
-        else
-            for (int i = 0; i < 256; i++)
-                if ((outer_held && outer_held_label == 8'(i)) || (free_held && inner_held_label == 8'(i)))
+        if (!rst_n) begin
+            free_map        <= '1;
+            merged_now      <= '0;
+            merged_previous <= '0;
+        end else
+            for (int i = 0; i < 256; i++) begin
+                if ((outer_held && outer_held_label == 8'(i)) || (free_held && inner_held_label == 8'(i)) ||
+                    (line_free_held && merged_previous[i]) ||
+                    (abort_free_held && (merged_previous[i] || merged_now[i])))
                     free_map[i] <= 1'b1;
                 else if (allocate_held && inner_held_label == 8'(i))
                     free_map[i] <= 1'b0;
+
+                if (line_free_held || abort_free_held)
+                    merged_now[i] <= 1'b0;
+                else if (mark_held && mark_held_label == 8'(i))
+                    merged_now[i] <= 1'b1;
+
+                if (abort_free_held)
+                    merged_previous[i] <= 1'b0;
+                else if (line_free_held)
+                    merged_previous[i] <= merged_now[i];
+            end
 
     // Lowest free label, two levels of sixteen
     logic [15:0] group_free;
@@ -116,7 +151,8 @@ module merge_label_pool (
         end else begin
             available  <= any_free & ~allocate & ~allocate_held;
             next_label <= {first_group, group_index[first_group]};
-            settling   <= allocate | free | outer_free | allocate_held | free_held | outer_held;
+            settling   <= allocate | free | outer_free | allocate_held | free_held | outer_held |
+                          line_free | abort_free | line_free_held | abort_free_held;
         end
 
 endmodule

@@ -235,9 +235,9 @@ module pixel_frontend
         c_frame_last    <= b_frame_last;
         c_row           <= b_row;
         c_add           <= (b_lit0 ? {1'b0, b_value0} : 13'd0) + (b_lit1 ? {1'b0, b_value1} : 13'd0);
-        c_offset        <= b_lit0 ? b_x - segment_start : 11'd0;
+        c_offset        <= b_x;
         c_lit0          <= b_lit0;
-        c_extra         <= (b_lit0 & b_lit1) ? b_value1 : 12'd0;
+        c_extra         <= b_lit1 ? b_value1 : 12'd0;
     end
 
     // ------------------------------------------------------------------------
@@ -260,7 +260,7 @@ module pixel_frontend
 
     logic [12:0] weight;
 
-    assign weight = c_lit0 ? c_add : 13'd0;
+    assign weight = c_add;
 
     always_ff @(posedge clk or negedge rst_n)
         if (!rst_n)

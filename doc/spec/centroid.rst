@@ -195,8 +195,10 @@ the coordinate, the centroid is::
 
     x = clamp(origin_x * 512 + Q(1024 * M + S, 2 * S), 0, 2^20 - 1)
 
-The y coordinate follows in the same way from ``origin_y`` and ``moment_y``. Q is the
-quotient of the divider::
+The y coordinate follows in the same way from ``origin_y`` and ``moment_y``. The cluster
+merge delivers moments about the frame's origin with both origin fields 0 (front-end
+specification, Cluster records), and the formula gives the same position for moments about
+any origin. Q is the quotient of the divider::
 
     Q(a, d) = max(-2^21, min(2^21 - 1, floor(a / d)))  for d > 0
 

@@ -3,14 +3,13 @@ Pixel front-end and cluster merge
 
 The pixel front-end (``pixel_frontend``) takes two pixels a cycle, subtracts the
 background, thresholds, and cuts every line into runs of lit pixels. For each run it
-delivers the sum of the background-subtracted values and the first moment about the run's
-own start column. The cluster merge (``cluster_merge``) joins the runs of each line to the
+delivers the sum of the background-subtracted values and the first moment about column 0. The cluster merge (``cluster_merge``) joins the runs of each line to the
 8-connected runs of the line above, keeps one 128-bit record per cluster, and closes a
 cluster as soon as a line no longer continues it. Closed clusters leave as a close stream
 to the centroid unit, which reads each record later through a record port.
 
 The front-end is a fixed pipeline and never stalls. The merge is a state machine that handles
-one run at a time behind a 64-slot input queue, so it may fall behind inside a line and
+one token at a time behind a 64-slot input queue, so it may fall behind inside a line and
 catch up later in the line or in the horizontal blanking. Its results do not depend on how
 far behind it runs: the close stream and every record are fixed by the image alone, as
 long as nothing is dropped. Drops, and the labels chosen, depend on timing.
@@ -87,12 +86,12 @@ For a run from column s to column e of row y, the front-end delivers the sum S a
 moment M, both exact:
 
 * S = sum of v over the run, 23 bits (2048 x 4095 fits), carried as 24 bits,
-* M = sum of v * (x - s) over the run, 34 bits unsigned.
+* M = sum of v * x over the run, 34 bits unsigned (2048 x 2047 x 4095 / 2 fits).
 
 Runs are found at two pixels a cycle. A pair can end at most one run, except the last pair
 of a line, which can end one run at its even pixel's left neighbour and a second one at
-its odd pixel. The moment takes one product a cycle, (x0 - s) * (v0 + v1) + v1 for a pair
-whose two pixels both extend the run. The pipeline has five stages, the first of which
+its odd pixel. The moment takes one product a cycle, x0 * (v0 + v1) + v1 for a pair at
+columns x0 and x0 + 1, where v0 and v1 count only when their pixel belongs to the run. The pipeline has five stages, the first of which
 only registers the pair and its configuration.
 
 Token stream
@@ -120,36 +119,30 @@ Signal              Width  Meaning
 Cluster records
 ---------------
 
-A cluster record (``aru_pkg::cluster_record_t``) holds the origin, the sum and the two
-first moments about the origin. The origin is the start of the cluster's first run in
-raster order, that is the lit pixel of the cluster with the lowest row and, within that
-row, the lowest column.
+A cluster record (``aru_pkg::cluster_record_t``) holds the sum and the two first moments
+about the frame's origin, column 0 of row 0. Its origin fields are kept for the centroid
+unit, which adds them to the quotient, and the merge sets them to 0.
 
 ==========  =======  ==========================================================
 Field       Bits     Content
 ==========  =======  ==========================================================
-origin_x    10:0     column of the origin
-origin_y    21:11    row of the origin
+origin_x    10:0     0
+origin_y    21:11    0
 sum         45:22    sum of v, saturating at 2^24 - 1
-moment_x    81:46    sum of v * (x - origin_x), signed, saturating to 36 bits
-moment_y    117:82   sum of v * (y - origin_y), signed, saturating to 36 bits
+moment_x    81:46    sum of v * x, saturating at 2^35 - 1 (bit 81 is 0)
+moment_y    117:82   sum of v * y, saturating at 2^35 - 1 (bit 117 is 0)
 spare       127:118  0 on the record port
 ==========  =======  ==========================================================
 
-A run enters as the record (s, y, S, M, 0). Two records A and B are combined by the rule
-below, which is the only arithmetic of the merge. Let E be the record whose origin comes
-first in raster order and L the other one, with dx = L.origin_x - E.origin_x and
-dy = L.origin_y - E.origin_y. The result has
-
-* origin = E.origin,
-* sum = min(E.sum + L.sum, 2^24 - 1),
-* moment_x = sat(E.moment_x + L.moment_x + L.sum * dx),
-* moment_y = sat(E.moment_y + L.moment_y + L.sum * dy),
-
-where sat clamps to [-2^35, 2^35 - 1] and each sum is formed exactly before it is clamped.
-Because of the saturation, the result depends on the order of the combinations once a
-cluster is very large, so the order is part of the specification (next section). Without
-saturation every record equals the direct sums over the cluster's pixels.
+A run of row y enters as the record (S, M, S * y). Two records are combined by adding each
+field and saturating it at its limit, which is with the product S * y the only arithmetic
+of the merge. Every part
+is positive or 0, so the result is the saturated total over the cluster's pixels, whatever
+the order of the combinations. With x and y below 2048 a moment reaches its limit only when
+the sum has saturated, so every cluster whose sum is below 2^24 - 1 has exact moments. The
+centroid unit's position, origin * 512 plus the rounded quotient of 512 * moment by the
+sum, is the same integer for moments about any origin, so the choice of origin changes no
+result of such a cluster.
 
 Merge
 -----
@@ -158,18 +151,18 @@ A run (s, e) of row y touches a run (s', e') of row y - 1 when e' >= s - 1 and s
 (8-connectivity). The merge takes the tokens in order and handles a run as follows.
 
 1. The run becomes the accumulator record.
-2. The runs of the previous line are visited in x order. For each run that touches, its
-   label is resolved to the label of the cluster it now belongs to. If that cluster is
-   already part of the accumulator, nothing happens. Otherwise the accumulator and the
-   cluster's record are combined. The first cluster combined gives its label to the
-   accumulator (the survivor). Every later cluster combined is merged away: its label is
-   marked as forwarded to the survivor. The one exception is a cluster that a run of row y
-   has already reached (its parity bit equals that of y) while the survivor is one that no
-   run of row y has reached yet. That cluster becomes the survivor instead, and the old
-   survivor is merged away into it.
-3. If no run touched, a new label is taken from the pool.
-4. The accumulator is written to CM at the survivor's label, and the run is appended to the
-   current run list with that label.
+2. The runs of the previous line are visited in x order, from the one where the run before
+   stopped. A run that ends two or more columns before s is passed. For each run that
+   touches, its label is resolved to the root of its cluster by following forward
+   pointers. If the root is the survivor, nothing happens. Otherwise the accumulator adds
+   the root's record. The first root found becomes the survivor. Every later root is
+   merged with it: the one of higher rank keeps its label and becomes the survivor, and the
+   other is merged away, that is, marked as forwarded to it. On equal ranks the survivor
+   keeps its label and its rank grows by one (union by rank). A touching run that reaches
+   past e is the last one visited and stays for the next run.
+3. If no run touched, a new label is taken from the pool, with rank 0.
+4. The accumulator is written to CM at the survivor's label, with the survivor's rank and
+   the parity of y, and the run is appended to the current run list with that label.
 
 The accumulator lives in registers for the whole run and is written once, and the next run
 starts only after that write, so consecutive runs of one cluster never read a stale record.
@@ -177,21 +170,15 @@ Only the survivor's record is out of date while a run is handled, and every look
 resolves to the survivor is skipped in step 2, so the stale copy is never used.
 
 A label that is merged away keeps no record. Its CM word holds the forward pointer (bits
-127:120), a forwarded flag (bit 119) and the next entry of a list of labels merged in the
-same line (bits 8:0). Run lists written
-before the merge still carry the old label, in the previous line's list and in the part of
-the current line's list already written, and such a run can be visited again in the next
-line. A run's resolution therefore follows forward pointers until it reaches a label
-without the flag, and every step of a chain costs two cycles. A chain grows when a label that others
-already point to is merged away. Labels point to a cluster of row y only through the merges
-of row y and of the row before it. The survivor rule of step 2 keeps a cluster that row y
-has reached, and with it the pointers of row y's merges, whenever the other cluster is one
-that row y has not reached. A chain therefore grows by more than the first step only when
-one run joins two clusters that earlier runs of its row have each reached, and when the
-survivor changes after the run has already merged other clusters into the old one, which
-adds one step for those. A label merged away during line y is still referenced by the run
-lists of lines y - 1 and y, so it returns to the pool at the line end of line y + 1, after
-the close sweep that reads the list of line y. Labels of a chain are therefore never reused
+127:120) and a forwarded flag (bit 119). Run lists written before the merge still carry the
+old label, in the previous line's list and in the part of the current line's list already
+written, and such a run can be visited again in the next line. A run's resolution
+therefore follows forward pointers until it reaches a label without the flag. The rank sits
+in bits 103:99 of a live record. Along a chain the ranks grow strictly, and a root of rank
+r has taken at least 2^r runs, so no chain in a frame is longer than 21 steps and the 5-bit
+rank never saturates. A label merged away during line y is still referenced by the run
+lists of lines y - 1 and y, so it returns to the pool at the end of line y + 1, after the
+close sweep that reads the list of line y. Labels of a chain are therefore never reused
 while a chain can lead through them.
 
 Closing
@@ -207,27 +194,28 @@ sweep decides on the cluster at the first run that carries that label. A cluster
 there if its record's parity differs from the parity of y, which means that row y did not
 continue it. A cluster that a run of row y merged away is continued by row y and is never
 closed, since its label is merged away. Closing sends a close entry and sets the parity to
-that of y, so later runs of the same cluster in the sweep pass over it. The sweep reads the
-record of the next run while it decides on the current one, so that read can return a mark
-that is about to be written. The state machine therefore also compares the label with the
-label closed last and passes over it on a match. The close order is the x order of the first
-run in row y - 1 that carries each closed cluster's label at the end of row y - 1. It
-depends neither on label numbers nor on the centroid unit's timing, and a sweep costs two
-cycles a run whatever the chains are.
-After the sweep, the labels merged away during line y - 1 return to the pool and the run
-lists swap.
+that of y, so later runs of the same cluster in the sweep pass over it. The sweep reads one
+CM word a cycle and decides on each when it arrives two cycles later, and a close writes its
+mark in that cycle. The word read in the cycle before can therefore show a mark that was
+written after it, so the label marked in the cycle before is compared as well and passed
+over on a match. The close order is the x order of the first run in row y - 1 that carries
+each closed cluster's label at the end of row y - 1. It depends neither on label numbers
+nor on the centroid unit's timing, and a sweep takes one cycle a run and one a close
+whatever the chains are. After the sweep, the labels merged away during line y - 1 return
+to the pool in one cycle and the run lists swap.
 
 A frame end is handled as the line end of an empty row ``height``: every cluster still
 open has a run in the last row and is closed, in x order of the first run there that
-carries its label. A
-frame-end close entry follows. A frame abort returns every label in either run list and
-in both merged lists to the pool without closing anything and sends a frame-abort close
-entry. Clusters already closed keep their labels until the centroid unit reads or
+carries its label. A frame-end close entry follows. A frame abort returns every label in
+either run list and every label merged away during the last two lines to the pool without
+closing anything and sends a frame-abort close entry. Clusters already closed keep their labels until the centroid unit reads or
 releases them. After a frame end or abort the merge starts the next frame at row 0 with
 empty run lists.
 
-The close stream carries the entries below. A transfer takes place when ``close_valid``
-and ``close_ready`` are both high, and the merge waits as long as ``close_ready`` is low.
+The close stream carries the entries below, from a queue of four entries. A transfer takes
+place when ``close_valid`` and ``close_ready`` are both high. The sweep reads a CM word only
+while the queue has room for a close of it and of the words still in flight, so it waits
+while ``close_ready`` stays low.
 
 =================  =====  ==========================================================
 Signal             Width  Meaning
@@ -243,6 +231,8 @@ Label pool
 ----------
 
 The pool holds 256 labels in a free map. A new cluster takes the lowest free label. A
+second map marks the labels that the current line merges away and a third those of the line
+before, and the third returns to the free map in one cycle at the end of each line. A
 label is busy from its allocation until its record is read through the record port or
 it is released on ``release_valid``, whichever comes first, or until a frame abort or the
 line end described above frees it. A closed cluster keeps its label, so the labels waiting
@@ -275,32 +265,34 @@ it, depends on timing. Nothing else does.
 
 The merge spends the cycles below, from the IDLE cycle in which it takes a token. The costs
 of runs and line ends add up in the queue, and the queue empties while the pixel side is in
-blanking.
+blanking. A walk reads the previous line's list one entry a cycle into a queue of three
+entries, and it reads CM once a cycle while the port is free. A word arrives two cycles
+after its read, and a merge or a close writes CM in the cycle in which its word arrives, so
+a cluster merged away takes the port twice. A forwarded word reads its pointer in the cycle
+in which it arrives, and a lookup read in the cycle before is then read again. The reference
+model follows these rules cycle by cycle, and the figures of this section are its counts.
 
 ===========================================  ==============================================
 Work                                         Cycles
 ===========================================  ==============================================
-run, fixed                                   2
-read of a previous-line run                  3, or 0 when read during a combination
-comparison with a previous-line run          1 (also for reaching the end of the list)
-cluster combined                             9
-touching run of a cluster already combined   3
-forward step in a resolution                 2
-line end, fixed                              4, plus 2 when the previous line has runs
-line end, per previous-line run              2
-line end, close of the list's last cluster   1
-line end, per label merged away              3
-wait on ``close_ready``                      as long as it lasts
-frame end                                    line end plus 1
-frame abort                                  6, plus 3 per run in either list and per label
-                                             merged away, plus the wait for ready
+run, fixed                                   3 with an empty list, up to 7 while the list's
+                                             first entries arrive and the last word of the
+                                             walk arrives and is added
+previous-line run passed                     1
+previous-line run touched                    1, its CM read
+cluster merged away                          1, its CM write
+forward step in a resolution                 2, plus 1 for a lookup read again
+line end                                     3 with an empty list, otherwise at most
+                                             8 + P + C for P runs in the previous line and
+                                             C closes; labels merged away return at no cost
+frame end                                    as a line end
+frame abort                                  4, plus 3 per run in either list
+wait on ``close_ready``                      the sweep stops reading while the close queue
+                                             and the words in flight could fill it
 ===========================================  ==============================================
 
-While a cluster is combined, the next previous-line run is read if the list will advance
-past the current one, and the sweep reads the record of the next run while it decides on
-the current one, so a close costs no extra cycle when ``close_ready`` is high. A run that
-joins one cluster below a single run of the previous line costs 12 to 16 cycles, and a
-line end without merges costs at most 7 + 2P cycles for P runs in the previous line.
+A run that joins one cluster below a single run of the previous line costs 6 to 9 cycles,
+and a run over 256 separate clusters 518.
 The density rule has two conditions, which hold for every line:
 
 * the work of the line, its runs plus the line end of the line before, fits in the
@@ -309,11 +301,10 @@ The density rule has two conditions, which hold for every line:
 
 These bound the work of a line but not where in the line it arrives. Work that arrives late
 in a line, such as a long run at the line's end and the line end after it, is still queued
-when the runs of the next line come, so the two conditions alone do not keep the queue from
-overflowing. Nothing is dropped when a third condition holds as well: every line lasts at
-least 850 cycles, and the merge work of the tokens that arrive in any stretch of the token
-stream, line ends and frame ends included, exceeds the length of the stretch by at most 785
-cycles.
+when the runs of the next line come. Nothing is dropped when a third condition holds as
+well: every line lasts at least 850 cycles, and the merge work of the tokens that arrive in
+any stretch of the token stream, line ends and frame ends included, exceeds the length of
+the stretch by at most 785 cycles.
 
 A run is dropped only when it arrives while 62 tokens wait. These tokens all arrived while
 the oldest of them waited, at most 4 + t / 16 runs of a line arrive in t cycles, and the
@@ -325,87 +316,81 @@ more than 785 cycles beyond its transit, 849 in all, and a wait that short spans
 end at most. Lines shorter than 850 cycles can bring more line ends into one wait, and each
 of them lowers the limit on the wait by 77 cycles.
 
-Inputs that meet the first two conditions but not the third can drop runs. A row whose
-single run covers 256 separate clusters, at one pair every four cycles, followed by a row of
-runs at the limit of the second condition, needs 196 run slots and loses 134 runs with 62. A
-2048 x 3 frame at one pair every four cycles with 12 cycles of blanking, whose row 0 holds
-250 single pixels 8 pixels apart, row 1 one run over the whole line and row 2 160 single
-pixels 8 pixels apart, loses 99 runs and needs 161 slots. Row 1's run combines the 250
-clusters above it in 2,506 cycles at the end of its line, and its line end takes 506 more. A
-slot is 81 flip-flops and a clock gate, and with 63,602 of the 66,000 standard cells that
-the specification allows used after synthesis (run 39), the queue could grow to 93 slots at
-most. The depth needed grows by one slot for about every 16 cycles of late work, and the
-first two conditions bound late work only by the line period. A 2048 x 3 frame at one pair a
-cycle with 64 cycles of blanking, whose rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at
-every 32nd pixel from x = 30 to 2014 (67 pixels, runs at the limit of the second condition)
-and whose row 1 is lit in full, meets the first two conditions only and loses nothing. Row
-1's single run combines the 67 clusters above it and arrives at the end of its line, 676
-cycles of work followed by a line end of 140, and the runs of row 2 fill 54 slots before the
-merge reaches them. The work of the three lines is 201, 680 and 947 cycles of the
-1,088-cycle line period. The figures are those of the queue model in ``python3 -m
-model.frontend``.
+The work that arrives late in a line is bounded by the run lists rather than by the line
+period. The last run of a line passes p and touches t of the P runs of the previous line,
+with p + t at most P + 1, and merges at most t clusters away. The line end after it closes
+at most P - t clusters. Without forward steps the two take at most 15 + 3P cycles, 783 with
+P = 256, which is the work by which a stretch at a line's end can exceed its length. That
+is a count of the largest terms, not a proof for every input: the runs before the last one
+add their own excess, and each forward step in the lookups of these runs adds two cycles.
+The first two conditions bound neither, so they are not shown to keep every input within
+the queue. Chains are at most 21 steps long, and a line end whose runs take more than about
+10 forward steps in all can exceed the margin.
+
+The queue model takes the frames below without a loss. A row whose single run covers 256
+separate clusters, at one pair every four cycles, followed by a row of runs at the limit of
+the second condition, needs 53 run slots. A 2048 x 3 frame at one pair every four cycles
+with 12 cycles of blanking, whose row 0 holds 250 single pixels 8 pixels apart, row 1 one
+run over the whole line and row 2 160 single pixels 8 pixels apart, needs 51 slots. Row 1's
+run combines the 250 clusters above it in 506 cycles at the end of its line, and its line
+end takes 258 more. A 2048 x 3 frame at one pair a cycle with 64 cycles of blanking, whose
+rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at every 32nd pixel from x = 30 to 2014 (67
+pixels, runs at the limit of the second condition) and whose row 1 is lit in full, needs 17
+slots: row 1's single run takes 139 cycles and its line end 75. The figures are those of the
+queue model in ``python3 -m model.frontend``.
 
 The two density frames of the ``frames`` bench run meet all three conditions. In the 2048 x 9
 frame, the single run of every even row after the first touches the 64 runs of the row
-above and arrives at the end of the line, 268 cycles followed by a line end of 134, and a
-token waits at most 464 cycles. In the 512 x 16 frame of 200 bars at one pair every 16
-cycles, each line starts with a line end of 406 cycles while runs of 13 cycles arrive every
-16, and a token waits at most 469 cycles (same model run). For 2048-pixel lines with 64
-cycles of blanking, star images with at most 40 runs in a line and at most four runs within
-any 120 pixels of a line meet all three conditions. Merges and long forward chains cost
-more and need correspondingly sparser lines.
+above and arrives at the end of the line, 71 cycles followed by a line end of 72, and a
+token waits at most 205 cycles. In the 512 x 16 frame of 200 bars at one pair every 16
+cycles, each line starts with a line end of 208 cycles while runs of 6 cycles arrive every
+16, and a token waits at most 271 cycles (same model run). The ``frames`` bench run also
+holds the 2048 x 3 frame of 250 and 160 single pixels above, which meets the first two
+conditions only.
 
 After a frame's last pixel the merge still has the work queued ahead of the last line end,
 the last line end and the frame end to do. The last line end arrives 3 + n cycles after
 ``last_pixel``, where n (0 to 2) is the number of runs that the last pair ends, and waits its
 transit and the work Q still queued ahead of it. The frame end follows one cycle later and
-is taken when the line end is done, and the frame-end close entry is transferred in the
-frame end's last cycle. With ``close_ready`` high the close entry therefore follows
-``last_pixel`` by C cycles::
+is taken when the line end is done. The frame-end close entry enters the close queue in the
+frame end's last cycle and is transferred in the cycle after. With ``close_ready`` high the
+close entry therefore follows ``last_pixel`` by C cycles::
 
-    C = 66 + n + Q + (7 + 2P' + 3M') + (8 + 2P + 3M)
+    C = 67 + n + Q + L' + L
 
-for P' runs in the last-but-one line and P in the last, and M' and M labels merged away
-during these two lines. A sweep whose list ends in a cluster that stays open costs one cycle
-less. The third condition holds for the stretch that ends with the frame end, so Q and the
-last line end together take at most 786 cycles. With 256 runs in the last line and no label
-merged away in it, the close entry follows the last pixel by at most 66 + 2 + 786 + 520 =
-1,374 cycles. Each label merged away during the last line adds 3 cycles, and a line merges
-at most 255 labels away, so for every frame that meets the three conditions the close entry
-follows the last pixel by at most 2,139 cycles (``close_cycles()`` in ``model/aru.py``).
+for a last line end of L' cycles and a frame end of L cycles, each at most 8 + P + C for the
+runs and closes of its list. The third condition holds for the stretch that ends with the
+frame end, so Q and the last line end together take at most 786 cycles. With 256 runs in
+the last line, the close entry follows the last pixel by at most 67 + 2 + 786 + 518 = 1,373
+cycles (``close_cycles()`` in ``model/aru.py``), whatever was merged in the last lines.
 
-Forward chains cost only the runs that follow them. A run of the last line that joins two
-clusters that earlier runs of that line have each reached lengthens the chain of every label
-that points to the one merged away, and the sweep passes over all of these labels. In a
-688 x 9 frame at one pair every 128 cycles with 4 cycles of blanking, 85 runs of the last
-row each join a cap between two teeth to the cluster of a bar, which 86 pixels under a block
-of the bar have reached, so the chain from the block's label grows to 85 steps. Its close
-entry follows the last pixel by 1,358 cycles (same model run). In a 580 x 5 frame at one pair every
-16 cycles with 4 cycles of blanking, a block 484 pixels wide hangs from a bar in rows 1 to
-3, with 242 single pixels below it in row 4, and to its right 15 teeth hang from the bar
-with a pixel between every two in row 3. Each run of row 4 over such a pixel and the next
-tooth joins the bar's cluster, which the pixels under the block have reached, to the pixel's
-cluster, so the bar keeps its label and the close entry follows the last pixel by 693 cycles
+Forward chains cost only the runs that follow them. In a 688 x 9 frame at one pair every
+128 cycles with 4 cycles of blanking, 85 runs of the last row each join a cap between two
+teeth to the cluster of a bar, which 86 pixels under a block of the bar have reached. The
+bar's cluster outranks each cap, so it keeps its label, and the close entry follows the last
+pixel by 596 cycles (same model run). In a 580 x 5 frame at one pair every 16 cycles with 4
+cycles of blanking, a block 484 pixels wide hangs from a bar in rows 1 to 3, with 242 single
+pixels below it in row 4, and to its right 15 teeth hang from the bar with a pixel between
+every two in row 3. Each run of row 4 over such a pixel and the next tooth joins the bar's
+cluster to the pixel's cluster, and the close entry follows the last pixel by 370 cycles
 (same model run). The ``frames`` bench run holds the 688 x 9 frame, and a 1040 x 9 frame
-with 127 runs of the second kind in its last row. Frames that meet only the first two conditions can also take longer through Q. In
-a 2048 x 2 frame at one pair every four cycles, a last line lit in full over 256 separate
-pixels of the line before gives one run of 2,566 cycles at the line's end, and the close
-entry follows the last pixel by 3,925 cycles (same model run).
+with 127 runs of the second kind in its last row. In a 2048 x 2 frame at one pair every four
+cycles, a last line lit in full over 256 separate pixels of the line before gives one run of
+518 cycles at the line's end, and the close entry follows the last pixel by 858 cycles (same
+model run).
 
 ``cycles`` in the reference model gives this figure for a frame. With the pixel timing it
 runs the queue model, and without it gives the bound for a frame that meets all three
-conditions, with the frame's own frame end and n = 2.
+conditions, with the frame's own last line end and frame end and n = 2.
 
 Record port
 -----------
 
 The centroid unit reads a record by holding ``record_request`` with ``record_label``.
 ``record_grant`` is combinational and high in the cycle in which the read is taken. It
-is a decode of the merge state: the read is refused in the eight states that can
-access CM (checking a previous-line run, resolving, the last combine step, writing a run,
-the three sweep states that read or mark CM, and walking a merged list), and in the cycle
-after a release that met a grant, because the release waits one cycle in a holding
-register.
+is a decode of the merge state: the read is taken only in the IDLE state and in the states
+of a frame abort, which read the run lists but not CM, and not in the cycle after a release
+that met a grant, because the release waits one cycle in a holding register.
 ``record_valid`` is a one-cycle pulse exactly two cycles after the grant, with the record
 on ``record_data`` and the spare bits 0. The label returns to the pool with the grant. The
 record of a cluster is final when its close entry is transferred.
@@ -460,21 +445,19 @@ The front-end registers the pair and its configuration before any logic, because
 arrive over long wires. Its largest stage is the 11 by 13 bit moment product, and the token
 fields are selected by parallel decodes of flops.
 
-Every SRAM read is captured in its wrapper's register. The state machine takes the run-list
-word and the forward pointer from there directly. A record to be combined is copied from
-the CM read register in the resolve cycle, together with the order of the two origins, and
-the combination starts in the next cycle (the origin step) from these copies. Its moments
-are added to the accumulator there, from a register in front of each 38-bit adder. The
-translation then multiplies the 24-bit sum by the 12-bit origin offset six bits at a time
-(25 by 7 bits signed, from a registered digit), so each combination spends an origin step
-and four multiply cycles, and each saturation has a cycle of its own. The product is
-registered in carry-save form, as the partial products reduced by four full-adder rows, and
-the accumulator's adder resolves its carries after one more row. The state register
-is one-hot, and the accumulator's sources are selected by flags registered a cycle ahead.
-The input queue's slots load only from the slot behind them, so it has neither a write nor
-a read multiplexer, and its head is slot 0, a register. The label pool registers its
-requests, so the free map changes one cycle after an allocation, a free or a grant. The
-record grant is a decode of the merge state.
+Every SRAM read is captured in its wrapper's register. The run-list words enter the walk's
+queue of three entries from there, and the walk compares only that queue's head, a
+register, with the run. The CM address takes the forward pointer, the merge's loser and the
+next label to read from the CM read register and from registers through one multiplexer:
+the only decisions on the word are its forwarded flag, a 5-bit rank comparison and an 8-bit
+label comparison with registers. A record to be added is copied from the CM read register
+and added to the accumulator in the next cycle, so no 36-bit adder hangs on the wrapper's
+register. The run's moment about the row axis, its 23-bit sum times the 11-bit row, is
+formed from the queue head and the row register in the cycle in which the run is taken. The
+state register is one-hot. The input queue's slots load only from the slot behind them, so
+it has neither a write nor a read multiplexer, and its head is slot 0, a register. The
+label pool registers its requests, so the free map changes one cycle after an allocation, a
+free, a grant or a line end. The record grant is a decode of the merge state.
 
 Verification
 ------------
@@ -483,7 +466,7 @@ The reference model is ``model/frontend.py``. ``frontend_tokens`` gives the toke
 of a complete frame, ``merge_tokens`` feeds tokens to a ``ClusterMerge`` object that
 mirrors the merge in token order, and ``close_stream`` gives the close entries (kind and
 record fields) and the drop counts of one frame. The object also counts the merge
-cycles of the table above. ``timed_tokens`` gives the cycle in which each token leaves the
+cycles by the rules of the throughput section, cycle by cycle. ``timed_tokens`` gives the cycle in which each token leaves the
 front-end for a given pixel timing, and ``merge_queue`` runs these tokens through a cycle
 model of the queue and the merge, which gives the queue drops, the wait of every token and
 the cycle of the frame-end close entry. ``cycles`` gives the time from ``last_pixel`` to
@@ -505,8 +488,8 @@ whenever the merge queue fills, so that no run is lost to the queue. It takes ev
 entry with a random ``close_ready`` and reads each closed label's record 3 to 60 cycles
 later, or releases it. It compares the close stream, every record read, the run-list drops
 and the line overruns with the model and checks at the end that all 256 labels are back in
-the pool. Without aborts it also compares the merge's cycle count with the model's
-cycle table.
+the pool. Without aborts it holds ``close_ready`` high and also compares the merge's cycle
+count with the model's.
 
 A full-rate run drives 2048 x 24 frames of star grids, with up to 40 runs a line
 51 pixels apart, at one pair a cycle with 64 blanking cycles and no throttling, and

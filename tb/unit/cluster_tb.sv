@@ -153,6 +153,7 @@ module cluster_tb;
     int    label_drops = 0;
     int    frame_closes = 0;
     int    expected_work;
+    bit    cost_check = 1'b0;
 
     always @(posedge clk)
         cycle <= cycle + 1;
@@ -170,6 +171,8 @@ module cluster_tb;
         // labels are dropped. Only the frame entries, the consistency of
         // records with their close entries and the label count are checked.
         stress   = $test$plusargs("stress");
+        // Cycle check: close_ready stays high, as the model's cycle counts assume
+        cost_check = $test$plusargs("cost=");
         // Fixed blanking: pixels at full rate, the merge must keep up alone
         if (!$value$plusargs("blank=%d", fixed_blank))
             fixed_blank = 0;
@@ -276,13 +279,14 @@ module cluster_tb;
     int work = 0;
 
     // Merge cycles as the specification counts them: every cycle out of
-    // IDLE and every IDLE cycle that takes a token, except waits on close_ready
+    // IDLE and every IDLE cycle that takes a token. They are compared with
+    // the model's only in the cycle check, where close_ready stays high.
     always @(posedge merge_clk) begin
-        if ((u_merge.state != u_merge.IDLE || u_merge.fifo_ready) && !(close_valid && !close_ready))
+        if (u_merge.state != u_merge.IDLE || u_merge.fifo_ready)
             work <= work + 1;
-        if (u_merge.state == u_merge.COMBINE_DONE && u_merge.survivor_valid)
+        if (u_merge.merge_write)
             merges <= merges + 1;
-        if ((u_merge.state == u_merge.RUN_RESOLVE || u_merge.state == u_merge.SWEEP_CHECK) && u_merge.cm_forwarded)
+        if (u_merge.chain_read)
             hops <= hops + 1;
     end
 
@@ -311,7 +315,7 @@ module cluster_tb;
     bit          read_stage [2];
 
     always @(posedge clk) begin
-        close_ready <= $urandom_range(3) != 0;
+        close_ready <= cost_check || $urandom_range(3) != 0;
 
         if (close_valid && close_ready && stress) begin
             if (close_kind == 2'd0) begin

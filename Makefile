@@ -111,9 +111,9 @@ SIGNOFF_ARGS ?=
 
 # make signoff signs off the current design, then every earlier release that
 # is still delivered, each from its own commit with its own Makefile and
-# sign-off configuration: release 1.1 at commit f403b09. RELEASED= leaves
-# them out.
-RELEASED ?= f403b09
+# sign-off configuration: release 1.1 at commit f403b09 and release 1.3 at
+# commit bf0b936. RELEASED= leaves them out.
+RELEASED ?= f403b09 bf0b936
 
 signoff:
 	status=0; \
@@ -133,7 +133,7 @@ signoff-released:
 	@test -n "$(RELEASE_COMMIT)" || { echo "signoff-released: RELEASE_COMMIT is not set"; exit 1; }
 	@mkdir -p $(RELEASE_DIR)
 	git archive --format=tar $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
-	$(MAKE) --no-print-directory -C $(RELEASE_DIR) signoff > $(RELEASE_DIR).log 2>&1; \
+	$(MAKE) --no-print-directory -C $(RELEASE_DIR) signoff RELEASED= > $(RELEASE_DIR).log 2>&1; \
 	status=$$?; tail -40 $(RELEASE_DIR).log; \
 	echo "signoff-released $(RELEASE_COMMIT): exit $$status, log $(RELEASE_DIR).log"; \
 	exit $$status

@@ -1464,6 +1464,7 @@ def frames():
     chains(run)
     caps(run)
     full_row(run)
+    u_rows(run)
     return finish(run)
 
 
@@ -1592,6 +1593,21 @@ def dots_full_row():
     return scene.Frame(2048, 3, 0, 0, 0x7600, [scene.Boxes(0, 0, 1, 1, 250, 1, 8, 0, 5),
                                                scene.Boxes(0, 1, 2048, 1, value=5),
                                                scene.Boxes(0, 2, 1, 1, 160, 1, 8, 0, 5)])
+
+
+def u_shapes():
+    """Six bands of 64 U shapes: two single pixels 2 apart joined by a run in
+    the row below, so each band merges 64 labels away. The frame merges 384
+    labels, more than the pool holds, so labels merged away must return."""
+    return scene.Frame(512, 18, 0, 0, 0x7700, [scene.Boxes(0, 0, 1, 1, 64, 6, 8, 3, 500),
+                                               scene.Boxes(2, 0, 1, 1, 64, 6, 8, 3, 500),
+                                               scene.Boxes(0, 1, 3, 1, 64, 6, 8, 3, 500)])
+
+
+def u_rows(run):
+    last_row_frame(run, "U-shape", u_shapes(), 15,
+                   "384 labels merged away in one frame, one pair every 16 cycles",
+                   records=384, width=512, height=18)
 
 
 def full_row(run):

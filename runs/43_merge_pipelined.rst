@@ -3,8 +3,10 @@
 =====================================================
 
 This run checked a new cluster merge on RTL and took it through synthesis, placement,
-clock tree and global routing, on 2026-12-25 from 04:10. Detailed routing, the repair ECO
-and sign-off were not part of it.
+clock tree and global routing (``make cts`` and the flow's ``grt`` step, four threads to
+placement and eight after) on 2026-12-25 from 04:10. It was stopped during the flow's hold
+repair after global routing, so no database of that stage was kept. Detailed routing, the
+repair ECO and sign-off were not part of it.
 
 Cause
 -----
@@ -81,3 +83,22 @@ Checks on the RTL:
 * ``make assertions`` passed.
 * Synthesis: 65,130 standard cells (63,452 on c4c6496) against the 66,000 of the
   specification, 15,668 flip-flops in the synthesis report (15,184).
+
+Flow figures, from the flow's logs (timing with estimated parasitics after placement and
+global-routing parasitics after global routing, mode ``func``, slow corner):
+
+==============================================  ==================  ==================
+Figure                                          c4c6496 (run 42)    This change
+==============================================  ==================  ==================
+Utilization at the floorplan                    n/a                 62.2%
+Worst setup slack after placement repair        -0.308 ns           -0.405 ns
+Global routing overflow                         0                   0
+Worst setup slack after global routing          n/a                 -4.231 ns
+Same, after the flow's repair                   n/a                 -0.762 ns
+==============================================  ==================  ==================
+
+After global routing the worst endpoint was ``u_merge.close_sum[20]``, the close queue's
+entry written from the CM read register, and after the flow's repair it was
+``u_fit.u_scan.table_select[8]``, in RTL that did not change. The worst endpoint after
+placement was ``u_frontend.d_product[22]``, the moment product. Run 42 is the layout of
+c4c6496 that was stopped during detailed routing when this change superseded it.

@@ -49,6 +49,9 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 38     release 1.1 rebuilt from f403b09       ECO, sign-off   +0.110      n/a          +0.060      0          0      n/a
 39     merge survivor and sweep rules     synthesis       n/a         n/a          n/a         n/a        n/a    n/a
 40     merge rules, placement and GRT     global route    -0.64       -26.59       n/a         0          n/a    n/a
+41     sweep follows no pointer           RTL             n/a         n/a          n/a         n/a        n/a    n/a
+42     layout of c4c6496, stopped         detail route    -0.308      n/a          n/a         0          n/a    n/a
+43     pipelined merge, union by rank     global route    -0.762      -90.6        n/a         0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -77,7 +80,10 @@ empty folder, beside run 37; its figures are the ECO's own extraction at the sta
 5; it was stopped during the DRC deck, which later passed alone on its layout. Run 39
 checked two changes of the cluster merge on RTL and through synthesis only, and run 40 took
 them to global routing; its timing is that of global-routing parasitics with propagated
-clocks.
+clocks. Run 41 checked the sweep change on RTL only. Run 42 was ``make signoff`` of commit
+c4c6496, stopped during detailed routing; its WNS is the flow's after placement. Run 43
+checked the pipelined merge on RTL and took it to global routing; its WNS and TNS are the
+flow's after its repair on global-routing parasitics.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

@@ -871,6 +871,13 @@ def limits():
     first, _ = sky(camera, 60, 51, SMALL_ROTATION)
     run.prologue(**camera_config(camera, width=WIDE_WIDTH, height=4, stars=8, angle_step=40, head_id=1))
 
+    run.step("two U shapes: labels 1 and 3 are merged away and must return before the pool runs empty")
+    u_pair = scene.Frame(WIDE_WIDTH, 4, 100, 0, 0x0E0E, [scene.Boxes(0, 0, 1, 1, 4, 1, 2, 0, 600),
+                                                        scene.Boxes(0, 1, 3, 1, 2, 1, 4, 0, 600)])
+    run.frame(u_pair, gap_before=40)
+    describe("limits U pair", run.frame_end().registration)
+    run.read_results()
+
     run.step("a line of 300 runs: run list overflow and an empty label pool")
     wide = run.frame(overflow_frame(), gap_before=8, pair_gap=1, pair_idle=8)
     run.wait_line(wide, 2)

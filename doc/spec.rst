@@ -342,10 +342,11 @@ Assertion            Bound into             Holds that
 ===================  =====================  ==========================================================
 
 The mutant check of the sign-off command (default draw, ``signoff run --only
-lock,design,bench,coverage,mutants`` on the RTL with the release stages) catches 29 of 30
-mutants over all modules and 17 of 20 in control logic. The four survivors are listed below
-with the test that catches each one outside sign-off. None of them can be told apart at the
-ports of the macro, for the reason given, so the sign-off testbench cannot catch them.
+lock,design,bench,coverage,mutants`` on the RTL with the release stages) catches 28 of 30
+mutants over all modules and 16 of 20 in control logic, after three others that its proofs
+found to change no output. The six survivors are listed below with the test that catches
+each one outside sign-off, where there is one. None of them can be told apart at the ports
+of the macro, for the reason given, so the sign-off testbench cannot catch them.
 
 =======================================  =====================  ===========================================
 Survivor                                 Caught by              Reason it is invisible at the ports
@@ -353,6 +354,13 @@ Survivor                                 Caught by              Reason it is inv
 ``merge_enable`` held high               ``gate_merge``         Extra clock edges reach only registers that
 (``rtl/aru.sv``)                                                hold or are reloaded before use, so they
                                                                 cost power and change no output.
+``input_dropped`` kept set after the     no test                The flag only makes the merge pulse
+line end that takes it                                          ``line_overrun``, which the top does not
+(``rtl/cluster_merge.sv``)                                      use.
+``chain_read`` also for a word that a    no test                A merge writes only roots, and the word of a
+merge write of the cycle before made                            root read before the write is not
+stale (``rtl/cluster_merge.sv``)                                forwarded, so the term never changes the
+                                                                read.
 ``cc_write_enable`` held high during a   the unit testbench     The half clear never runs in the macro
 clear of one bin half                    ``tb/unit/vote_tb``,   (``half_clear``), because the centroid unit
 (``rtl/pair_vote.sv``)                   registrations          changes the parity at every registration

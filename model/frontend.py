@@ -715,6 +715,7 @@ def self_test():
     _queue_check("queue, 250 and 160 dots", [sparse_dots, full, sparse_half], 12, 3, 0, 245, depth=51)
     _queue_check("queue, teeth at frame end", chained_frame(242, 14), 4, 15, 0, 370)
     _queue_check("queue, capped teeth", capped_teeth_frame(), 4, 127, 0, 596)
+    _queue_check("queue, U comb merged twice", u_comb_frame(), 12, 3, 2, 339, depth=64, conditions=True)
     print("model.frontend self-test passed")
 
 
@@ -775,12 +776,55 @@ def capped_teeth_frame():
     return frame
 
 
-def _queue_check(name, frame, line_blank, pair_idle, runs_dropped, close, depth=None):
+def u_comb_frame():
+    """2048 x 7 at the limits of the first two conditions, which loses runs.
+
+    A comb hangs from a bar in row 0 with a tooth every 24 pixels in rows 1 to
+    3, and between every two teeth a U with its bar in row 2 and its legs in
+    row 3. Row 4 has a pixel under each U's left leg, a pixel between the legs
+    and, except in the last cell, a run from the right leg to the next tooth.
+    That run joins the U to the comb; the first U wins on equal ranks and every
+    later U, which its left-leg pixel carries, points to it. At the right end a
+    cluster of rank 1 (two pixels joined in row 3) is joined to the comb's last
+    tooth by a run of row 4 that finds it first, so the first U's cluster is
+    merged away too and 78 labels of row 4's list lie two steps from their
+    root. Row 5, lit in full, looks them all up at its line's end, and row 6
+    has a dot every 8 pixels."""
+    width, pitch, cells = 2048, 24, 79
+    frame = [[0] * width for _ in range(7)]
+    for x in range(cells * pitch + pitch + 1):
+        frame[0][x] = 1
+    for tooth in range(cells + 2):
+        for row in (1, 2, 3):
+            frame[row][tooth * pitch] = 1
+    for cell in range(cells + 1):
+        left = cell * pitch
+        for x in range(left + 8, left + 17):
+            frame[2][x] = 1
+        frame[3][left + 8] = 1
+        frame[3][left + 16] = 1
+        frame[4][left + 8] = 1
+        frame[4][left + 12] = 1
+        if cell < cells:
+            for x in range(left + 16, left + pitch):
+                frame[4][x] = 1
+    frame[2][1914] = frame[2][1918] = 1
+    for x in range(1915, 1918):
+        frame[3][x] = 1
+    for x in range(1916, 1920):
+        frame[4][x] = 1
+    frame[5] = [1] * width
+    frame[6] = [int(x % 8 == 0) for x in range(width)]
+    return frame
+
+
+def _queue_check(name, frame, line_blank, pair_idle, runs_dropped, close, depth=None, conditions=False):
     config = {"width": len(frame[0]), "height": len(frame), "threshold": 0, "background": 0}
     clock = pair_clock(config, pair_idle, line_blank)
     timed = timed_tokens(frame, config, clock)
     queue = merge_queue(timed)
     assert queue.merge.runs_dropped == runs_dropped, name
+    assert not conditions or meets_two_conditions(frame, config, clock), name
     assert queue.frame_closes[-1] - last_pixel_cycle(config, clock) == close, name
     if max(queue.waits) <= WAIT_LIMIT:
         assert close <= cycles(frame, config), name

@@ -68,7 +68,10 @@ Registration worst case, ``STARS`` = 32          38,313      37,547
 The registration worst case (``python3 -m model.aru``) now needs no count of merged labels
 or forward steps in the last line. ``python3 -m model.queue_search`` with seeds 1 to 6 and
 500 frames each drew 3,000 random frames, of which 1,579 met both conditions; none lost a
-run, and the longest wait was 959 cycles (seed 5).
+run, and the longest wait was 959 cycles (seed 5). A frame built for it does lose runs: in
+the 2048 x 7 frame of ``u_comb_frame`` (model self-test), which meets both conditions, row
+4 leaves 78 labels two steps from their root and row 5's single run takes 236 forward steps
+at its line's end; 64 run slots are needed and 2 runs are lost with 62.
 
 Checks on the RTL:
 

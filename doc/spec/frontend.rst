@@ -321,13 +321,20 @@ period. The last run of a line passes p and touches t of the P runs of the previ
 with p + t at most P + 1, and merges at most t clusters away. The line end after it closes
 at most P - t clusters. Without forward steps the two take at most 15 + 3P cycles, 783 with
 P = 256, which is the work by which a stretch at a line's end can exceed its length. That
-is a count of the largest terms, not a proof for every input: the runs before the last one
-add their own excess, and each forward step in the lookups of these runs adds two cycles.
-The first two conditions bound neither, so they are not shown to keep every input within
-the queue. Chains are at most 21 steps long, and a line end whose runs take more than about
-10 forward steps in all can exceed the margin.
+is a count of the largest terms: the runs before the last one add their own excess, and each
+forward step in the lookups of these runs adds two cycles. The first two conditions bound
+neither, and they do not keep every input within the queue. A 2048 x 7 frame at one pair
+every four cycles with 12 cycles of blanking meets both and loses 2 runs with 62 slots (64
+needed; ``u_comb_frame`` in ``model/frontend.py``). Its row 4 joins 79 U shapes between the
+teeth of a comb to the comb, so that each U's label points to the first U, and then merges
+the first U's cluster away into a cluster of equal rank that its last run finds first. Row
+5, lit in full, then looks up 78 labels two steps from their root, 236 forward steps in one
+run at its line's end, while row 6 brings a run every 16 cycles. Chains can be up to 21
+steps long, and more such merges at a line's end lose more runs; the third condition
+excludes them.
 
-The queue model takes the frames below without a loss. A row whose single run covers 256
+The queue model takes the frames below without a loss, and 1,579 random frames that meet
+the first two conditions (``python3 -m model.queue_search``, seeds 1 to 6, 500 frames each). A row whose single run covers 256
 separate clusters, at one pair every four cycles, followed by a row of runs at the limit of
 the second condition, needs 53 run slots. A 2048 x 3 frame at one pair every four cycles
 with 12 cycles of blanking, whose row 0 holds 250 single pixels 8 pixels apart, row 1 one
@@ -335,7 +342,7 @@ run over the whole line and row 2 160 single pixels 8 pixels apart, needs 51 slo
 run combines the 250 clusters above it in 506 cycles at the end of its line, and its line
 end takes 258 more. A 2048 x 3 frame at one pair a cycle with 64 cycles of blanking, whose
 rows 0 and 2 are lit at x = 0, 2, 4 and 6 and at every 32nd pixel from x = 30 to 2014 (67
-pixels, runs at the limit of the second condition) and whose row 1 is lit in full, needs 17
+pixels, runs close to the limit of the second condition) and whose row 1 is lit in full, needs 17
 slots: row 1's single run takes 139 cycles and its line end 75. The figures are those of the
 queue model in ``python3 -m model.frontend``.
 

@@ -105,6 +105,11 @@ if {$::env(ARU_ECO_ROUND) == 1} {
 set ::env(SETUP_SLACK_MARGIN) 0.2
 set ::env(TNS_END_PERCENT)    100
 
+# No buffer is removed: the buf_8 drivers inserted below sit on nets that
+# have no route yet, and in run 44 the setup repair removed one and stopped
+# with GRT-0703 (no route segment at a pin) on the merged net.
+set ::env(SKIP_BUFFER_REMOVAL) 1
+
 # Long nets get repeaters every 1471 um at most, the length below which the
 # resizer finds that repeaters add delay on this kit (RSZ-0065). At 500 um
 # run 18 got 1,284 buf_1 repeaters whose new nets the repair saw without

@@ -52,6 +52,7 @@ Run    Change                                 Stage reached   WNS (ns)    TNS (n
 41     sweep follows no pointer           RTL             n/a         n/a          n/a         n/a        n/a    n/a
 42     layout of c4c6496, stopped         detail route    -0.308      n/a          n/a         0          n/a    n/a
 43     pipelined merge, union by rank     global route    -0.762      -90.6        n/a         0          n/a    n/a
+44     layout of the pipelined merge      ECO round 1     -3.182      n/a          -0.023      0          n/a    n/a
 =====  =====================================  ==============  ==========  ===========  ==========  =========  =====  ==============
 
 "Design" area is the flow's cell and macro area, "cells" the standard cells of the routed
@@ -83,7 +84,9 @@ them to global routing; its timing is that of global-routing parasitics with pro
 clocks. Run 41 checked the sweep change on RTL only. Run 42 was ``make signoff`` of commit
 c4c6496, stopped during detailed routing; its WNS is the flow's after placement. Run 43
 checked the pipelined merge on RTL and took it to global routing; its WNS and TNS are the
-flow's after its repair on global-routing parasitics.
+flow's after its repair on global-routing parasitics. Run 44 is ``make signoff`` of the
+pipelined merge; its figures are the ECO's own extraction at the start of round 1, where the
+run stopped.
 
 RTL freeze is declared with run 15: the RTL of commit 9cbc16f with the synthesis settings of
 commit 76e73ec, ``MAX_STARS`` = 32, 59,927 standard cells after synthesis, and an outline

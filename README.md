@@ -29,26 +29,32 @@ and are listed in `doc/release.rst`: the input queue loses runs on some input th
 the two conditions of the throughput rule but not its third, and long forward chains at a
 frame's end can take registration past 40,000 cycles.
 
-The RTL of this commit differs from release 1.3 in two rules of the cluster merge, and it
-has not been laid out. When a run joins a cluster that an earlier run of its row has reached
-to one that no run of that row has reached, the first keeps its label, so a row of such runs
-builds no forward chain. A line end's sweep passes over every label that has been merged
-away and follows no forward pointer, since the last run of the swept row that reached a
-cluster carries the cluster's label. The `frames` bench run holds a 1040 x 9 frame of 127
-runs of the first kind and a 688 x 9 frame whose last row builds a forward chain of 85 steps;
-both register within the model's bound of 16,655 cycles (runs 39 and 41). The 688 x 9 frame
-fails on the RTL before the sweep rule. Every frame within the front-end specification's
-limits now registers within the bound. The input queue still loses runs on some input that
-meets the throughput rule's first two conditions, and the registration bound is still missed
-for some frames outside the front-end specification's limits, through one long run at the
-end of the last line. For the frames of the front-end specification that lose runs, the
-queue would need 161 and 196 slots, while the 66,000-cell ceiling leaves room for 93 (run
-39). The RTL of commit d3eb9d3, which differs from this one only in the sweep, was taken to
-global routing without overflow (run 40).
+The RTL of this commit differs from release 1.3 in its cluster merge, and its layout has not
+been signed off. Records hold the moments about the frame's origin and combine by addition,
+merges follow union by rank, a run's walk passes a run of the previous line in one cycle and
+reads the record of a touching one in one, a line end's sweep decides on a run a cycle and
+follows no forward pointer, and the labels merged away return to the pool in one cycle. The
+`frames` bench run holds the frames that release 1.3 lost runs on or registered too slowly:
+a 2048 x 3 frame whose full middle row covers 250 single pixels, followed by 160 runs at the
+limit of the run-density condition (99 runs lost on the RTL before), a 688 x 9 frame whose
+last row builds a forward chain of 85 steps, and a 1040 x 9 frame of 127 merging runs in its
+last row, and every bench run passes (runs 41 and 43). With the new merge the queue model
+loses no run on any frame of the front-end specification, nor on 1,579 random frames that
+meet the throughput rule's first two conditions (run 43), and the registration worst case is
+37,547 cycles at `STARS` = 32 for every frame within the specification's limits. The two
+conditions alone still do not keep every input within the queue: lookups through merged
+labels at a line's end cost two cycles a forward step, and a 2048 x 7 frame that meets both
+conditions and ends a line with 236 such steps loses 2 runs in the queue model. Synthesis
+gives 65,130 standard cells of the 66,000 allowed. Run 44 took this RTL from synthesis
+through detailed routing without overflow or routing violation, and its repair ECO began at
+-3.182 ns of setup slack; the ECO's first start stopped in an OpenROAD routing error, which
+the ECO stage now avoids, and its second start had not ended when this commit was made. No
+sign-off has run on the new layout.
 `make signoff` on this commit builds the changed RTL from synthesis.
 
-Release 1.1 (commit f403b09, tag `v1.1`) stays signed off and buildable, and `make signoff`
-signs it off after the current design. Release 1.2, the spot-count ECO, was not signed off
+Releases 1.1 (commit f403b09, tag `v1.1`) and 1.3 (commit bf0b936, tag `v1.3`) stay signed
+off and buildable, and `make signoff` signs each off from its own commit after the current
+design. Release 1.2, the spot-count ECO, was not signed off
 (6 DRC markers, run 34); its files stay in `eco/` outside the build and CI and run at commit
 86d3727.
 
@@ -83,10 +89,10 @@ synthesis, and run 37 is `make signoff` of commit 316b5c4 on run 36's database.
 | Fabric clock | 50 MHz, 600 ps setup uncertainty | met | run 37 |
 | Scan shift | 25 MHz on both clocks | setup and hold met (+26.382 ns and +0.072 ns) | run 37 |
 | Pixel rate | 2 pixels a cycle | 2.00 | bench `workload`, run 37 |
-| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,969 in the workload; worst case 38,313 at `STARS` = 32 and 23,965 at `STARS` = 24 for every frame within the limits of the front-end specification; **not met** for some frames outside them (40,099 cycles in the model for a long run at the end of the last line) | bench `workload`, run 37; model runs `python3 -m model.aru` and `python3 -m model.frontend` on the RTL of run 41 |
-| Input throughput | nothing dropped under the front-end specification's throughput rule | no run dropped in the bench runs, the two density frames included; runs are lost on input that meets the rule's first two conditions but not its third | bench `frames`, run 37; `python3 -m model.frontend` |
+| Registration | within 40,000 cycles at `MAX_STARS` = 32, scaled by its square | 17,970 in the workload; worst case 37,547 at `STARS` = 32 and 23,199 at `STARS` = 24 for every frame within the limits of the front-end specification; frames that meet only the first two conditions of its throughput rule are not shown to stay within it | bench `workload`, run 43; model runs `python3 -m model.aru` and `python3 -m model.frontend` on the RTL of run 43 |
+| Input throughput | nothing dropped under the front-end specification's throughput rule | no run dropped in the bench runs, among them a 2048 x 3 frame that meets only the rule's first two conditions; the queue model loses no run on the specification's frames or on 1,579 random frames that meet the first two conditions, but **not met** for every input of the two conditions alone: a 2048 x 7 frame with 236 forward steps at a line's end loses 2 runs | bench `frames`, run 43; `python3 -m model.frontend`, `python3 -m model.queue_search` |
 | Results | bit-exact to the reference model | every bench run passes on the RTL, and `gatesim` passes on both netlists | run 37 |
-| Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis (15,182 flops); 63,602 (15,184 flops) for the RTL of this commit | runs 37 and 39 |
+| Standard cells | about 33,000 (estimate), 66,000 ceiling | 63,662 after synthesis for release 1.3 (15,182 flops); 65,130 for the RTL of this commit | runs 37 and 43 |
 | Outline | L, 1.6:1 box, notch 30% x 40%, 53% utilization | 2558.40 x 1598.94 um, notch 767.52 x 642.60 um, the box of RTL freeze; the current netlist fills it to 60.9% at the floorplan and 71.1% placed | run 36 |
 | Clock insertion and skew | under 2.7 ns and 0.6 ns at every corner | `core_clk` slow 2.083 ns and 0.312 ns; typical 1.391 ns and 0.272 ns; fast 0.984 ns and 0.231 ns; the trunk's 10 nets routed on their double-width rule | run 37 |
 | Electrical | slew, capacitance and fanout within limits, port buffers | met at every corner in both modes, every port buffered; largest SRAM output load 62.1 fF against 64 fF | run 37 |

@@ -39,7 +39,7 @@ a 2048 x 3 frame whose full middle row covers 250 single pixels, followed by 160
 limit of the run-density condition (99 runs lost on the RTL before), a 688 x 9 frame whose
 last row builds a forward chain of 85 steps, and a 1040 x 9 frame of 127 merging runs in its
 last row, and every bench run passes (runs 41 and 43). With the new merge the queue model
-loses no run on any frame of the front-end specification, nor on 1,579 random frames that
+loses no run on the other frames of the front-end specification, nor on 1,579 random frames that
 meet the throughput rule's first two conditions (run 43), and the registration worst case is
 37,547 cycles at `STARS` = 32 for every frame within the specification's limits. The two
 conditions alone still do not keep every input within the queue: lookups through merged

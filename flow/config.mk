@@ -61,11 +61,12 @@ export POST_SYNTH_TCL     = $(ARU_FLOW)/post_synth.tcl
 # ----------------------------------------------------------------------------
 
 # Box height of the L from RTL freeze (53% starting utilization). The
-# placed design of run 36 fills 71.1% of the L and routed without overflow,
-# and check_floorplan.py holds the placed figure between the two values.
+# placed design of the pipelined merge fills 72.4% of the L (CI placement of
+# commit 8b58137) and run 44 routed it without overflow or violation, and
+# check_floorplan.py holds the placed figure between the two values.
 export ARU_BOX_HEIGHT        = 1598.94
 export ARU_UTILIZATION       = 0.53
-export ARU_UTILIZATION_MAX   = 0.72
+export ARU_UTILIZATION_MAX   = 0.74
 export PRE_FLOORPLAN_TCL   = $(ARU_FLOW)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(ARU_FLOW)/scan_replace.tcl
 export IO_CONSTRAINTS      = $(ARU_FLOW)/pins.tcl
